@@ -51,7 +51,7 @@ Let ``r[n]`` be the received stream, where ``r[16s + i]`` is ``phy_edc[16c + i]`
 The device returns ``r[n] = e[n - D]``, and ``D`` is the channel's return latency in EDC bit times.
 
 With latency setting ``L`` (register ``LATENCY``) a channel can lock at offset ``o`` from 0 to 31, which means ``D = 16 (L + 3) + o``.
-``L`` runs from 1 to 63, so the engine covers ``D`` from 64 to 1,071 bit times, which is return latencies from 4 to 66 cycles plus up to 31 bit times.
+``L`` runs from 1 to 63, so the engine covers ``D`` from 64 to 1,087 bit times, which is return latencies from 4 to 66 cycles plus up to 31 bit times.
 A whole-cycle latency of ``R`` cycles is found at ``L = R - 3`` with offset 0 and at ``L = R - 4`` with offset 16.
 
 Latency search
@@ -65,7 +65,7 @@ The search runs on PRBS data in normal use; a pattern that repeats within 64 cyc
 
 ``COMPARE_OFFSETS`` (read in ``ID``) is the number of offsets compared at once.
 At 32 a search takes one pass.
-At 16 it takes two passes of ``SEARCH_CYCLES`` each, offsets 0 to 15 and then 16 to 31, and the lock rule is applied to all 32 counts.
+At 16 it takes two passes of ``SEARCH_CYCLES`` each, offsets 0 to 15 and then 16 to 31, and the lock rule is applied to all 32 counts. The second pass starts in the cycle after the first ends.
 
 Each search records the ``L`` that it ran with beside the locks.
 Locks are cleared when a new search starts and by ``rst_n``.
@@ -75,7 +75,7 @@ Sweep
 
 A sweep measures the fail count of every point of the programmed range on all four channels at once.
 Channel ``c`` sweeps channel DQ ``dq`` (device DQ ``8c + dq``) in this order, outermost first: DQ, eye, Vref, delay.
-The ranges come from ``SWEEP_RANGE``.
+The ranges come from ``SWEEP_RANGE``. A range whose last value is below its first holds the first value alone.
 
 For each point the engine sends sideband transfers, waits ``SETTLE`` cycles after the last of them, and then marks ``DWELL`` consecutive stream cycles as the point's count window.
 The bursts written in those cycles are judged when their CRCs return, at the channel's locked offset.
@@ -88,8 +88,8 @@ When the sweep leaves a DQ and eye pair for another, it first sends a restore tr
 At sweep end, and when a sweep is stopped, it sends the restore transfer for the last pair.
 Every DQ and eye that is not being swept therefore stays on its nominal codes throughout.
 
-Before every search and every sweep, the engine first loads the nominal codes of all 8 DQ and both eyes of each channel (16 transfers a channel) and waits ``SETTLE`` cycles.
-The command ``LOAD_NOMINAL`` performs that load alone.
+Before every search and every sweep, the engine first loads the nominal codes of all 8 DQ and both eyes of each channel (16 transfers a channel) and waits ``SETTLE`` cycles. The transfers go in the order DQ 0 eye 0, DQ 0 eye 1, DQ 1 eye 0 and so on to DQ 7 eye 1.
+The command ``LOAD_NOMINAL`` performs that load alone, with no stream.
 
 Writes continue in every cycle from the start of the stream to its end, through settle times, transfers and count windows alike.
 The stream of a search or a sweep starts when its nominal load starts and ends after its last count window has closed.
@@ -236,7 +236,7 @@ Registers
 
 Byte addresses.
 Fields not listed read 0 and ignore writes.
-The registers other than ``CMD``, ``PAT_DATA`` and ``MAP_DATA`` are in the pclk domain, return to their reset values on ``apb_presetn``, and are unaffected by ``rst_n``.
+``STATUS`` and ``LOCK_OFFSET`` show the state of the ck_f side a few pclk cycles late, so they follow ``rst_n`` and not ``apb_presetn``. The other registers apart from ``CMD``, ``PAT_DATA`` and ``MAP_DATA`` are in the pclk domain, return to their reset values on ``apb_presetn``, and are unaffected by ``rst_n``. A read of ``CMD`` returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +364,8 @@ A command is refused (``apb_pslverr``) in these cases:
 - any command in the reset refusal window below.
 
 An accepted command takes a copy of every setting that it uses (``LATENCY`` to ``PAT_RANGE`` and all ``NOMINAL`` registers) at its start and runs on that copy, so later writes and an ``apb_presetn`` do not change a command in progress.
-``STOP`` ends a search with no lock change, or ends a sweep after the current point's update and the final restore transfer (``STATUS`` bit 5).
-``CLEAR_MAP`` writes zero to every byte of the eye map and takes 256 cycles.
+``STOP`` ends a search with every channel reporting no lock, or ends a sweep after the current point's update and the final restore transfer (``STATUS`` bit 5).
+``CLEAR_MAP`` writes zero to every byte of the eye map and takes 256 cycles, with no stream.
 When a command ends, ``IRQ_STATUS`` bit 0 is set.
 
 Pattern buffer access
@@ -428,15 +428,16 @@ Reset of ``rst_n`` alone
 
 - A running command stops at once, with no restore transfer and no eye-map update. The PHY keeps the codes that it last received, which is why every search and sweep begins with a nominal load.
 - ``phy_wvalid`` falls within 3 ck_f cycles of the fall of ``rst_n``. ``cmd_valid`` and ``sb_valid`` fall on an edge of their own clock, within 3 cycles of that clock. Neither changes at any other time than their own clock edge.
-- ``cmd_clk`` and ``sb_clk`` keep running for 16 ck_f cycles after the fall of ``rst_n``, so that their registers are cleared on their own clock, and then stop low. At power-up, with ``rst_n`` low from the start, they are unknown for at most 24 ck_f cycles and then low. They stop and restart on ck_f edges and never give a pulse shorter than one ck_f period. After the release of ``rst_n``, the first rising edge of both comes on the same ck_f edge.
+- ``cmd_clk`` and ``sb_clk`` keep running for 16 to 20 ck_f cycles after the fall of ``rst_n``, so that their registers are cleared on their own clock, and then stop low. At power-up, with ``rst_n`` low from the start, they are unknown for at most 24 ck_f cycles and then low. They stop and restart on ck_f edges and never give a pulse shorter than one ck_f period. After the release of ``rst_n``, the first rising edge of both comes on the same ck_f edge.
+- At power-up, with ``rst_n`` low from the start, ``phy_wvalid``, ``cmd_valid`` and ``sb_valid`` are low from no later than 24 ck_f cycles on.
 - ``phy_edc`` is ignored. Both SRAM contents are kept. Locks are cleared.
-- The pclk side refuses core register accesses (``apb_pslverr``, no effect) from no later than 3 pclk edges after the fall of ``rst_n`` until 3 pclk edges after its release, and completes an access that was waiting on the core in that window with ``apb_pslverr``. After the window, core accesses work from the first pclk cycle. A request raised before or during the reset never takes effect after it.
+- The pclk side refuses core register accesses (``apb_pslverr``, no effect) from no later than 3 pclk edges after the fall of ``rst_n`` until 3 or 4 pclk edges after its release, and completes an access that was waiting on the core in that window with ``apb_pslverr``. After the window, core accesses work from the first pclk cycle. A request raised before or during the reset never takes effect after it.
 - The pclk registers keep their values.
 
 Reset of ``apb_presetn`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The pclk registers return to their reset values, ``irq`` falls, and a waiting APB access is abandoned.
+- The pclk registers return to their reset values, ``irq`` falls, and a waiting APB access is abandoned. Whether an abandoned ``CMD`` write takes effect is not defined, so software reads ``STATUS`` after such a reset.
 - A running command continues with the settings that it took at its start.
 - An access in the first cycle after release is served normally.
 

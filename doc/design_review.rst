@@ -1,0 +1,118 @@
+Warmouth-WTE design review
+==========================
+
+The plan was reviewed before design work began, by reviewers who had no part in it and worked from the requirements and the plan alone.
+Each finding below is a fault shown on a concrete case, and each is fixed in the plan (the Warmouth-WTE plan and the interface specification).
+Findings R1 to R13 come from that review.
+A to E come from a second review of the plan after the sweep and reset design had changed.
+
+A serious finding gives a wrong result or a failed sign-off, a minor one costs area, time or margin, and a note affects a choice not yet made.
+Tests are runs of the testbench, flow runs are named by stage, and scripts are our own checks.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The sweep sent only the current point's codes. Once DQ 0 eye 0 was done, it stayed on its last codes, so every burst of the channel failed for all later pairs.
+     - serious
+     - Nominal codes for every DQ and eye in the registers (416 bits). The pair that is left is restored before the next point, and the last pair at sweep end.
+     - restore, with a device that fails while any unswept pair is off its nominal codes, checking the later maps and the final sideband state
+   * - R2
+     - ``rst_n`` stopped the dividers while ``cmd_valid`` and ``sb_valid`` reset synchronously, so they kept their last value, unknown at power-up. The first edge after release sent a stale transfer, and an asynchronous divider stop could cut a short pulse.
+     - serious
+     - Dividers stop low on ck_f edges after a 16-cycle run-out, in which the valids are cleared on their own clock. Port gates that change only while the valids are low cover power-up. Both forwarded clocks stay low in reset.
+     - reset_core (valids low, no transfer at the first edges after release, no pulse under one ck_f period), reset four-state run
+   * - R3
+     - An APB write raised just before ``rst_n`` crossed after the release and took effect, although the pclk side had completed it with PSLVERR.
+     - serious
+     - A pclk flag refuses and completes every core access with PSLVERR through the reset window, and the ck_f side acts only on requests raised after its own reset ends. The interface specification gives the window.
+     - reset_core and reset_apb, with a write in flight at the reset edge and an access in the first cycle after each reset
+   * - R4
+     - Chains stitched by placement end at the west edge, where the pclk synchronizers sit, so a chain could end on a first synchronizer stage and fail the crossing check.
+     - serious
+     - The stitch keeps each synchronizer's stages adjacent and in order, and a chain ends only on a last stage.
+     - scan chain check, sign-off run
+   * - R5
+     - Leaves at 350 ps on ck_f and 420 ps on the divided clocks used 70 ps of the 80 ps crossing skew before the 100 ps divider path. A ck_f launch at 350 ps into a ck_q port register at 467 ps was 117 ps apart.
+     - serious
+     - Divided trees built shallower, with crossing leaves aimed within 20 ps of their ck_f partners. 350 ps and 420 ps are ceilings.
+     - skew script on the clock-tree run and the sign-off run
+   * - R6
+     - With the square-die fallback the notch edges lie inside the die, so the ``cmd_*`` pins land on the scheduler's side and the abstract overlaps the scheduler.
+     - serious
+     - The polygon die is proved through grid and global route first. The fallback places ``cmd_*`` on the notch edges explicitly and writes the abstract as an L.
+     - floorplan run, placement run
+   * - R7
+     - Two rows of 84 um eye SRAMs need 168 um in a 128 um arm, and the stack left about 12 um for APB and the crossings.
+     - minor
+     - Row B reaches into the south arm above pattern SRAMs 0 and 1, and APB sits in the east strip of the west arm. If 52% leaves no legal arrangement, the outline grows and the miss is listed.
+     - floorplan run, utilization script
+   * - R8
+     - The cell estimate left out hold padding, and 2,238 macro inputs at several buffers each would add about 11,000 instances.
+     - minor
+     - Padding budgeted apart, SRAM clock pins balanced with their registers, and instances counted after the tree as well as at synthesis.
+     - clock-tree run
+   * - R9
+     - The budget for ck_f into ck_h and ck_q used ck_f's 28 ps, while the timer applies the capturing clock's 57 ps or 113 ps.
+     - minor
+     - Budgets restated with the capturing clock's uncertainty, and a ck_f register beside each divided-clock register.
+     - placement run
+   * - R10
+     - Locking on the lowest offset whose count is full picks the wrong offset on repeating data, where offsets 8 or 16 apart are both full, and locks nothing at a modest error rate.
+     - minor
+     - Search on PRBS. A channel locks only when exactly one offset reaches the threshold, reports no lock or ambiguous otherwise, and a sweep does not start on it.
+     - search_faults (repeating pattern, lossy channel, no return)
+   * - R11
+     - ``L = 0`` reads the register-file address written in the same cycle, and ``L`` from 1 to 63 covers 64 latencies, not 65.
+     - minor
+     - A write of 0 to ``LATENCY`` is refused, and the coverage is stated as 64 cycles.
+     - search_latency, at the smallest and largest latency
+   * - R12
+     - A 12-bit APB address reaches 1,024 words against 10,240 memory words, and without a write mask a 32-bit pattern write would overwrite the other 224 bits of the SRAM word.
+     - minor
+     - Index registers with auto-increment and a data window. Pattern writes staged in a 256-bit register and written once per SRAM word.
+     - memories, writing and reading back the whole pattern buffer and eye map
+   * - R13
+     - At 16 offsets, moving the shared ``L`` for the second pass breaks a channel whose latency straddles a cycle boundary.
+     - note
+     - The second pass moves each channel's base within its own 48-bit window.
+     - search_latency, if ``COMPARE_OFFSETS`` is set to 16
+   * - A
+     - A reset during a sweep leaves a DQ on swept codes. Every burst of that channel then fails, no command sent the nominal codes again, and the channel could never lock again.
+     - serious
+     - Every search and sweep starts with a nominal load of all 16 DQ and eye pairs of each channel and a settle time. ``LOAD_NOMINAL`` runs the load alone.
+     - reset_core
+   * - B
+     - At a change of eye on the same DQ, the restore after the new point's transfer set the DQ's delay back to nominal, because delay is per DQ.
+     - serious
+     - The restore goes before the new point's transfer, and the settle time counts from the last transfer. Delay per DQ and Vref per DQ and eye are stated.
+     - restore
+   * - C
+     - The asynchronous fall of ``rst_n`` reached logic whose clock was running: APB ready and error logic on pclk, and ``cmd_valid`` and ``sb_valid`` against a running ``cmd_clk`` and ``sb_clk``.
+     - serious
+     - The pclk refusal flag passes two pclk flops before use. The valids are cleared on their own clock while the dividers run 16 more ck_f cycles, and then the dividers stop. Port gates that change only while the valids are low cover power-up.
+     - reset_core, reset four-state run
+   * - D
+     - The forwarded clocks had no arrival limit against their data, so ``cmd_*`` and ``sb_*`` could leave far from their clock.
+     - serious
+     - Generated clocks on the ``cmd_clk`` and ``sb_clk`` ports, and the port outputs checked against them in every corner.
+     - placement run, sign-off run
+   * - E
+     - A lock stayed valid after ``LATENCY`` was changed, so a sweep measured at a latency that had never been searched.
+     - minor
+     - The ``L`` of the search is stored with the locks, and ``SWEEP`` is refused when ``LATENCY`` differs.
+     - search_latency
+
+Found sound
+-----------
+
+The first review also recomputed these and found no fault: the data organisation and memory sizes, macro sizes and pin edges against the kit's LEF, the south-edge pin density on M5, the port budgets, EDC to pass/fail in three of the six allowed cycles, the read-modify-write spacing, the crossing bound of one ck_f period, the shift-mode case analysis, and the cell and area arithmetic.
