@@ -1,0 +1,74 @@
+// Command port registers on ck_h, loaded from ck_f holding registers.
+module wte_cmd_port (
+    input        ck_f,
+    input        rst_f,
+    input        h_edge_next,
+    input        port_enable_h,
+
+    // REQUEST SIDE (CK_F)
+    input        cmd_request,        // only while cmd_ready
+    input  [1:0] cmd_request_op,     // 1 start, 2 stop, sent on all four channels
+    output       cmd_ready,
+
+    // PORT SIDE (CK_H)
+    input        ck_h,
+    input        rst_h,
+    output [3:0] cmd_valid,
+    output [7:0] cmd_op
+);
+
+    // CK_F HOLDING REGISTERS
+    reg [3:0] hold_pending;
+    reg [7:0] hold_op;
+
+    // CK_H PORT REGISTERS
+    reg [3:0] port_valid;
+    reg [7:0] port_op;
+
+    assign cmd_ready = ~hold_pending[0] | h_edge_next;
+
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_channel
+
+            always @(posedge ck_f) begin
+                if (rst_f) begin
+                    hold_pending[c] <= 1'b0;
+                end else if (cmd_request) begin
+                    hold_pending[c] <= 1'b1;
+                end else if (h_edge_next) begin
+                    hold_pending[c] <= 1'b0;
+                end
+            end
+
+            always @(posedge ck_f) begin
+                if (cmd_request) begin
+                    hold_op[2*c+1:2*c] <= cmd_request_op;
+                end
+            end
+
+            // Capture on ck_h
+            always @(posedge ck_h) begin
+                if (rst_h) begin
+                    port_valid[c] <= 1'b0;
+                end else begin
+                    port_valid[c] <= hold_pending[c];
+                end
+            end
+
+            always @(posedge ck_h) begin
+                if (rst_h) begin
+                    port_op[2*c+1:2*c] <= 2'd0;
+                end else if (hold_pending[c]) begin
+                    port_op[2*c+1:2*c] <= hold_op[2*c+1:2*c];
+                end
+            end
+
+        end
+    endgenerate
+
+    // PORTS
+    assign cmd_valid = port_valid & {4{port_enable_h}};
+    assign cmd_op = port_op;
+
+endmodule

@@ -1,0 +1,104 @@
+// Sideband port registers on ck_q, loaded from ck_f holding registers.
+module wte_sideband (
+    input         ck_f,
+    input         rst_f,
+    input         q_edge_next,
+    input         port_enable_q,
+
+    // REQUEST SIDE (CK_F)
+    input         sb_request,        // only while sb_ready
+    input  [11:0] sb_request_dq,
+    input  [3:0]  sb_request_eye,
+    input  [19:0] sb_request_delay,
+    input  [15:0] sb_request_vref,
+    output        sb_ready,
+    output        sb_accepted,       // in the ck_f cycle that ends on the capturing ck_q edge
+
+    // PORT SIDE (CK_Q)
+    input         ck_q,
+    input         rst_q,
+    output [3:0]  sb_valid,
+    output [11:0] sb_dq,
+    output [3:0]  sb_eye,
+    output [19:0] sb_delay,
+    output [15:0] sb_vref
+);
+
+    // CK_F HOLDING REGISTERS
+    reg [3:0]  hold_pending;
+    reg [11:0] hold_dq;
+    reg [3:0]  hold_eye;
+    reg [19:0] hold_delay;
+    reg [15:0] hold_vref;
+
+    // CK_Q PORT REGISTERS
+    reg [3:0]  port_valid;
+    reg [11:0] port_dq;
+    reg [3:0]  port_eye;
+    reg [19:0] port_delay;
+    reg [15:0] port_vref;
+
+    // A request is taken in the cycle that the held one is captured, to allow a transfer
+    // in every ck_q cycle.
+    assign sb_ready = ~hold_pending[0] | q_edge_next;
+    assign sb_accepted = hold_pending[0] & q_edge_next;
+
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_channel
+
+            // Place the holding registers of a channel beside its port registers. Every ck_f
+            // to ck_q path is then a short one-period path with no exception.
+            always @(posedge ck_f) begin
+                if (rst_f) begin
+                    hold_pending[c] <= 1'b0;
+                end else if (sb_request) begin
+                    hold_pending[c] <= 1'b1;
+                end else if (q_edge_next) begin
+                    hold_pending[c] <= 1'b0;
+                end
+            end
+
+            always @(posedge ck_f) begin
+                if (sb_request) begin
+                    hold_dq[3*c+2:3*c] <= sb_request_dq[3*c+2:3*c];
+                    hold_eye[c] <= sb_request_eye[c];
+                    hold_delay[5*c+4:5*c] <= sb_request_delay[5*c+4:5*c];
+                    hold_vref[4*c+3:4*c] <= sb_request_vref[4*c+3:4*c];
+                end
+            end
+
+            // hold_pending falls on the capturing edge, which limits a transfer to one ck_q edge.
+            always @(posedge ck_q) begin
+                if (rst_q) begin
+                    port_valid[c] <= 1'b0;
+                end else begin
+                    port_valid[c] <= hold_pending[c];
+                end
+            end
+
+            always @(posedge ck_q) begin
+                if (rst_q) begin
+                    port_dq[3*c+2:3*c] <= 3'd0;
+                    port_eye[c] <= 1'b0;
+                    port_delay[5*c+4:5*c] <= 5'd0;
+                    port_vref[4*c+3:4*c] <= 4'd0;
+                end else if (hold_pending[c]) begin
+                    port_dq[3*c+2:3*c] <= hold_dq[3*c+2:3*c];
+                    port_eye[c] <= hold_eye[c];
+                    port_delay[5*c+4:5*c] <= hold_delay[5*c+4:5*c];
+                    port_vref[4*c+3:4*c] <= hold_vref[4*c+3:4*c];
+                end
+            end
+
+        end
+    endgenerate
+
+    // PORTS
+    assign sb_valid = port_valid & {4{port_enable_q}};
+    assign sb_dq = port_dq;
+    assign sb_eye = port_eye;
+    assign sb_delay = port_delay;
+    assign sb_vref = port_vref;
+
+endmodule

@@ -1,0 +1,20 @@
+// Two-flop synchronizer for control bits from another clock domain.
+module wte_sync #(
+    parameter WIDTH = 1
+) (
+    input              clk,
+    input  [WIDTH-1:0] data_in,
+    output [WIDTH-1:0] data_out
+);
+
+    reg [WIDTH-1:0] stage_1;
+    reg [WIDTH-1:0] stage_2;
+
+    always @(posedge clk) begin
+        stage_1 <= data_in;
+        stage_2 <= stage_1;
+    end
+
+    assign data_out = stage_2;
+
+endmodule
