@@ -65,7 +65,7 @@ The search runs on PRBS data in normal use; a pattern that repeats within 64 cyc
 
 ``COMPARE_OFFSETS`` (read in ``ID``) is the number of offsets compared at once.
 At 32 a search takes one pass.
-At 16 it takes two passes of ``SEARCH_CYCLES`` each, offsets 0 to 15 and then 16 to 31, and the lock rule is applied to all 32 counts. The second pass starts in the cycle after the first ends.
+Below 32 it takes two passes of ``SEARCH_CYCLES`` each, offsets 0 to ``COMPARE_OFFSETS - 1`` and then ``COMPARE_OFFSETS`` to 31, and the lock rule is applied to all 32 counts. The second pass starts in the cycle after the first ends.
 
 Each search records the ``L`` that it ran with beside the locks.
 Locks are cleared when a new search starts and by ``rst_n``.

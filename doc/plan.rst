@@ -152,9 +152,9 @@ A channel locks only when exactly one offset reaches ``SEARCH_THRESHOLD``, and o
 A data pattern that repeats within the window makes several offsets match, which the rule reports as ambiguous rather than choosing one.
 
 ``COMPARE_OFFSETS`` is 32 in the plan and may be set from 16 to 32 after the first synthesis.
-At 16 the search takes two passes, offsets 0 to 15 and then 16 to 31.
+Below 32 the search takes two passes, offsets 0 to ``COMPARE_OFFSETS - 1`` and then the rest up to 31.
 The second pass moves each channel's base within its own 48-bit window and leaves ``L`` alone, because moving the shared ``L`` would lose a channel whose latency straddles a cycle boundary.
-The sweep itself is the same at 16 and 32.
+The sweep itself is the same at every value.
 
 Each search stores the ``L`` that it ran with beside the locks, and ``SWEEP`` is refused when ``LATENCY`` no longer equals it.
 With the default settings a search takes 64 cycles of nominal load, 16 of settle, ``L + 8`` until the first counted EDC cycle and 256 counted cycles, about 344 + ``L`` cycles (planned).

@@ -177,7 +177,7 @@ class LockTest(unittest.TestCase):
         self.assertEqual(wte.lock_rule(counts, 240), (wte.LOCK_LOCKED, 9))
 
     def test_search_offsets(self):
-        for offsets in (32, 16):
+        for offsets in (32, 24, 16):
             settings = quick_search(latency=5, compare_offsets=offsets)
             delays = [wte.return_latency(5, offset) for offset in (0, 7, 16, 31)]
             result = wte.run_search(settings, delays)

@@ -311,7 +311,7 @@ def run_search(settings, delays, patterns=None, first_cycle=None, received=None)
     if first_cycle is None:
         first_cycle = nominal_load_cycles(settings)
     passes = 1 if settings.compare_offsets == OFFSETS else 2
-    width = OFFSETS // passes
+    width = settings.compare_offsets
     start = first_cycle + latency + 8
     end = start + passes * settings.search_cycles
 
@@ -322,7 +322,7 @@ def run_search(settings, delays, patterns=None, first_cycle=None, received=None)
 
     counts = [[0] * OFFSETS for _ in range(CHANNELS)]
     for pass_index in range(passes):
-        offsets = range(pass_index * width, (pass_index + 1) * width)
+        offsets = range(pass_index * width, min((pass_index + 1) * width, OFFSETS))
         first = start + pass_index * settings.search_cycles
         for cycle in range(first, first + settings.search_cycles):
             for c in range(CHANNELS):

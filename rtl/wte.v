@@ -1,6 +1,6 @@
 // GDDR7 write-training engine, top level.
 module wte #(
-    parameter COMPARE_OFFSETS = 32
+    parameter COMPARE_OFFSETS = 24
 ) (
     // CLOCKS AND RESETS
     input           ck_f,

@@ -1,6 +1,6 @@
 // Window compare lane of one channel: EDC capture, latency search and burst judgement.
 module wte_window_compare #(
-    parameter COMPARE_OFFSETS = 32           // 16 or 32
+    parameter COMPARE_OFFSETS = 32           // 16 to 32
 ) (
     input             clk,
     input             rst_f,
@@ -20,7 +20,8 @@ module wte_window_compare #(
     output reg        count_done
 );
 
-    localparam PASSES = (COMPARE_OFFSETS == 16) ? 2 : 1;
+    localparam PASSES = (COMPARE_OFFSETS < 32) ? 2 : 1;
+    localparam SECOND_OFFSETS = 32 - COMPARE_OFFSETS;   // offsets left for the second pass
 
     localparam [1:0] LOCK_NONE      = 2'd0;
     localparam [1:0] LOCK_LOCKED    = 2'd1;
@@ -67,7 +68,7 @@ module wte_window_compare #(
     reg  [6:0]  search_delay;
     reg         compare_active;
     reg         compare_first;
-    reg         compare_pass;                // second pass, base moved to 16
+    reg         compare_pass;                // second pass, base moved to COMPARE_OFFSETS
     reg  [15:0] compare_remaining;
     reg         count_active;
     reg         count_first;
@@ -157,15 +158,14 @@ module wte_window_compare #(
 
     genvar i;
     generate
-        if (PASSES == 1) begin : g_single_pass
-            for (i = 0; i < COMPARE_OFFSETS; i = i + 1) begin : g_offset
-                assign match_next[i] = (edc_0 == expected_window[32 - i +: 16]);
-            end
-        end else begin : g_two_pass
-            wire [31:1] compare_window = compare_pass ? expected_window[31:1] : expected_window[47:17];
+        // Below 32 offsets, the lower lanes take offsets COMPARE_OFFSETS and up in the second pass
+        for (i = 0; i < COMPARE_OFFSETS; i = i + 1) begin : g_offset
+            if (i < SECOND_OFFSETS) begin : g_two_pass
+                wire [15:0] expected_slice = compare_pass ? expected_window[32 - COMPARE_OFFSETS - i +: 16] : expected_window[32 - i +: 16];
 
-            for (i = 0; i < COMPARE_OFFSETS; i = i + 1) begin : g_offset
-                assign match_next[i] = (edc_0 == compare_window[16 - i +: 16]);
+                assign match_next[i] = (edc_0 == expected_slice);
+            end else begin : g_one_pass
+                assign match_next[i] = (edc_0 == expected_window[32 - i +: 16]);
             end
         end
 
@@ -193,9 +193,9 @@ module wte_window_compare #(
         end else begin : g_capture_two
             always @(posedge clk) begin
                 if (capture & !capture_pass)
-                    above[15:0] <= above_next;
+                    above[COMPARE_OFFSETS-1:0] <= above_next;
                 if (capture & capture_pass)
-                    above[31:16] <= above_next;
+                    above[31:COMPARE_OFFSETS] <= above_next[SECOND_OFFSETS-1:0];
             end
         end
     endgenerate
