@@ -51,13 +51,23 @@
   "bench": {
     "top": "wte_tb",
     "files": [
+      "tb/wte_device.sv",
+      "tb/wte_port_check.sv",
       "tb/wte_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=restore",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=search_latency",
+      "+test=search_faults",
+      "+test=collisions +pclk_ns=3.1",
+      "+test=memories +pclk_ns=2.3",
+      "+test=misc"
     ],
     "timescale": "1ns/1ps"
   },

@@ -18,6 +18,7 @@ module wte_cmd_port (
 );
 
     // CK_F HOLDING REGISTERS
+    reg       h_edge_last;       // the cycle after a ck_h edge
     reg [3:0] hold_pending;
     reg [7:0] hold_op;
 
@@ -25,7 +26,17 @@ module wte_cmd_port (
     reg [3:0] port_valid;
     reg [7:0] port_op;
 
-    assign cmd_ready = ~hold_pending[0] | h_edge_next;
+    // The holding registers never change on a ck_h edge, so the capture does not depend on
+    // hold fixing or, in zero-delay simulation, on event order.
+    assign cmd_ready = (~hold_pending[0] | h_edge_last) & ~h_edge_next;
+
+    always @(posedge ck_f) begin
+        if (rst_f) begin
+            h_edge_last <= 1'b0;
+        end else begin
+            h_edge_last <= h_edge_next;
+        end
+    end
 
     genvar c;
     generate
@@ -36,7 +47,7 @@ module wte_cmd_port (
                     hold_pending[c] <= 1'b0;
                 end else if (cmd_request) begin
                     hold_pending[c] <= 1'b1;
-                end else if (h_edge_next) begin
+                end else if (h_edge_last) begin
                     hold_pending[c] <= 1'b0;
                 end
             end

@@ -25,6 +25,7 @@ module wte_sideband (
 );
 
     // CK_F HOLDING REGISTERS
+    reg        q_edge_last;      // the cycle after a ck_q edge
     reg [3:0]  hold_pending;
     reg [11:0] hold_dq;
     reg [3:0]  hold_eye;
@@ -38,10 +39,19 @@ module wte_sideband (
     reg [19:0] port_delay;
     reg [15:0] port_vref;
 
-    // A request is taken in the cycle that the held one is captured, to allow a transfer
-    // in every ck_q cycle.
-    assign sb_ready = ~hold_pending[0] | q_edge_next;
+    // The holding registers never change on a ck_q edge, so the capture does not depend on
+    // hold fixing or, in zero-delay simulation, on event order. A request is taken in the cycle
+    // after the held one is captured, which still allows a transfer in every ck_q cycle.
+    assign sb_ready = (~hold_pending[0] | q_edge_last) & ~q_edge_next;
     assign sb_accepted = hold_pending[0] & q_edge_next;
+
+    always @(posedge ck_f) begin
+        if (rst_f) begin
+            q_edge_last <= 1'b0;
+        end else begin
+            q_edge_last <= q_edge_next;
+        end
+    end
 
     genvar c;
     generate
@@ -54,7 +64,7 @@ module wte_sideband (
                     hold_pending[c] <= 1'b0;
                 end else if (sb_request) begin
                     hold_pending[c] <= 1'b1;
-                end else if (q_edge_next) begin
+                end else if (q_edge_last) begin
                     hold_pending[c] <= 1'b0;
                 end
             end
@@ -68,7 +78,8 @@ module wte_sideband (
                 end
             end
 
-            // hold_pending falls on the capturing edge, which limits a transfer to one ck_q edge.
+            // hold_pending falls one ck_f cycle after the capturing edge, which limits a transfer
+            // to one ck_q edge.
             always @(posedge ck_q) begin
                 if (rst_q) begin
                     port_valid[c] <= 1'b0;

@@ -515,11 +515,22 @@ module wte_sweep_sequencer (
     endgenerate
 
     // COMMAND PORT REQUEST
-    // Send the start with the first stream cycle and the stop STOP_DELAY + 1 cycles after
-    // the last. The start needs no ready check because a command ends only after its stop
-    // transfer has been captured.
-    assign cmd_request = stream_start | ((state == STOP_SEND) & cmd_ready);
-    assign cmd_request_op = stream_start ? 2'd1 : 2'd2;
+    // Send the start with the first stream cycle, or one cycle later when the port takes no
+    // request in that cycle, and the stop STOP_DELAY + 1 cycles after the last.
+    reg  start_waiting;
+
+    wire start_wanted = stream_start | start_waiting;
+
+    always @(posedge clk) begin
+        if (rst_f) begin
+            start_waiting <= 1'b0;
+        end else begin
+            start_waiting <= start_wanted & !cmd_ready;
+        end
+    end
+
+    assign cmd_request = (start_wanted | (state == STOP_SEND)) & cmd_ready;
+    assign cmd_request_op = start_wanted ? 2'd1 : 2'd2;
 
     // ACCUMULATOR UPDATE
     assign update_eye = point_eye;

@@ -76,10 +76,11 @@ module wte_write_lane #(
     end
 
     // PHY PORT REGISTERS
-    // The gate keeps phy_wdata on its last stream value between streams
+    // The gate keeps phy_wdata on its last stream value between streams. It also closes on rst_f,
+    // so that the word does not move in the cycle in which a reset drops phy_wvalid.
     wte_clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (write_valid),
+        .enable    (write_valid & !rst_f),
         .test_mode (test_mode),
         .gated_clk (port_clk)
     );

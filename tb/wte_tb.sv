@@ -1,0 +1,1983 @@
+module wte_tb;
+
+  // REGISTER MAP
+  localparam bit [11:0] ADDR_ID               = 12'h000;
+  localparam bit [11:0] ADDR_CMD              = 12'h004;
+  localparam bit [11:0] ADDR_STATUS           = 12'h008;
+  localparam bit [11:0] ADDR_LOCK_OFFSET      = 12'h00C;
+  localparam bit [11:0] ADDR_LATENCY          = 12'h010;
+  localparam bit [11:0] ADDR_SEARCH_CYCLES    = 12'h014;
+  localparam bit [11:0] ADDR_SEARCH_THRESHOLD = 12'h018;
+  localparam bit [11:0] ADDR_SETTLE           = 12'h01C;
+  localparam bit [11:0] ADDR_DWELL            = 12'h020;
+  localparam bit [11:0] ADDR_SWEEP_RANGE      = 12'h024;
+  localparam bit [11:0] ADDR_SOURCE           = 12'h028;
+  localparam bit [11:0] ADDR_PRBS_SEED        = 12'h02C;
+  localparam bit [11:0] ADDR_PAT_RANGE        = 12'h030;
+  localparam bit [11:0] ADDR_IRQ_STATUS       = 12'h034;
+  localparam bit [11:0] ADDR_IRQ_ENABLE       = 12'h038;
+  localparam bit [11:0] ADDR_PAT_INDEX        = 12'h040;
+  localparam bit [11:0] ADDR_PAT_DATA         = 12'h044;
+  localparam bit [11:0] ADDR_MAP_INDEX        = 12'h048;
+  localparam bit [11:0] ADDR_MAP_DATA         = 12'h04C;
+  localparam bit [11:0] ADDR_NOMINAL          = 12'h080;
+
+  localparam int CMD_LOAD_NOMINAL = 1;
+  localparam int CMD_SEARCH       = 2;
+  localparam int CMD_SWEEP        = 3;
+  localparam int CMD_STOP         = 4;
+  localparam int CMD_CLEAR_MAP    = 5;
+
+  localparam bit [31:0] DEFAULT_SWEEP_RANGE = 32'h03C3_E0B8;
+  localparam bit [31:0] DEFAULT_NOMINAL     = 32'h0088_0010;
+
+  localparam int LOCK_NONE      = 0;
+  localparam int LOCK_LOCKED    = 1;
+  localparam int LOCK_AMBIGUOUS = 2;
+
+  // RUN OPTIONS
+  string       test_name;
+  real         period_ns;
+  real         pclk_ns;
+  longint      ck_f_high_ps;
+  longint      ck_f_low_ps;
+  longint      pclk_high_ps;
+  longint      pclk_low_ps;
+  longint      pclk_fall_ps;
+  real         ps_per_unit;
+  longint      checks;
+
+  // PORTS
+  logic          ck_f;
+  logic          rst_n;
+  wire  [1023:0] phy_wdata;
+  wire  [3:0]    phy_wvalid;
+  wire  [63:0]   phy_edc;
+  wire           sb_clk;
+  wire  [3:0]    sb_valid;
+  wire  [11:0]   sb_dq;
+  wire  [3:0]    sb_eye;
+  wire  [19:0]   sb_delay;
+  wire  [15:0]   sb_vref;
+  wire           cmd_clk;
+  wire  [3:0]    cmd_valid;
+  wire  [7:0]    cmd_op;
+  logic          pclk;
+  logic          apb_presetn;
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [11:0]   apb_paddr;
+  logic [31:0]   apb_pwdata;
+  wire  [31:0]   apb_prdata;
+  wire           apb_pready;
+  wire           apb_pslverr;
+  wire           irq;
+  logic          test_mode;
+  logic          scan_en;
+  logic [15:0]   scan_in;
+  wire  [15:0]   scan_out;
+
+  wte dut (
+    .ck_f        (ck_f),
+    .rst_n       (rst_n),
+    .phy_wdata   (phy_wdata),
+    .phy_wvalid  (phy_wvalid),
+    .phy_edc     (phy_edc),
+    .sb_clk      (sb_clk),
+    .sb_valid    (sb_valid),
+    .sb_dq       (sb_dq),
+    .sb_eye      (sb_eye),
+    .sb_delay    (sb_delay),
+    .sb_vref     (sb_vref),
+    .cmd_clk     (cmd_clk),
+    .cmd_valid   (cmd_valid),
+    .cmd_op      (cmd_op),
+    .pclk        (pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .irq         (irq),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  wte_device u_device (
+    .ck_f       (ck_f),
+    .phy_wdata  (phy_wdata),
+    .phy_wvalid (phy_wvalid),
+    .phy_edc    (phy_edc),
+    .sb_clk     (sb_clk),
+    .sb_valid   (sb_valid),
+    .sb_dq      (sb_dq),
+    .sb_eye     (sb_eye),
+    .sb_delay   (sb_delay),
+    .sb_vref    (sb_vref)
+  );
+
+  wte_port_check u_port_check (
+    .ck_f       (ck_f),
+    .rst_n      (rst_n),
+    .phy_wvalid (phy_wvalid),
+    .cmd_clk    (cmd_clk),
+    .cmd_valid  (cmd_valid),
+    .cmd_op     (cmd_op),
+    .sb_clk     (sb_clk),
+    .sb_valid   (sb_valid)
+  );
+
+  // REGISTER MIRROR
+  bit [31:0]   reg_latency;
+  bit [31:0]   reg_search_cycles;
+  bit [31:0]   reg_search_threshold;
+  bit [31:0]   reg_settle;
+  bit [31:0]   reg_dwell;
+  bit [31:0]   reg_sweep_range;
+  bit [31:0]   reg_source;
+  bit [31:0]   reg_prbs_seed;
+  bit [31:0]   reg_pat_range;
+  bit [31:0]   reg_irq_status;
+  bit [31:0]   reg_irq_enable;
+  bit [31:0]   reg_pat_index;
+  bit [31:0]   reg_map_index;
+  bit [31:0]   reg_nominal [32];
+
+  // Settings copied by the running command
+  bit [31:0]   run_latency;
+  bit [31:0]   run_dwell;
+  bit [31:0]   run_sweep_range;
+  bit [31:0]   run_source;
+  bit [31:0]   run_prbs_seed;
+  bit [31:0]   run_pat_range;
+  bit [31:0]   run_nominal [32];
+
+  // PATTERN BUFFER AND EYE MAP MODELS
+  bit [31:0]   pattern_word [64][32];
+  bit          pattern_known [64];
+  bit [31:0]   pattern_staging [8];
+  bit [31:0]   map_staging [4];
+  int unsigned map_value [32768];
+  int unsigned map_previous [32768];
+  int unsigned map_addition [32768];
+  bit          map_pending [32768];
+  longint      map_done_ps [32768];
+  int          map_reads_racing;                 // reads that met an update
+
+  // COMMAND TRACKING
+  typedef struct packed {
+    bit [2:0] dq;
+    bit       eye;
+    bit [3:0] vref;
+    bit [4:0] delay;
+  } point_t;
+
+  typedef struct packed {
+    bit        restore;
+    bit [15:0] point;
+  } step_t;
+
+  point_t      sweep_points [$];
+  step_t       sweep_steps [$];
+  int          command_code;
+  bit          command_stop_requested;
+  int          load_expected;
+  int          load_count [4];
+  int          step_index [4];
+  int          open_point [4];
+  bit          final_seen [4];
+  bit          sweep_stopped;
+  int          points_seen [4];
+  longint      stream_rises_at_issue;
+
+  // STREAM TRACKING
+  longint      ck_f_cycles;
+  bit          stream_active;
+  longint      stream_cycle;
+  longint      stream_rises;
+  longint      stream_last_length;
+  longint      stream_end_cycle;
+  bit          data_check_on;
+  bit [14:0]   prbs_history [32];
+  bit [1023:0] last_wdata;
+  bit          wdata_known;
+  longint      measure_first;
+  longint      measure_last;
+  longint      measure_bursts;
+
+  bit [31:0]   random_state;
+  bit          trace;
+  int          late_failures;
+
+  // UTILITIES
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s: %s", test_name, message);
+    $fatal(1, "%s", message);
+  endfunction
+
+  // Prints the first failure and lets the run go on, so that the checks after it still run
+  function automatic void fail_later(input string message);
+    if (late_failures == 0)
+      $display("BENCH FAIL %s: %s", test_name, message);
+    late_failures++;
+  endfunction
+
+  function automatic void note_check();
+    checks++;
+  endfunction
+
+  function automatic longint now_ps();
+    real t;
+    t = $realtime;
+    return longint'(t * ps_per_unit);
+  endfunction
+
+  function automatic bit [31:0] bench_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(bench_random() % (high - low + 1));
+  endfunction
+
+  function automatic bit [31:0] pack_range(input int dq_first, input int dq_last, input int eye_first, input int eye_last,
+                                           input int delay_first, input int delay_last, input int vref_first, input int vref_last);
+    return dq_first | (dq_last << 3) | (eye_first << 6) | (eye_last << 7) | (delay_first << 8) | (delay_last << 13)
+           | (vref_first << 18) | (vref_last << 22);
+  endfunction
+
+  function automatic int nominal_delay(input bit [31:0] nominal);
+    return int'(nominal[4:0]);
+  endfunction
+
+  function automatic int nominal_vref(input bit [31:0] nominal, input int eye);
+    return eye ? int'(nominal[23:20]) : int'(nominal[19:16]);
+  endfunction
+
+  function automatic int map_position(input int sram, input int word, input int vref);
+    return sram*4096 + word*16 + vref;
+  endfunction
+
+  function automatic int saturate(input int unsigned value);
+    return value > 255 ? 255 : int'(value);
+  endfunction
+
+  task automatic wait_ck_f(input int cycles);
+    repeat (cycles) @(posedge ck_f);
+  endtask
+
+  task automatic wait_pclk(input int cycles);
+    repeat (cycles) @(posedge pclk);
+  endtask
+
+  // CLOCKS
+  initial begin
+    ck_f = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    ck_f_high_ps = longint'(period_ns * 1000.0) / 2;
+    ck_f_low_ps = longint'(period_ns * 1000.0) - ck_f_high_ps;
+    forever begin
+      #(ck_f_low_ps * 1ps);
+      ck_f = 1'b1;
+      #(ck_f_high_ps * 1ps);
+      ck_f = 1'b0;
+    end
+  end
+
+  // The pclk phase is offset so that its edges do not line up with ck_f
+  initial begin
+    pclk = 1'b0;
+    pclk_fall_ps = 0;
+    if (!$value$plusargs("pclk_ns=%f", pclk_ns))
+      pclk_ns = 10.0;
+    pclk_high_ps = longint'(pclk_ns * 1000.0) / 2;
+    pclk_low_ps = longint'(pclk_ns * 1000.0) - pclk_high_ps;
+    #(1333ps);
+    forever begin
+      #(pclk_low_ps * 1ps);
+      pclk = 1'b1;
+      #(pclk_high_ps * 1ps);
+      pclk_fall_ps = now_ps();
+      pclk = 1'b0;
+    end
+  end
+
+  // MIRROR UPDATES
+  function automatic void mirror_write(input bit [11:0] address, input bit [31:0] data);
+    int slice;
+    int pattern;
+    case (address)
+      ADDR_LATENCY:          reg_latency = data & 32'h3F;
+      ADDR_SEARCH_CYCLES:    reg_search_cycles = data & 32'hFFFF;
+      ADDR_SEARCH_THRESHOLD: reg_search_threshold = data & 32'hFFFF;
+      ADDR_SETTLE:           reg_settle = data & 32'hFF;
+      ADDR_DWELL:            reg_dwell = data & 32'hFFFF;
+      ADDR_SWEEP_RANGE:      reg_sweep_range = data & 32'h03FF_FFFF;
+      ADDR_SOURCE:           reg_source = data;
+      ADDR_PRBS_SEED:        reg_prbs_seed = data & 32'h1FF;
+      ADDR_PAT_RANGE:        reg_pat_range = data & 32'h3F3F;
+      ADDR_IRQ_STATUS:       reg_irq_status = reg_irq_status & ~(data & 32'h1);
+      ADDR_IRQ_ENABLE:       reg_irq_enable = data & 32'h1;
+      ADDR_PAT_INDEX:        reg_pat_index = data & 32'h7FF;
+      ADDR_MAP_INDEX:        reg_map_index = data & 32'h1FFF;
+      ADDR_PAT_DATA: begin
+        pattern_staging[reg_pat_index[2:0]] = data;
+        if (reg_pat_index[2:0] == 3'd7) begin
+          pattern = int'(reg_pat_index[10:5]);
+          for (int s = 0; s < 8; s++)
+            pattern_word[pattern][8*reg_pat_index[4:3] + s] = pattern_staging[s];
+          pattern_known[pattern] = 1;
+        end
+        reg_pat_index = (reg_pat_index + 1) & 32'h7FF;
+      end
+      ADDR_MAP_DATA: begin
+        slice = int'(reg_map_index[1:0]);
+        map_staging[slice] = data;
+        if (slice == 3)
+          for (int s = 0; s < 4; s++)
+            for (int b = 0; b < 4; b++) begin
+              map_value[map_position(reg_map_index[12:10], reg_map_index[9:2], 4*s + b)] = map_staging[s][8*b +: 8];
+              map_pending[map_position(reg_map_index[12:10], reg_map_index[9:2], 4*s + b)] = 0;
+              map_done_ps[map_position(reg_map_index[12:10], reg_map_index[9:2], 4*s + b)] = 0;
+            end
+        reg_map_index = (reg_map_index + 1) & 32'h1FFF;
+      end
+      default: begin
+        if (address >= ADDR_NOMINAL && address < ADDR_NOMINAL + 128)
+          reg_nominal[(address - ADDR_NOMINAL) >> 2] = data & 32'h00FF_001F;
+      end
+    endcase
+  endfunction
+
+  function automatic void mirror_defaults();
+    reg_latency = 1;
+    reg_search_cycles = 256;
+    reg_search_threshold = 240;
+    reg_settle = 16;
+    reg_dwell = 64;
+    reg_sweep_range = DEFAULT_SWEEP_RANGE;
+    reg_source = 0;
+    reg_prbs_seed = 32'h1A5;
+    reg_pat_range = 0;
+    reg_irq_status = 0;
+    reg_irq_enable = 0;
+    reg_pat_index = 0;
+    reg_map_index = 0;
+    for (int dq = 0; dq < 32; dq++)
+      reg_nominal[dq] = DEFAULT_NOMINAL;
+  endfunction
+
+  // APB MASTER
+  // One process owns the bus and performs every check of an access, so that
+  // the access sequence is built once rather than at every call.
+  localparam int OP_RAW_WRITE     = 0;
+  localparam int OP_RAW_READ      = 1;
+  localparam int OP_WRITE         = 2;
+  localparam int OP_WRITE_REFUSED = 3;
+  localparam int OP_READ          = 4;
+  localparam int OP_READ_REFUSED  = 5;
+  localparam int OP_READ_EXPECT   = 6;
+  localparam int OP_READ_ERROR    = 7;
+  localparam int OP_MAP_READ      = 8;
+
+  bit          apb_busy = 0;
+  int          apb_kind;
+  bit [11:0]   apb_address;
+  bit [31:0]   apb_data;
+  string       apb_name;
+  bit [31:0]   apb_result;
+  bit          apb_result_error;
+  bit          apb_result_abandoned;
+
+  // Inputs are driven on the falling edge of pclk and sampled by the DUT on the rising edge
+  initial begin
+    bit        write;
+    bit [12:0] map_index;
+    longint    start;
+    int        waits;
+
+    apb_kind = 0;
+    apb_address = '0;
+    apb_data = '0;
+    apb_result = '0;
+    apb_result_error = 0;
+    apb_result_abandoned = 0;
+    forever begin
+      wait (apb_busy);
+      write = apb_kind == OP_RAW_WRITE || apb_kind == OP_WRITE || apb_kind == OP_WRITE_REFUSED;
+      map_index = reg_map_index[12:0];
+      start = now_ps();
+      if (pclk !== 1'b0 || now_ps() - pclk_fall_ps > pclk_low_ps - 200)
+        @(negedge pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = apb_address;
+      if (write)
+        apb_pwdata = apb_data;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      waits = 0;
+      apb_result_abandoned = 0;
+      forever begin
+        @(posedge pclk);
+        if (!apb_presetn) begin
+          apb_result_abandoned = 1;
+          break;
+        end
+        if (apb_pready)
+          break;
+        waits++;
+        if (waits > 5000)
+          fail($sformatf("APB access to %h never completed", apb_address));
+      end
+      apb_result = apb_prdata;
+      apb_result_error = apb_pslverr;
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+
+      case (apb_kind)
+        OP_WRITE: begin
+          if (apb_result_abandoned || apb_result_error)
+            fail($sformatf("write of %h to %h %s completed with PSLVERR", apb_data, apb_address, apb_name));
+          mirror_write(apb_address, apb_data);
+          checks++;
+        end
+        OP_WRITE_REFUSED: begin
+          if (apb_result_abandoned || !apb_result_error)
+            fail($sformatf("write of %h to %h (%s) was not refused with PSLVERR", apb_data, apb_address, apb_name));
+          checks++;
+        end
+        OP_READ, OP_READ_EXPECT, OP_MAP_READ: begin
+          if (apb_result_abandoned || apb_result_error)
+            fail($sformatf("read of %h completed with PSLVERR", apb_address));
+          if (apb_address == ADDR_PAT_DATA)
+            reg_pat_index = (reg_pat_index + 1) & 32'h7FF;
+          if (apb_address == ADDR_MAP_DATA)
+            reg_map_index = (reg_map_index + 1) & 32'h1FFF;
+          if (apb_kind == OP_READ_EXPECT && apb_result != apb_data)
+            fail($sformatf("%s reads %h, expected %h", apb_name, apb_result, apb_data));
+          if (apb_kind == OP_MAP_READ)
+            check_map_slice(map_index, apb_result, start);
+          checks++;
+        end
+        OP_READ_REFUSED: begin
+          if (apb_result_abandoned || !apb_result_error)
+            fail($sformatf("read of %h (%s) was not refused with PSLVERR", apb_address, apb_name));
+          if (apb_result != 0)
+            fail($sformatf("refused read of %h (%s) returned %h, not 0", apb_address, apb_name, apb_result));
+          checks++;
+        end
+        OP_READ_ERROR: begin
+          if (!apb_result_error)
+            fail($sformatf("read of %h (%s) completed without PSLVERR", apb_address, apb_name));
+          checks++;
+        end
+        default: ;
+      endcase
+      apb_busy = 0;
+    end
+  end
+
+  task automatic apb_operation(input int kind, input bit [11:0] address, input bit [31:0] data, input string name,
+                               output bit [31:0] result);
+    apb_kind = kind;
+    apb_address = address;
+    apb_data = data;
+    apb_name = name;
+    apb_busy = 1;
+    wait (!apb_busy);
+    result = apb_result;
+  endtask
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit error, output bit abandoned);
+    apb_operation(write ? OP_RAW_WRITE : OP_RAW_READ, address, data, "", read_data);
+    error = apb_result_error;
+    abandoned = apb_result_abandoned;
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    apb_operation(OP_WRITE, address, data, "", unused);
+  endtask
+
+  task automatic reg_write_refused(input bit [11:0] address, input bit [31:0] data, input string reason);
+    bit [31:0] unused;
+    apb_operation(OP_WRITE_REFUSED, address, data, reason, unused);
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] data);
+    apb_operation(OP_READ, address, 32'h0, "", data);
+  endtask
+
+  task automatic reg_read_refused(input bit [11:0] address, input string reason);
+    bit [31:0] unused;
+    apb_operation(OP_READ_REFUSED, address, 32'h0, reason, unused);
+  endtask
+
+  task automatic reg_expect(input bit [11:0] address, input bit [31:0] expected, input string name);
+    bit [31:0] unused;
+    apb_operation(OP_READ_EXPECT, address, expected, name, unused);
+  endtask
+
+  task automatic apb_expect_read_error(input bit [11:0] address);
+    bit [31:0] unused;
+    apb_operation(OP_READ_ERROR, address, 32'h0, "unmapped address", unused);
+  endtask
+
+  task automatic read_map_slice(output bit [31:0] data);
+    apb_operation(OP_MAP_READ, ADDR_MAP_DATA, 32'h0, "", data);
+  endtask
+
+  task automatic do_check_registers(input string when);
+    reg_expect(ADDR_LATENCY, reg_latency, {"LATENCY ", when});
+    reg_expect(ADDR_SEARCH_CYCLES, reg_search_cycles, {"SEARCH_CYCLES ", when});
+    reg_expect(ADDR_SEARCH_THRESHOLD, reg_search_threshold, {"SEARCH_THRESHOLD ", when});
+    reg_expect(ADDR_SETTLE, reg_settle, {"SETTLE ", when});
+    reg_expect(ADDR_DWELL, reg_dwell, {"DWELL ", when});
+    reg_expect(ADDR_SWEEP_RANGE, reg_sweep_range, {"SWEEP_RANGE ", when});
+    reg_expect(ADDR_SOURCE, reg_source, {"SOURCE ", when});
+    reg_expect(ADDR_PRBS_SEED, reg_prbs_seed, {"PRBS_SEED ", when});
+    reg_expect(ADDR_PAT_RANGE, reg_pat_range, {"PAT_RANGE ", when});
+    reg_expect(ADDR_IRQ_STATUS, reg_irq_status, {"IRQ_STATUS ", when});
+    reg_expect(ADDR_IRQ_ENABLE, reg_irq_enable, {"IRQ_ENABLE ", when});
+    reg_expect(ADDR_PAT_INDEX, reg_pat_index, {"PAT_INDEX ", when});
+    reg_expect(ADDR_MAP_INDEX, reg_map_index, {"MAP_INDEX ", when});
+    for (int dq = 0; dq < 32; dq++)
+      reg_expect(ADDR_NOMINAL + 4*dq, reg_nominal[dq], $sformatf("NOMINAL[%0d] %s", dq, when));
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    reg_read(ADDR_STATUS, status);
+  endtask
+
+  // COMMANDS
+  // A range whose last value is below its first holds the first alone
+  function automatic int last_of(input int first, input int last);
+    return last < first ? first : last;
+  endfunction
+
+  function automatic void build_sweep();
+    bit [31:0] range;
+    point_t    point;
+    range = run_sweep_range;
+    sweep_points.delete();
+    sweep_steps.delete();
+    for (int dq = range[2:0]; dq <= last_of(range[2:0], range[5:3]); dq++)
+      for (int eye = range[6]; eye <= last_of(range[6], range[7]); eye++)
+        for (int vref = range[21:18]; vref <= last_of(range[21:18], range[25:22]); vref++)
+          for (int delay = range[12:8]; delay <= last_of(range[12:8], range[17:13]); delay++) begin
+            point.dq = dq;
+            point.eye = eye;
+            point.vref = vref;
+            point.delay = delay;
+            sweep_points.push_back(point);
+          end
+    if (sweep_points.size() == 0)
+      fail("bench sweep range is empty");
+    for (int p = 0; p < sweep_points.size(); p++) begin
+      if (p > 0 && (sweep_points[p].dq != sweep_points[p-1].dq || sweep_points[p].eye != sweep_points[p-1].eye))
+        sweep_steps.push_back('{restore: 1'b1, point: 16'(p - 1)});
+      sweep_steps.push_back('{restore: 1'b0, point: 16'(p)});
+    end
+    sweep_steps.push_back('{restore: 1'b1, point: 16'(sweep_points.size() - 1)});
+  endfunction
+
+  function automatic void arm_command(input int code);
+    run_latency = reg_latency;
+    run_dwell = reg_dwell;
+    run_sweep_range = reg_sweep_range;
+    run_source = reg_source;
+    run_prbs_seed = reg_prbs_seed;
+    run_pat_range = reg_pat_range;
+    for (int dq = 0; dq < 32; dq++)
+      run_nominal[dq] = reg_nominal[dq];
+    if (code == CMD_SWEEP)
+      build_sweep();
+    load_expected = (code == CMD_CLEAR_MAP) ? 0 : 16;
+    for (int channel = 0; channel < 4; channel++) begin
+      load_count[channel] = 0;
+      step_index[channel] = 0;
+      open_point[channel] = -1;
+      final_seen[channel] = 0;
+      points_seen[channel] = 0;
+    end
+    sweep_stopped = 0;
+    command_stop_requested = 0;
+    stream_rises_at_issue = stream_rises;
+    measure_first = -1;
+    measure_last = -1;
+    measure_bursts = 0;
+    data_check_on = (code == CMD_SEARCH || code == CMD_SWEEP);
+    command_code = code;
+  endfunction
+
+  task automatic do_command(input int code);
+    bit [31:0] unused;
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    arm_command(code);
+    apb_operation(OP_WRITE, ADDR_CMD, code, "(a command the engine should accept)", unused);
+  endtask
+
+  task automatic command_refused(input int code, input string reason);
+    reg_write_refused(ADDR_CMD, code, reason);
+  endtask
+
+  task automatic command_stop();
+    command_stop_requested = 1;
+    reg_write(ADDR_CMD, CMD_STOP);
+  endtask
+
+  // Polls until the command has ended, then closes its bookkeeping
+  task automatic do_wait_command_end(input int limit_us);
+    bit [31:0] status;
+    bit [31:0] irq_status;
+    longint    limit_cycles;
+    longint    start;
+    limit_cycles = longint'(real'(limit_us) * 1000.0 / period_ns);
+    start = ck_f_cycles;
+    forever begin
+      reg_read(ADDR_IRQ_STATUS, irq_status);
+      if (irq_status[0]) begin
+        read_status(status);
+        if (!status[0])
+          break;
+      end
+      if (ck_f_cycles - start > limit_cycles)
+        fail($sformatf("command %0d did not end within %0d us", command_code, limit_us));
+    end
+    reg_irq_status = 1;
+    wait_ck_f(16);
+    close_command();
+  endtask
+
+  function automatic void close_command();
+    longint streams;
+    streams = stream_rises - stream_rises_at_issue;
+    if (phy_wvalid != 4'h0)
+      fail("phy_wvalid still high after the command ended");
+    if ((command_code == CMD_SEARCH || command_code == CMD_SWEEP) && streams != 1)
+      fail($sformatf("command %0d made %0d streams, expected one", command_code, streams));
+    if (command_code == CMD_LOAD_NOMINAL && streams != 0)
+      fail("LOAD_NOMINAL made a stream");
+    if (command_code == CMD_CLEAR_MAP && streams != 0)
+      fail("CLEAR_MAP made a stream");
+    for (int channel = 0; channel < 4; channel++) begin
+      if (load_count[channel] != load_expected)
+        fail($sformatf("channel %0d: %0d nominal load transfers, expected %0d", channel, load_count[channel], load_expected));
+      if (command_code == CMD_SWEEP) begin
+        if (!final_seen[channel])
+          fail($sformatf("channel %0d: sweep ended after %0d of %0d sideband steps without its final restore",
+                         channel, step_index[channel], sweep_steps.size()));
+        if (!sweep_stopped && step_index[channel] != sweep_steps.size())
+          fail($sformatf("channel %0d: sweep ended after %0d of %0d sideband steps", channel, step_index[channel],
+                         sweep_steps.size()));
+      end
+    end
+    if (command_code == CMD_SWEEP || command_code == CMD_SEARCH || command_code == CMD_LOAD_NOMINAL)
+      if (!u_device.all_nominal())
+        fail("PHY is not on its nominal codes after the command");
+    checks += 4;
+    data_check_on = 0;
+    command_code = 0;
+  endfunction
+
+  // SIDEBAND ORDER AND MAP BOOKKEEPING
+  function automatic void map_point_start(input int channel, input int p);
+    point_t point;
+    int     position;
+    point = sweep_points[p];
+    position = map_position(2*channel + point.eye, {point.dq, point.delay}, point.vref);
+    map_pending[position] = 1;
+    map_addition[position] = u_device.point_fails(channel, point.dq, point.eye, point.vref, point.delay)
+                             ? 2*run_dwell : 0;
+  endfunction
+
+  function automatic void map_point_done(input int channel, input int p);
+    point_t point;
+    int     position;
+    point = sweep_points[p];
+    position = map_position(2*channel + point.eye, {point.dq, point.delay}, point.vref);
+    map_previous[position] = map_value[position];
+    map_value[position] = saturate(map_value[position] + map_addition[position]);
+    map_pending[position] = 0;
+    map_done_ps[position] = now_ps();
+  endfunction
+
+  function automatic string describe(input bit restore, input int dq, input int eye, input int delay, input int vref);
+    return $sformatf("%s DQ %0d eye %0d delay %0d Vref %0d", restore ? "restore" : "point", dq, eye, delay, vref);
+  endfunction
+
+  function automatic void take_transfer(input int channel, input int dq, input int eye, input int delay, input int vref,
+                                        input bit streaming);
+    int     device_dq;
+    int     pair;
+    step_t  step;
+    point_t point;
+    int     expected_delay;
+    int     expected_vref;
+
+    device_dq = 8*channel + dq;
+    if (trace && channel == 0)
+      $display("%0t sideband %s", $realtime, describe(0, dq, eye, delay, vref));
+    if (command_code == 0)
+      fail($sformatf("channel %0d sideband transfer (%s) with no command running", channel,
+                     describe(0, dq, eye, delay, vref)));
+
+    // Nominal load, DQ 0 eye 0 first and DQ 7 eye 1 last
+    if (load_count[channel] < load_expected) begin
+      pair = 2*dq + eye;
+      if (pair != load_count[channel])
+        fail($sformatf("channel %0d nominal load transfer %0d is DQ %0d eye %0d, expected DQ %0d eye %0d", channel,
+                       load_count[channel], dq, eye, load_count[channel] / 2, load_count[channel] % 2));
+      if (delay != nominal_delay(run_nominal[device_dq]) || vref != nominal_vref(run_nominal[device_dq], eye))
+        fail($sformatf("channel %0d nominal load of DQ %0d eye %0d sends delay %0d Vref %0d, NOMINAL holds %0d and %0d",
+                       channel, dq, eye, delay, vref, nominal_delay(run_nominal[device_dq]),
+                       nominal_vref(run_nominal[device_dq], eye)));
+      if (command_code != CMD_LOAD_NOMINAL && !streaming)
+        fail($sformatf("channel %0d nominal load transfer taken while phy_wvalid is low", channel));
+      load_count[channel]++;
+      note_check();
+      return;
+    end
+
+    if (command_code != CMD_SWEEP)
+      fail($sformatf("channel %0d transfer (%s) after the nominal load of command %0d", channel,
+                     describe(0, dq, eye, delay, vref), command_code));
+    if (final_seen[channel])
+      fail($sformatf("channel %0d transfer (%s) after the final restore", channel, describe(0, dq, eye, delay, vref)));
+
+    // Sweep steps in the order of the specification
+    if (step_index[channel] < sweep_steps.size()) begin
+      step = sweep_steps[step_index[channel]];
+      point = sweep_points[step.point];
+      expected_delay = step.restore ? nominal_delay(run_nominal[8*channel + point.dq]) : int'(point.delay);
+      expected_vref = step.restore ? nominal_vref(run_nominal[8*channel + point.dq], point.eye) : int'(point.vref);
+      if (dq == point.dq && eye == point.eye && delay == expected_delay && vref == expected_vref) begin
+        if (open_point[channel] >= 0)
+          map_point_done(channel, open_point[channel]);
+        open_point[channel] = -1;
+        if (!step.restore) begin
+          open_point[channel] = step.point;
+          map_point_start(channel, step.point);
+          points_seen[channel]++;
+        end
+        step_index[channel]++;
+        if (step_index[channel] == sweep_steps.size())
+          final_seen[channel] = 1;
+        else if (!streaming)
+          fail($sformatf("channel %0d sweep transfer (%s) taken while phy_wvalid is low", channel,
+                         describe(step.restore, dq, eye, delay, vref)));
+        note_check();
+        return;
+      end
+    end
+
+    // After STOP, the restore of the point in progress ends the sweep
+    if (command_stop_requested && open_point[channel] >= 0) begin
+      point = sweep_points[open_point[channel]];
+      if (dq == point.dq && eye == point.eye && delay == nominal_delay(run_nominal[8*channel + point.dq])
+          && vref == nominal_vref(run_nominal[8*channel + point.dq], point.eye)) begin
+        map_point_done(channel, open_point[channel]);
+        open_point[channel] = -1;
+        final_seen[channel] = 1;
+        sweep_stopped = 1;
+        note_check();
+        return;
+      end
+    end
+
+    step = sweep_steps[step_index[channel] < sweep_steps.size() ? step_index[channel] : sweep_steps.size() - 1];
+    point = sweep_points[step.point];
+    fail($sformatf("channel %0d sideband step %0d: got %s, expected %s", channel, step_index[channel],
+                   describe(0, dq, eye, delay, vref),
+                   describe(step.restore, point.dq, point.eye,
+                            step.restore ? nominal_delay(run_nominal[8*channel + point.dq]) : point.delay,
+                            step.restore ? nominal_vref(run_nominal[8*channel + point.dq], point.eye) : point.vref)));
+  endfunction
+
+  // Sideband values are held in mid-cycle, as in the device model
+  bit [3:0]  sb_valid_held;
+  bit [11:0] sb_dq_held;
+  bit [3:0]  sb_eye_held;
+  bit [19:0] sb_delay_held;
+  bit [15:0] sb_vref_held;
+  bit [3:0]  phy_wvalid_held;
+
+  always @(negedge ck_f) begin
+    sb_valid_held = sb_valid;
+    sb_dq_held = sb_dq;
+    sb_eye_held = sb_eye;
+    sb_delay_held = sb_delay;
+    sb_vref_held = sb_vref;
+    phy_wvalid_held = phy_wvalid;
+  end
+
+  always @(posedge sb_clk) begin
+    if (rst_n && sb_valid_held != 4'h0)
+      for (int channel = 0; channel < 4; channel++)
+        if (sb_valid_held[channel])
+          take_transfer(channel, sb_dq_held[3*channel +: 3], sb_eye_held[channel], sb_delay_held[5*channel +: 5],
+                        sb_vref_held[4*channel +: 4], phy_wvalid_held == 4'hF);
+  end
+
+  // A running command is cut by rst_n, and its last point may or may not have been added
+  always @(negedge rst_n) begin
+    command_code = 0;
+    data_check_on = 0;
+  end
+
+  always @(negedge apb_presetn) begin
+    mirror_defaults();
+  end
+
+  // WRITE DATA REFERENCE
+  function automatic void check_write_data();
+    bit [14:0] seed;
+    bit [31:0] expected;
+    bit        value;
+    longint    n;
+    int        pattern;
+    int        first;
+    int        last;
+
+    first = int'(run_pat_range[5:0]);
+    last = int'(run_pat_range[13:8]);
+    pattern = last >= first ? first + int'(stream_cycle % (last - first + 1)) : first;
+    for (int dq = 0; dq < 32; dq++) begin
+      seed = {run_prbs_seed[8:0], 5'(dq), 1'b1};
+      for (int ui = 0; ui < 32; ui++) begin
+        n = 32*stream_cycle + ui;
+        value = n < 15 ? seed[14 - n] : prbs_history[dq][13] ^ prbs_history[dq][14];
+        prbs_history[dq] = {prbs_history[dq][13:0], value};
+        expected[ui] = value;
+      end
+      if (run_source[dq]) begin
+        if (!pattern_known[pattern])
+          fail($sformatf("bench: pattern %0d used before it was written", pattern));
+        expected = pattern_word[pattern][dq];
+      end
+      if (phy_wdata[32*dq +: 32] != expected)
+        fail($sformatf("stream cycle %0d DQ %0d (%s): phy_wdata %h, expected %h", stream_cycle, dq,
+                       run_source[dq] ? "pattern" : "PRBS", phy_wdata[32*dq +: 32], expected));
+    end
+    checks++;
+  endfunction
+
+  always @(posedge ck_f) begin
+    ck_f_cycles++;
+    if (phy_wvalid != 4'h0) begin
+      if (!stream_active) begin
+        stream_active = 1;
+        stream_cycle = 0;
+        stream_rises++;
+        if (trace)
+          $display("%0t stream %0d rises, command %0d", $realtime, stream_rises, command_code);
+        if (rst_n && command_code == 0)
+          fail("phy_wvalid rose with no command running");
+      end
+      if (data_check_on && rst_n)
+        check_write_data();
+      if (command_code == CMD_SWEEP) begin
+        if (measure_first < 0)
+          measure_first = ck_f_cycles;
+        measure_last = ck_f_cycles;
+        measure_bursts += 2 * $countones(phy_wvalid);
+      end
+      stream_cycle++;
+      last_wdata = phy_wdata;
+      wdata_known = 1;
+    end else begin
+      if (stream_active) begin
+        stream_active = 0;
+        stream_last_length = stream_cycle;
+        stream_end_cycle = ck_f_cycles;
+        if (trace)
+          $display("%0t stream %0d falls after %0d cycles", $realtime, stream_rises, stream_cycle);
+      end
+      if (wdata_known && phy_wdata != last_wdata) begin
+        for (int dq = 0; dq < 32; dq++)
+          if (phy_wdata[32*dq +: 32] != last_wdata[32*dq +: 32] && late_failures == 0)
+            fail_later($sformatf("phy_wdata of DQ %0d changed from %h to %h while phy_wvalid is low, %0d cycles after stream %0d",
+                           dq, last_wdata[32*dq +: 32], phy_wdata[32*dq +: 32], ck_f_cycles - stream_end_cycle,
+                           stream_rises));
+        last_wdata = phy_wdata;
+      end
+    end
+  end
+
+  // DEVICE SET-UP
+  // Nominal codes sit inside a band so that one sweep range crosses every eye
+  task automatic do_program_eyes(input int delay_centre, input int vref_centre);
+    for (int dq = 0; dq < 32; dq++) begin
+      u_device.delay_nominal[dq] = 5'(delay_centre + random_range(-2, 2));
+      for (int eye = 0; eye < 2; eye++) begin
+        u_device.vref_nominal[dq][eye] = 4'(vref_centre + random_range(-1, 1));
+        u_device.eye_delay_span[dq][eye] = random_range(2, 3);
+        u_device.eye_vref_span[dq][eye] = random_range(1, 2);
+        u_device.eye_diamond[dq][eye] = random_range(0, 2) == 0;
+      end
+      u_device.delay_code[dq] = u_device.delay_nominal[dq] + 5'd9;
+      u_device.vref_code[dq][0] = u_device.vref_nominal[dq][0] + 4'd5;
+      u_device.vref_code[dq][1] = u_device.vref_nominal[dq][1] + 4'd7;
+      reg_write(ADDR_NOMINAL + 4*dq, {8'h00, u_device.vref_nominal[dq][1], u_device.vref_nominal[dq][0], 11'h000,
+                                      u_device.delay_nominal[dq]});
+    end
+  endtask
+
+  task automatic do_write_nominal_registers();
+    for (int dq = 0; dq < 32; dq++)
+      reg_write(ADDR_NOMINAL + 4*dq, {8'h00, u_device.vref_nominal[dq][1], u_device.vref_nominal[dq][0], 11'h000,
+                                      u_device.delay_nominal[dq]});
+  endtask
+
+  function automatic void set_return_latency(input int latency, input int offsets [4]);
+    for (int channel = 0; channel < 4; channel++)
+      u_device.return_latency[channel] = 16*(latency + 3) + offsets[channel];
+  endfunction
+
+  // PATTERN BUFFER ACCESS
+  task automatic do_write_patterns(input int first, input int count);
+    bit [31:0] data;
+    reg_write(ADDR_PAT_INDEX, first << 5);
+    for (int word = 0; word < 32*count; word++) begin
+      data = bench_random();
+      reg_write(ADDR_PAT_DATA, data);
+    end
+  endtask
+
+  task automatic do_check_patterns(input int first, input int count);
+    bit [31:0] data;
+    int        pattern;
+    reg_write(ADDR_PAT_INDEX, first << 5);
+    for (int word = 0; word < 32*count; word++) begin
+      pattern = first + word / 32;
+      reg_read(ADDR_PAT_DATA, data);
+      if (data != pattern_word[pattern][word % 32])
+        fail($sformatf("pattern %0d word %0d reads %h, expected %h", pattern, word % 32, data,
+                       pattern_word[pattern][word % 32]));
+      note_check();
+    end
+  endtask
+
+  // EYE MAP ACCESS
+  function automatic void check_map_slice(input bit [12:0] index, input bit [31:0] data, input longint read_start_ps);
+    int     position;
+    int     value;
+    bit     allowed;
+    int     sram;
+    int     word;
+    sram = int'(index[12:10]);
+    word = int'(index[9:2]);
+    for (int b = 0; b < 4; b++) begin
+      position = map_position(sram, word, 4*index[1:0] + b);
+      value = int'(data[8*b +: 8]);
+      allowed = value == map_value[position];
+      if (map_pending[position])
+        allowed |= value == saturate(map_value[position] + map_addition[position]);
+      if (map_done_ps[position] >= read_start_ps) begin
+        allowed |= value == map_previous[position];
+        map_reads_racing++;
+      end
+      if (!allowed)
+        fail($sformatf("eye map channel %0d eye %0d DQ %0d delay %0d Vref %0d reads %0d, expected %0d",
+                       sram / 2, sram % 2, word / 32, word % 32, 4*index[1:0] + b, value, map_value[position]));
+    end
+    checks++;
+  endfunction
+
+  task automatic do_check_map_box(input int sram, input int dq, input int delay_first, input int delay_last,
+                               input int vref_first, input int vref_last);
+    bit [31:0] data;
+    for (int delay = delay_first; delay <= delay_last; delay++) begin
+      reg_write(ADDR_MAP_INDEX, (sram << 10) | (dq << 7) | (delay << 2) | (vref_first / 4));
+      for (int slice = vref_first / 4; slice <= vref_last / 4; slice++)
+        read_map_slice(data);
+    end
+  endtask
+
+  // Reads every byte of the last sweep's range on every channel
+  task automatic do_check_sweep_map();
+    bit [31:0] range;
+    range = run_sweep_range;
+    for (int channel = 0; channel < 4; channel++)
+      for (int eye = range[6]; eye <= last_of(range[6], range[7]); eye++)
+        for (int dq = range[2:0]; dq <= last_of(range[2:0], range[5:3]); dq++)
+          do_check_map_box(2*channel + eye, dq, range[12:8], last_of(range[12:8], range[17:13]), range[21:18],
+                           last_of(range[21:18], range[25:22]));
+  endtask
+
+  // Takes the value read for every byte left uncertain by a reset
+  task automatic do_resolve_map_box(input int sram, input int dq, input int delay_first, input int delay_last,
+                                    input int vref_first, input int vref_last);
+    bit [31:0] data;
+    int        position;
+    for (int delay = delay_first; delay <= delay_last; delay++) begin
+      reg_write(ADDR_MAP_INDEX, (sram << 10) | (dq << 7) | (delay << 2) | (vref_first / 4));
+      for (int slice = vref_first / 4; slice <= vref_last / 4; slice++) begin
+        read_map_slice(data);
+        for (int b = 0; b < 4; b++) begin
+          position = map_position(sram, {dq[2:0], delay[4:0]}, 4*slice + b);
+          if (map_pending[position]) begin
+            map_value[position] = data[8*b +: 8];
+            map_pending[position] = 0;
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic void map_model_clear();
+    for (int position = 0; position < 32768; position++) begin
+      map_value[position] = 0;
+      map_previous[position] = 0;
+      map_addition[position] = 0;
+      map_pending[position] = 0;
+      map_done_ps[position] = 0;
+    end
+  endfunction
+
+  task automatic do_clear_map();
+    do_command(CMD_CLEAR_MAP);
+    do_wait_command_end(20);
+    map_model_clear();
+  endtask
+
+  // SEARCH AND SWEEP
+  task automatic do_search(input int latency, input int offsets [4], input int expected_state [4]);
+    bit [31:0] status;
+    bit [31:0] lock_offset;
+    if (reg_latency != latency)
+      reg_write(ADDR_LATENCY, latency);
+    set_return_latency(latency, offsets);
+    do_command(CMD_SEARCH);
+    do_wait_command_end(200);
+    read_status(status);
+    reg_read(ADDR_LOCK_OFFSET, lock_offset);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (status[8 + 2*channel +: 2] != expected_state[channel])
+        fail($sformatf("search at L %0d: channel %0d lock state %0d, expected %0d (offset %0d)", latency, channel,
+                       status[8 + 2*channel +: 2], expected_state[channel], offsets[channel]));
+      if (expected_state[channel] == LOCK_LOCKED && lock_offset[5*channel +: 5] != offsets[channel])
+        fail($sformatf("search at L %0d: channel %0d locked at offset %0d, expected %0d", latency, channel,
+                       lock_offset[5*channel +: 5], offsets[channel]));
+    end
+    if (status[21:16] != latency)
+      fail($sformatf("STATUS records L %0d for the search, expected %0d", status[21:16], latency));
+    checks += 5;
+  endtask
+
+  task automatic do_sweep(input bit [31:0] range, input int settle, input int dwell, input bit check_map);
+    if (reg_sweep_range != range)
+      reg_write(ADDR_SWEEP_RANGE, range);
+    if (reg_settle != settle)
+      reg_write(ADDR_SETTLE, settle);
+    if (reg_dwell != dwell)
+      reg_write(ADDR_DWELL, dwell);
+    do_command(CMD_SWEEP);
+    do_wait_command_end(2000);
+    if (check_map)
+      do_check_sweep_map();
+  endtask
+
+  task automatic do_check_locks(input int expected_state [4], input string when);
+    bit [31:0] status;
+    read_status(status);
+    for (int channel = 0; channel < 4; channel++)
+      if (status[8 + 2*channel +: 2] != expected_state[channel])
+        fail($sformatf("%s: channel %0d lock state %0d, expected %0d", when, channel, status[8 + 2*channel +: 2],
+                       expected_state[channel]));
+    note_check();
+  endtask
+
+  // RESET SEQUENCES
+  task automatic do_power_up();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    wait_ck_f(40);
+    @(negedge pclk);
+    apb_presetn = 1'b1;
+    wait_ck_f(3);
+    #(ck_f_high_ps * 1ps / 2);
+    rst_n = 1'b1;
+    wait_pclk(6);
+  endtask
+
+  task automatic do_common_setup(input int delay_centre, input int vref_centre);
+    do_power_up();
+    do_program_eyes(delay_centre, vref_centre);
+    do_clear_map();
+  endtask
+
+  // STEP SERVER
+  // The simulator builds a task again at every call. The longer steps run in
+  // this one process, so that each is built once and the bench compiles quickly.
+  localparam int STEP_WAIT_END      = 1;
+  localparam int STEP_COMMAND       = 2;
+  localparam int STEP_CLEAR_MAP     = 3;
+  localparam int STEP_SEARCH        = 4;
+  localparam int STEP_SWEEP         = 5;
+  localparam int STEP_CHECK_LOCKS   = 6;
+  localparam int STEP_MAP_BOX       = 7;
+  localparam int STEP_SWEEP_MAP     = 8;
+  localparam int STEP_RESOLVE_BOX   = 9;
+  localparam int STEP_PROGRAM_EYES  = 10;
+  localparam int STEP_NOMINAL       = 11;
+  localparam int STEP_WRITE_PATTERN = 12;
+  localparam int STEP_CHECK_PATTERN = 13;
+  localparam int STEP_REGISTERS     = 14;
+  localparam int STEP_POWER_UP      = 15;
+  localparam int STEP_SETUP         = 16;
+
+  bit          step_busy = 0;
+  int          step_kind = 0;
+  int          step_argument [6];
+  int          step_offsets [4];
+  int          step_states [4];
+  string       step_name;
+
+  initial begin
+    forever begin
+      wait (step_busy);
+      case (step_kind)
+        STEP_WAIT_END:      do_wait_command_end(step_argument[0]);
+        STEP_COMMAND:       do_command(step_argument[0]);
+        STEP_CLEAR_MAP:     do_clear_map();
+        STEP_SEARCH:        do_search(step_argument[0], step_offsets, step_states);
+        STEP_SWEEP:         do_sweep(step_argument[0], step_argument[1], step_argument[2], step_argument[3] != 0);
+        STEP_CHECK_LOCKS:   do_check_locks(step_states, step_name);
+        STEP_MAP_BOX:       do_check_map_box(step_argument[0], step_argument[1], step_argument[2], step_argument[3],
+                                             step_argument[4], step_argument[5]);
+        STEP_SWEEP_MAP:     do_check_sweep_map();
+        STEP_RESOLVE_BOX:   do_resolve_map_box(step_argument[0], step_argument[1], step_argument[2], step_argument[3],
+                                               step_argument[4], step_argument[5]);
+        STEP_PROGRAM_EYES:  do_program_eyes(step_argument[0], step_argument[1]);
+        STEP_NOMINAL:       do_write_nominal_registers();
+        STEP_WRITE_PATTERN: do_write_patterns(step_argument[0], step_argument[1]);
+        STEP_CHECK_PATTERN: do_check_patterns(step_argument[0], step_argument[1]);
+        STEP_REGISTERS:     do_check_registers(step_name);
+        STEP_POWER_UP:      do_power_up();
+        STEP_SETUP:         do_common_setup(step_argument[0], step_argument[1]);
+        default:            fail($sformatf("bench: unknown step %0d", step_kind));
+      endcase
+      step_busy = 0;
+    end
+  end
+
+  task automatic run_step(input int kind);
+    step_kind = kind;
+    step_busy = 1;
+    wait (!step_busy);
+  endtask
+
+  task automatic wait_command_end(input int limit_us);
+    step_argument[0] = limit_us;
+    run_step(STEP_WAIT_END);
+  endtask
+
+  task automatic command(input int code);
+    step_argument[0] = code;
+    run_step(STEP_COMMAND);
+  endtask
+
+  task automatic clear_map();
+    run_step(STEP_CLEAR_MAP);
+  endtask
+
+  task automatic search(input int latency, input int offsets [4], input int expected_state [4]);
+    step_argument[0] = latency;
+    step_offsets = offsets;
+    step_states = expected_state;
+    run_step(STEP_SEARCH);
+  endtask
+
+  task automatic sweep(input bit [31:0] range, input int settle, input int dwell, input bit check_map);
+    step_argument[0] = range;
+    step_argument[1] = settle;
+    step_argument[2] = dwell;
+    step_argument[3] = check_map;
+    run_step(STEP_SWEEP);
+  endtask
+
+  task automatic check_locks(input int expected_state [4], input string when);
+    step_states = expected_state;
+    step_name = when;
+    run_step(STEP_CHECK_LOCKS);
+  endtask
+
+  task automatic check_map_box(input int sram, input int dq, input int delay_first, input int delay_last,
+                               input int vref_first, input int vref_last);
+    step_argument = '{sram, dq, delay_first, delay_last, vref_first, vref_last};
+    run_step(STEP_MAP_BOX);
+  endtask
+
+  task automatic check_sweep_map();
+    run_step(STEP_SWEEP_MAP);
+  endtask
+
+  task automatic resolve_map_box(input int sram, input int dq, input int delay_first, input int delay_last,
+                                 input int vref_first, input int vref_last);
+    step_argument = '{sram, dq, delay_first, delay_last, vref_first, vref_last};
+    run_step(STEP_RESOLVE_BOX);
+  endtask
+
+  task automatic program_eyes(input int delay_centre, input int vref_centre);
+    step_argument[0] = delay_centre;
+    step_argument[1] = vref_centre;
+    run_step(STEP_PROGRAM_EYES);
+  endtask
+
+  task automatic write_nominal_registers();
+    run_step(STEP_NOMINAL);
+  endtask
+
+  task automatic write_patterns(input int first, input int count);
+    step_argument[0] = first;
+    step_argument[1] = count;
+    run_step(STEP_WRITE_PATTERN);
+  endtask
+
+  task automatic check_patterns(input int first, input int count);
+    step_argument[0] = first;
+    step_argument[1] = count;
+    run_step(STEP_CHECK_PATTERN);
+  endtask
+
+  task automatic check_registers(input string when);
+    step_name = when;
+    run_step(STEP_REGISTERS);
+  endtask
+
+  task automatic power_up();
+    run_step(STEP_POWER_UP);
+  endtask
+
+  task automatic common_setup(input int delay_centre, input int vref_centre);
+    step_argument[0] = delay_centre;
+    step_argument[1] = vref_centre;
+    run_step(STEP_SETUP);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int        offsets [4] = '{3, 12, 17, 30};
+    int        locked [4] = '{1, 1, 1, 1};
+    real       bursts_per_cycle;
+
+    common_setup(16, 8);
+    write_patterns(14, 4);
+    reg_write(ADDR_SEARCH_CYCLES, 128);
+    reg_write(ADDR_SEARCH_THRESHOLD, 120);
+    search(4, offsets, locked);
+
+    reg_write(ADDR_SOURCE, 32'h0F0F_00FF);
+    reg_write(ADDR_PAT_RANGE, 32'h0000_110E);
+    sweep(pack_range(0, 1, 0, 1, 13, 18, 6, 9), 8, 24, 1);
+
+    bursts_per_cycle = real'(measure_bursts) / real'(measure_last - measure_first + 1);
+    $display("FIGURE sweep_bursts_per_cycle %0.3f", bursts_per_cycle);
+    $display("FIGURE cycles %0d", measure_last - measure_first + 1);
+    if (bursts_per_cycle < 8.0)
+      fail($sformatf("sweep wrote %0.3f bursts per cycle, the specification asks for 8.0", bursts_per_cycle));
+  endtask
+
+  task automatic test_restore();
+    int offsets [4] = '{0, 7, 16, 25};
+    int locked [4] = '{1, 1, 1, 1};
+
+    common_setup(16, 8);
+    reg_write(ADDR_SEARCH_CYCLES, 96);
+    reg_write(ADDR_SEARCH_THRESHOLD, 90);
+    search(3, offsets, locked);
+    if (u_device.codes_off_nominal() != 0)
+      fail("PHY codes are off nominal after the search");
+
+    // A PHY left mid-sweep before the next command
+    for (int dq = 0; dq < 32; dq += 3)
+      u_device.delay_code[dq] = u_device.delay_nominal[dq] + 5'd6;
+    sweep(pack_range(2, 3, 0, 1, 11, 21, 5, 11), 6, 12, 1);
+    write_patterns(1, 3);
+    reg_write(ADDR_SOURCE, 32'hAAAA_AAAA);
+    reg_write(ADDR_PAT_RANGE, 32'h0000_0103);
+    sweep(pack_range(6, 7, 1, 1, 12, 20, 6, 10), 4, 16, 1);
+  endtask
+
+  task automatic test_reset_core();
+    int        offsets [4] = '{2, 11, 19, 27};
+    int        locked [4] = '{1, 1, 1, 1};
+    int        none [4] = '{0, 0, 0, 0};
+    bit [31:0] interrupted_range;
+    bit [31:0] unused;
+    bit [31:0] data;
+    bit        error;
+    bit        abandoned;
+    int        seen;
+
+    common_setup(16, 8);
+    write_patterns(0, 4);
+    reg_write(ADDR_SEARCH_CYCLES, 96);
+    reg_write(ADDR_SEARCH_THRESHOLD, 90);
+    search(5, offsets, locked);
+    reg_write(ADDR_SOURCE, 32'h00FF_00FF);
+    reg_write(ADDR_PAT_RANGE, 32'h0000_0300);
+    interrupted_range = pack_range(0, 1, 0, 1, 10, 21, 5, 10);
+    reg_write(ADDR_SWEEP_RANGE, interrupted_range);
+    reg_write(ADDR_SETTLE, 8);
+    reg_write(ADDR_DWELL, 24);
+    command(CMD_SWEEP);
+
+    // Mid-window on swept codes
+    wait (points_seen[0] >= 30);
+    while (u_device.codes_off_nominal() == 0) begin
+      seen = points_seen[0];
+      wait (points_seen[0] > seen);
+    end
+    wait_ck_f(8 + 12);
+
+    // Core write in flight at the reset edge
+    fork
+      begin
+        apb_access(1'b1, ADDR_CMD, CMD_LOAD_NOMINAL, unused, error, abandoned);
+        if (abandoned || !error)
+          fail("CMD write in flight at the fall of rst_n did not complete with PSLVERR");
+      end
+      begin
+        wait (apb_psel && !apb_penable);
+        @(posedge pclk);
+        #(700ps);
+        rst_n = 1'b0;
+      end
+    join
+    note_check();
+
+    // Inside the reset
+    wait_pclk(4);
+    reg_read_refused(ADDR_PAT_DATA, "core access during rst_n");
+    reg_write_refused(ADDR_MAP_DATA, 32'h1234_5678, "core access during rst_n");
+    reg_expect(ADDR_MAP_INDEX, reg_map_index, "MAP_INDEX after a refused write");
+    reg_expect(ADDR_LATENCY, 5, "LATENCY during rst_n");
+    reg_expect(ADDR_SOURCE, 32'h00FF_00FF, "SOURCE during rst_n");
+    reg_write(ADDR_MAP_INDEX, (sweep_points[0].eye << 10) | (sweep_points[0].dq << 7) | (sweep_points[0].delay << 2)
+                              | (sweep_points[0].vref / 4));
+    wait_ck_f(40);
+    if (u_device.codes_off_nominal() == 0)
+      fail("bench: the PHY is on nominal codes at the reset");
+
+    // Release between pclk edges, then an access in the first cycle after the refusal window
+    @(posedge pclk);
+    #(pclk_low_ps * 1ps);
+    rst_n = 1'b1;
+    wait_pclk(4);
+    read_map_slice(data);
+    note_check();
+
+    // Locks gone, PHY still on swept codes, contents kept
+    check_locks(none, "after rst_n");
+    command_refused(CMD_SWEEP, "no lock after rst_n");
+    if (u_device.codes_off_nominal() == 0)
+      fail("the PHY codes changed after rst_n, the refused LOAD_NOMINAL took effect");
+    for (int eye = 0; eye < 2; eye++)
+      for (int dq = 0; dq < 2; dq++)
+        for (int channel = 0; channel < 4; channel++)
+          resolve_map_box(2*channel + eye, dq, 10, 21, 5, 10);
+    check_patterns(0, 4);
+
+    // A new search loads the nominal codes first
+    search(5, offsets, locked);
+    sweep(pack_range(1, 1, 1, 1, 12, 20, 6, 9), 6, 10, 1);
+
+    // Eye-map writes started 0 to 5 pclk edges after release. A refused one has no effect, and
+    // from the first cycle after the window every one works.
+    for (int edges = 0; edges <= 5; edges++) begin
+      reg_write(ADDR_MAP_INDEX, (5 << 10) | (edges << 2));
+      for (int slice = 0; slice < 3; slice++)
+        reg_write(ADDR_MAP_DATA, bench_random());
+      rst_n = 1'b0;
+      wait_ck_f(40);
+      @(posedge pclk);
+      #(pclk_high_ps * 1ps / 2);
+      rst_n = 1'b1;
+      wait_pclk(edges);
+      data = bench_random();
+      apb_access(1'b1, ADDR_MAP_DATA, data, unused, error, abandoned);
+      $display("eye-map write set up %0d pclk edges after release: %s", edges + 1, error ? "refused" : "done");
+      if (!error)
+        mirror_write(ADDR_MAP_DATA, data);
+      else if (edges >= 4)
+        fail($sformatf("eye-map write set up %0d pclk edges after the release of rst_n was refused", edges + 1));
+      reg_expect(ADDR_MAP_INDEX, reg_map_index, "MAP_INDEX after a write at the end of the refusal window");
+      check_map_box(5, 0, edges, edges, 0, 15);
+    end
+
+    // Resets just after a stream rises or falls, while its start or stop transfer may be pending.
+    // The port checks fail on any transfer that comes out after the release.
+    reg_write(ADDR_SEARCH_CYCLES, 32);
+    for (int trial = 0; trial < 8; trial++) begin
+      command(CMD_SEARCH);
+      wait (phy_wvalid != 4'h0);
+      if (trial >= 4)
+        wait (phy_wvalid == 4'h0);
+      wait_ck_f(trial % 4);
+      rst_n = 1'b0;
+      wait_ck_f(40);
+      @(posedge pclk);
+      #(pclk_high_ps * 1ps / 2);
+      rst_n = 1'b1;
+      wait_pclk(6);
+    end
+    check_locks(none, "after resets at stream edges");
+  endtask
+
+  task automatic test_reset_apb();
+    int        offsets [4] = '{5, 14, 20, 31};
+    int        locked [4] = '{1, 1, 1, 1};
+    bit [31:0] unused;
+    bit [31:0] data;
+    bit [31:0] status;
+    bit        error;
+    bit        abandoned;
+
+    common_setup(16, 8);
+    write_patterns(4, 3);
+    reg_write(ADDR_SEARCH_CYCLES, 96);
+    reg_write(ADDR_SEARCH_THRESHOLD, 90);
+    search(2, offsets, locked);
+
+    reg_write(ADDR_MAP_INDEX, 0);
+    for (int slice = 0; slice < 4; slice++)
+      reg_write(ADDR_MAP_DATA, bench_random());
+    reg_write(ADDR_SOURCE, 32'hF0F0_F0F0);
+    reg_write(ADDR_PRBS_SEED, 32'h0C3);
+    reg_write(ADDR_PAT_RANGE, 32'h0000_0604);
+    reg_write(ADDR_IRQ_ENABLE, 1);
+    reg_write(ADDR_SWEEP_RANGE, pack_range(4, 5, 0, 1, 12, 19, 6, 10));
+    reg_write(ADDR_SETTLE, 6);
+    reg_write(ADDR_DWELL, 20);
+    command(CMD_SWEEP);
+    wait (points_seen[0] >= 25);
+
+    // Core write waiting on the core at the reset edge
+    fork
+      begin
+        apb_access(1'b1, ADDR_CMD, CMD_SEARCH, unused, error, abandoned);
+        if (!abandoned)
+          fail("CMD write waiting at the fall of apb_presetn was not abandoned");
+      end
+      begin
+        wait (apb_psel && apb_penable);
+        @(posedge pclk);
+        #(1ns);
+        apb_presetn = 1'b0;
+      end
+    join
+    wait_pclk(1);
+    if (irq !== 1'b0)
+      fail("irq not low during apb_presetn");
+    wait_pclk(5);
+
+    // Release, then accesses from the first cycle on
+    @(negedge pclk);
+    apb_presetn = 1'b1;
+    read_status(status);
+    if (!status[0] || status[3:1] != CMD_SWEEP || status[15:8] != 8'h55 || status[21:16] != 2)
+      fail($sformatf("STATUS reads %h in the first cycle after apb_presetn, the sweep should still run", status));
+    read_map_slice(data);
+    reg_write(ADDR_SEARCH_THRESHOLD, 32'h64);
+    reg_expect(ADDR_SEARCH_THRESHOLD, 32'h64, "SEARCH_THRESHOLD written in the first cycle after apb_presetn");
+    check_registers("after apb_presetn");
+    reg_read(ADDR_ID, data);
+    if (data[31:16] != 16'h5754 || data[7:0] != 8'h01)
+      fail($sformatf("ID reads %h after apb_presetn", data));
+
+    // The sweep runs on its own copy
+    read_status(status);
+    if (!status[0] || status[3:1] != CMD_SWEEP)
+      fail($sformatf("STATUS %h after apb_presetn, the sweep should still run", status));
+    reg_write(ADDR_MAP_INDEX, (0 << 10) | (4 << 7) | (12 << 2) | 1);
+    read_map_slice(data);
+    wait_command_end(2000);
+    check_sweep_map();
+    read_status(status);
+    if (!status[4] || status[5])
+      fail($sformatf("STATUS %h after the sweep, expected completed and not stopped", status));
+    check_locks(locked, "after apb_presetn");
+    if (status[21:16] != 2)
+      fail("STATUS lost the L of the search after apb_presetn");
+
+    // LATENCY is back to 1, so the search no longer matches
+    command_refused(CMD_SWEEP, "LATENCY returned to its default by apb_presetn");
+    reg_write(ADDR_LATENCY, 2);
+    write_nominal_registers();
+    sweep(pack_range(6, 6, 0, 1, 14, 18, 7, 8), 4, 12, 1);
+  endtask
+
+  task automatic test_search_latency();
+    int offsets_low [4] = '{0, 9, 16, 31};
+    int offsets_high [4] = '{31, 16, 4, 0};
+    int locked [4] = '{1, 1, 1, 1};
+
+    common_setup(16, 8);
+    reg_write(ADDR_SEARCH_CYCLES, 128);
+    reg_write(ADDR_SEARCH_THRESHOLD, 128);
+    search(1, offsets_low, locked);
+    sweep(pack_range(0, 0, 0, 1, 13, 19, 7, 9), 4, 16, 1);
+
+    search(63, offsets_high, locked);
+    sweep(pack_range(5, 5, 0, 1, 14, 18, 7, 8), 4, 16, 1);
+
+    // LATENCY moved since the search
+    reg_write(ADDR_LATENCY, 62);
+    command_refused(CMD_SWEEP, "LATENCY differs from the L of the search");
+    reg_write(ADDR_LATENCY, 63);
+    sweep(pack_range(7, 7, 1, 1, 15, 16, 8, 8), 4, 12, 1);
+
+    // apb_presetn returns LATENCY to 1
+    @(negedge pclk);
+    apb_presetn = 1'b0;
+    wait_pclk(5);
+    @(negedge pclk);
+    apb_presetn = 1'b1;
+    reg_expect(ADDR_LATENCY, 1, "LATENCY after apb_presetn");
+    check_locks(locked, "after apb_presetn");
+    command_refused(CMD_SWEEP, "LATENCY reset to 1 after a search at 63");
+  endtask
+
+  task automatic test_search_faults();
+    int        offsets [4] = '{15, 16, 0, 31};
+    int        locked [4] = '{1, 1, 1, 1};
+    int        ambiguous [4] = '{2, 2, 2, 2};
+    int        lossy_none [4] = '{1, 0, 1, 1};
+    int        silent_none [4] = '{1, 1, 1, 0};
+    int        passes;
+    int        search_cycles;
+    bit [31:0] id;
+
+    common_setup(16, 8);
+    reg_read(ADDR_ID, id);
+    if (id[15:8] < 16 || id[15:8] > 32)
+      fail($sformatf("COMPARE_OFFSETS is %0d, outside 16 to 32", id[15:8]));
+    passes = id[15:8] == 32 ? 1 : 2;
+    $display("COMPARE_OFFSETS %0d, %0d search passes", id[15:8], passes);
+
+    search_cycles = 100;
+    reg_write(ADDR_SEARCH_CYCLES, search_cycles);
+    reg_write(ADDR_SEARCH_THRESHOLD, 100);
+    search(2, offsets, locked);
+    // 16 load transfers at one per ck_q cycle, SETTLE, L + 8, then the passes
+    if (stream_last_length < 60 + 16 + 2 + 8 + passes*search_cycles - 8)
+      fail($sformatf("search stream of %0d cycles is too short for %0d passes of %0d cycles", stream_last_length,
+                     passes, search_cycles));
+
+    // Repeating pattern
+    write_patterns(5, 1);
+    reg_write(ADDR_SOURCE, 32'hFFFF_FFFF);
+    reg_write(ADDR_PAT_RANGE, 32'h0000_0505);
+    search(2, offsets, ambiguous);
+    command_refused(CMD_SWEEP, "ambiguous locks");
+    reg_write(ADDR_SOURCE, 0);
+
+    // Lossy channel
+    u_device.loss_per_mille[1] = 50;
+    reg_write(ADDR_SEARCH_THRESHOLD, 70);
+    search(2, offsets, locked);
+    reg_write(ADDR_SEARCH_THRESHOLD, 100);
+    search(2, offsets, lossy_none);
+    command_refused(CMD_SWEEP, "channel 1 not locked");
+    u_device.loss_per_mille[1] = 0;
+
+    // Channel with no return
+    u_device.silent[3] = 1;
+    search(2, offsets, silent_none);
+    command_refused(CMD_SWEEP, "channel 3 not locked");
+    u_device.silent[3] = 0;
+
+    // Offsets on both sides of the split between the passes, on a second L
+    offsets = '{int'(id[15:8]) - 1, int'(id[15:8]) % 32, 1, 30};
+    search(9, offsets, locked);
+    sweep(pack_range(3, 3, 0, 0, 14, 18, 7, 9), 4, 12, 1);
+  endtask
+
+  task automatic test_collisions();
+    int        offsets [4] = '{6, 13, 22, 29};
+    int        locked [4] = '{1, 1, 1, 1};
+    bit [31:0] data;
+    bit [11:0] unmapped [6] = '{12'h03C, 12'h050, 12'h07C, 12'h100, 12'h800, 12'hFFC};
+    bit [31:0] staged [4];
+    bit [31:0] status;
+    int        reads;
+
+    common_setup(16, 8);
+    write_patterns(0, 2);
+    reg_write(ADDR_SEARCH_CYCLES, 64);
+    reg_write(ADDR_SEARCH_THRESHOLD, 60);
+    search(3, offsets, locked);
+
+    // Distinct contents in the hammered word of every SRAM, so that a read of the wrong bank shows
+    for (int sram = 0; sram < 8; sram++) begin
+      reg_write(ADDR_MAP_INDEX, (sram << 10) | (1 << 7) | (2 << 2));
+      for (int slice = 0; slice < 4; slice++)
+        reg_write(ADDR_MAP_DATA, bench_random() & 32'h7F7F_7F7F);
+    end
+
+    // Three slices staged before the sweep
+    reg_write(ADDR_MAP_INDEX, (7 << 10) | (255 << 2));
+    for (int slice = 0; slice < 3; slice++) begin
+      staged[slice] = bench_random();
+      reg_write(ADDR_MAP_DATA, staged[slice]);
+    end
+
+    // Sweep of failing points that revisits one word for every Vref
+    reg_write(ADDR_SWEEP_RANGE, pack_range(1, 1, 0, 0, 0, 3, 0, 7));
+    reg_write(ADDR_SETTLE, 4);
+    reg_write(ADDR_DWELL, 40);
+    command(CMD_SWEEP);
+    wait (points_seen[0] >= 2);
+    reg_write_refused(ADDR_PAT_DATA, 32'hDEAD_BEEF, "pattern write during a stream");
+    reg_read_refused(ADDR_PAT_DATA, "pattern read during a stream");
+    reg_expect(ADDR_PAT_INDEX, reg_pat_index, "PAT_INDEX after refused accesses");
+    reg_write_refused(ADDR_MAP_DATA, 32'h5555_AAAA, "eye-map write during a sweep");
+    reg_expect(ADDR_MAP_INDEX, reg_map_index, "MAP_INDEX after a refused write");
+    command_refused(CMD_SEARCH, "busy");
+    command_refused(CMD_LOAD_NOMINAL, "busy");
+    command_refused(CMD_CLEAR_MAP, "busy");
+    command_refused(CMD_SWEEP, "busy");
+    read_status(status);
+    if (!status[0] || status[3:1] != CMD_SWEEP)
+      fail($sformatf("STATUS %h during a sweep", status));
+
+    // Later writes leave the running sweep alone
+    reg_write(ADDR_DWELL, 100);
+    reg_write(ADDR_SWEEP_RANGE, DEFAULT_SWEEP_RANGE);
+    reg_write(ADDR_NOMINAL + 4*9, 32'h0011_0003);
+    reg_write(ADDR_SOURCE, 32'hFFFF_FFFF);
+
+    // Reads of the word being updated, in channel 0 and channel 1
+    reads = 0;
+    while (!final_seen[0]) begin
+      reg_write(ADDR_MAP_INDEX, ((reads % 4) << 10) | (1 << 7) | (2 << 2));
+      read_map_slice(data);
+      read_map_slice(data);
+      reads += 2;
+    end
+    $display("%0d eye-map reads during the sweep, %0d bytes updated while read", reads, map_reads_racing);
+    wait_command_end(100);
+    check_sweep_map();
+    write_nominal_registers();
+    reg_write(ADDR_SOURCE, 0);
+
+    // Staging survived the refused write
+    reg_write(ADDR_MAP_INDEX, (7 << 10) | (255 << 2) | 3);
+    staged[3] = bench_random();
+    reg_write(ADDR_MAP_DATA, staged[3]);
+    check_map_box(7, 7, 31, 31, 0, 15);
+
+    // Saturation on top of written bytes, every byte lane of both eyes
+    for (int sram = 0; sram < 8; sram++) begin
+      reg_write(ADDR_MAP_INDEX, (sram << 10) | (2 << 7));
+      for (int slice = 0; slice < 4; slice++)
+        reg_write(ADDR_MAP_DATA, bench_random() & 32'h3F3F_3F3F);
+    end
+    for (int repeat_count = 0; repeat_count < 3; repeat_count++)
+      sweep(pack_range(2, 2, 0, 1, 0, 0, 0, 15), 4, 60, 1);
+
+    // A reversed range holds its first value
+    sweep(pack_range(5, 2, 1, 0, 20, 14, 9, 7), 4, 12, 1);
+
+    // Refused settings and commands
+    reg_write_refused(ADDR_LATENCY, 0, "LATENCY of 0");
+    reg_write_refused(ADDR_DWELL, 0, "DWELL of 0");
+    reg_write_refused(ADDR_SEARCH_CYCLES, 0, "SEARCH_CYCLES of 0");
+    check_registers("after refused writes");
+    reg_write(ADDR_SETTLE, 3);
+    reg_write(ADDR_DWELL, 12);
+    command_refused(CMD_SWEEP, "SETTLE + DWELL under 16");
+    reg_write(ADDR_SETTLE, 4);
+    reg_write(ADDR_SWEEP_RANGE, pack_range(0, 0, 0, 0, 16, 16, 8, 8));
+    command(CMD_SWEEP);
+    wait_command_end(100);
+    command_refused(0, "unknown command 0");
+    command_refused(6, "unknown command 6");
+    command_refused(7, "unknown command 7");
+    command_refused(CMD_STOP, "STOP while idle");
+
+    // Unmapped and read-only addresses
+    foreach (unmapped[i]) begin
+      reg_write_refused(unmapped[i], 32'hFFFF_FFFF, "unmapped address");
+      apb_expect_read_error(unmapped[i]);
+    end
+    reg_write_refused(ADDR_ID, 0, "ID is read-only");
+    reg_write_refused(ADDR_STATUS, 32'hFFFF_FFFF, "STATUS is read-only");
+    reg_write_refused(ADDR_LOCK_OFFSET, 0, "LOCK_OFFSET is read-only");
+    check_locks(locked, "after read-only writes");
+    check_registers("after refused accesses");
+  endtask
+
+  task automatic test_memories();
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [31:0] map_words [8192];
+
+    power_up();
+
+    // Whole pattern buffer
+    write_patterns(0, 64);
+    reg_expect(ADDR_PAT_INDEX, 0, "PAT_INDEX after 2,048 writes");
+    check_patterns(0, 64);
+    reg_expect(ADDR_PAT_INDEX, 0, "PAT_INDEX after 2,048 reads");
+
+    // Whole eye map
+    reg_write(ADDR_MAP_INDEX, 0);
+    for (int slice = 0; slice < 8192; slice++) begin
+      map_words[slice] = bench_random();
+      reg_write(ADDR_MAP_DATA, map_words[slice]);
+    end
+    reg_expect(ADDR_MAP_INDEX, 0, "MAP_INDEX after 8,192 writes");
+    for (int slice = 0; slice < 8192; slice++) begin
+      reg_read(ADDR_MAP_DATA, data);
+      if (data != map_words[slice])
+        fail($sformatf("eye map slice %0d (SRAM %0d word %0d) reads %h, expected %h", slice, slice / 1024,
+                       (slice / 4) % 256, data, map_words[slice]));
+      note_check();
+    end
+    reg_expect(ADDR_MAP_INDEX, 0, "MAP_INDEX after 8,192 reads");
+
+    // Clear, then one slice in every 16 reads zero
+    clear_map();
+    for (int slice = 0; slice < 8192; slice += 16) begin
+      reg_write(ADDR_MAP_INDEX, slice + (slice / 16) % 4);
+      reg_read(ADDR_MAP_DATA, data);
+      if (data != 0)
+        fail($sformatf("eye map slice %0d reads %h after CLEAR_MAP", slice, data));
+      note_check();
+    end
+
+    // Pattern contents survive the clear
+    reg_write(ADDR_PAT_INDEX, (37 << 5) | 5);
+    reg_read(ADDR_PAT_DATA, data);
+    expected = pattern_word[37][5];
+    if (data != expected)
+      fail("pattern 37 word 5 changed across CLEAR_MAP");
+  endtask
+
+  task automatic test_misc();
+    int        offsets [4] = '{8, 8, 24, 3};
+    int        locked [4] = '{1, 1, 1, 1};
+    int        none [4] = '{0, 0, 0, 0};
+    bit [31:0] data;
+    bit [31:0] status;
+
+    power_up();
+
+    // Reset values
+    mirror_defaults();
+    check_registers("after reset");
+    reg_read(ADDR_ID, data);
+    if (data[31:16] != 16'h5754 || data[7:0] != 8'h01 || data[15:8] < 16 || data[15:8] > 32)
+      fail($sformatf("ID reads %h", data));
+    reg_expect(ADDR_STATUS, 0, "STATUS after reset");
+    reg_expect(ADDR_CMD, 0, "CMD");
+    reg_expect(ADDR_LOCK_OFFSET, 0, "LOCK_OFFSET after reset");
+    if (irq !== 1'b0)
+      fail("irq high after reset");
+
+    // Field widths
+    for (int address = ADDR_LATENCY; address <= ADDR_PAT_RANGE; address += 4)
+      reg_write(address, 32'hFFFF_FFFF);
+    reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_write(ADDR_PAT_INDEX, 32'hFFFF_FFFF);
+    reg_write(ADDR_MAP_INDEX, 32'hFFFF_FFFF);
+    for (int dq = 0; dq < 32; dq++)
+      reg_write(ADDR_NOMINAL + 4*dq, 32'hFFFF_FFFF);
+    check_registers("after writing ones");
+    reg_write(ADDR_SETTLE, 0);
+    reg_write(ADDR_SWEEP_RANGE, 0);
+    reg_write(ADDR_SOURCE, 0);
+    reg_write(ADDR_PRBS_SEED, 0);
+    reg_write(ADDR_PAT_RANGE, 0);
+    reg_write(ADDR_IRQ_ENABLE, 0);
+    reg_write(ADDR_PAT_INDEX, 0);
+    reg_write(ADDR_MAP_INDEX, 0);
+    check_registers("after writing zeros");
+    reg_write(ADDR_LATENCY, 1);
+    reg_write(ADDR_SEARCH_CYCLES, 256);
+    reg_write(ADDR_SEARCH_THRESHOLD, 240);
+    reg_write(ADDR_SETTLE, 16);
+    reg_write(ADDR_DWELL, 64);
+    reg_write(ADDR_SWEEP_RANGE, DEFAULT_SWEEP_RANGE);
+    reg_write(ADDR_PRBS_SEED, 32'h1A5);
+
+    // LOAD_NOMINAL alone, with irq
+    program_eyes(16, 8);
+    reg_write(ADDR_IRQ_ENABLE, 1);
+    command(CMD_LOAD_NOMINAL);
+    wait_command_end(20);
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_STATUS and IRQ_ENABLE set");
+    reg_write(ADDR_IRQ_STATUS, 1);
+    wait_pclk(1);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS was cleared");
+    reg_write(ADDR_IRQ_ENABLE, 0);
+    checks += 2;
+
+    // CLEAR_MAP over written words
+    reg_write(ADDR_MAP_INDEX, (3 << 10) | (17 << 2));
+    for (int slice = 0; slice < 8; slice++)
+      reg_write(ADDR_MAP_DATA, bench_random());
+    check_map_box(3, 0, 17, 18, 0, 15);
+    command(CMD_CLEAR_MAP);
+    reg_write_refused(ADDR_MAP_DATA, 32'h0101_0101, "eye-map write during CLEAR_MAP");
+    wait_command_end(20);
+    map_model_clear();
+    check_map_box(3, 0, 17, 18, 0, 15);
+
+    // STOP of a search
+    reg_write(ADDR_SEARCH_CYCLES, 128);
+    reg_write(ADDR_SEARCH_THRESHOLD, 120);
+    search(4, offsets, locked);
+    reg_write(ADDR_SEARCH_CYCLES, 4000);
+    command(CMD_SEARCH);
+    wait_ck_f(600);
+    command_stop();
+    wait_command_end(20);
+    check_locks(none, "after a stopped search");
+    command_refused(CMD_SWEEP, "no lock after a stopped search");
+
+    // STOP of a sweep
+    reg_write(ADDR_SEARCH_CYCLES, 128);
+    search(4, offsets, locked);
+    reg_write(ADDR_SWEEP_RANGE, pack_range(0, 2, 0, 1, 12, 20, 6, 10));
+    reg_write(ADDR_SETTLE, 5);
+    reg_write(ADDR_DWELL, 20);
+    command(CMD_SWEEP);
+    wait (points_seen[0] >= 60);
+    wait_ck_f(5 + 6);
+    command_stop();
+    wait_command_end(100);
+    if (!sweep_stopped)
+      fail("sweep ended without the restore of a stopped point");
+    read_status(status);
+    if (status[4] || !status[5])
+      fail($sformatf("STATUS %h after STOP, expected the stopped bit alone", status));
+    for (int channel = 0; channel < 4; channel++)
+      for (int eye = 0; eye < 2; eye++)
+        check_map_box(2*channel + eye, 0, 12, 20, 6, 10);
+
+    // A completed sweep sets the completed bit again
+    sweep(pack_range(4, 4, 0, 1, 14, 17, 7, 9), 5, 11, 1);
+    read_status(status);
+    if (!status[4] || status[5])
+      fail($sformatf("STATUS %h after a completed sweep", status));
+  endtask
+
+  // WATCHDOG
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "memories":   limit_us = 1000;
+      "restore":    limit_us = 200;
+      "reset_core": limit_us = 200;
+      default:      limit_us = 120;
+    endcase
+    #(limit_us * 1us);
+    fail($sformatf("watchdog: run still going after %0d us", limit_us));
+  end
+
+  // MAIN
+  initial begin
+    ps_per_unit = 1.0 / real'(1ps);
+    trace = $test$plusargs("trace");
+    checks = 0;
+    late_failures = 0;
+    random_state = 32'h1F2E_3D4C;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    command_code = 0;
+    command_stop_requested = 0;
+    load_expected = 0;
+    sweep_stopped = 0;
+    stream_rises_at_issue = 0;
+    ck_f_cycles = 0;
+    stream_active = 0;
+    stream_cycle = 0;
+    stream_rises = 0;
+    stream_last_length = 0;
+    stream_end_cycle = 0;
+    data_check_on = 0;
+    last_wdata = '0;
+    wdata_known = 0;
+    measure_first = -1;
+    measure_last = -1;
+    measure_bursts = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      load_count[channel] = 0;
+      step_index[channel] = 0;
+      open_point[channel] = -1;
+      final_seen[channel] = 0;
+      points_seen[channel] = 0;
+    end
+    for (int dq = 0; dq < 32; dq++)
+      prbs_history[dq] = '0;
+    for (int pattern = 0; pattern < 64; pattern++) begin
+      pattern_known[pattern] = 0;
+      for (int word = 0; word < 32; word++)
+        pattern_word[pattern][word] = '0;
+    end
+    for (int s = 0; s < 8; s++)
+      pattern_staging[s] = '0;
+    for (int s = 0; s < 4; s++)
+      map_staging[s] = '0;
+    map_model_clear();
+    map_reads_racing = 0;
+    mirror_defaults();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    case (test_name)
+      "workload":       test_workload();
+      "restore":        test_restore();
+      "reset_core":     test_reset_core();
+      "reset_apb":      test_reset_apb();
+      "search_latency": test_search_latency();
+      "search_faults":  test_search_faults();
+      "collisions":     test_collisions();
+      "memories":       test_memories();
+      "misc":           test_misc();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_ck_f(20);
+    $display("run ends at %0.1f us", real'(now_ps()) / 1.0e6);
+    if (late_failures > 0)
+      fail($sformatf("%0d failures recorded during the run, the first is printed above", late_failures));
+    $display("%0d checks, %0d port checks, %0d bursts failed by the device model", checks, u_port_check.checks,
+             u_device.bursts_failed[0] + u_device.bursts_failed[1] + u_device.bursts_failed[2]
+             + u_device.bursts_failed[3]);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
