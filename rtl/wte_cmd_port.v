@@ -78,6 +78,17 @@ module wte_cmd_port (
         end
     endgenerate
 
+    // PORT GATE RULE
+    // The false path from port_enable_h to cmd_valid in the SDC rests on this rule: the gate changes only
+    // while every valid register behind it holds 0. The register below serves the assertion alone.
+    reg gate_last;
+
+    always @(posedge ck_f) begin
+        gate_last <= port_enable_h;
+        if (port_enable_h != gate_last)
+            assert (port_valid == 4'd0);
+    end
+
     // PORTS
     assign cmd_valid = port_valid & {4{port_enable_h}};
     assign cmd_op = port_op;

@@ -105,6 +105,17 @@ module wte_sideband (
         end
     endgenerate
 
+    // PORT GATE RULE
+    // The false path from port_enable_q to sb_valid in the SDC rests on this rule: the gate changes only
+    // while every valid register behind it holds 0. The register below serves the assertion alone.
+    reg gate_last;
+
+    always @(posedge ck_f) begin
+        gate_last <= port_enable_q;
+        if (port_enable_q != gate_last)
+            assert (port_valid == 4'd0);
+    end
+
     // PORTS
     assign sb_valid = port_valid & {4{port_enable_q}};
     assign sb_dq = port_dq;
