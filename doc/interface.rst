@@ -367,6 +367,7 @@ An accepted command takes a copy of every setting that it uses (``LATENCY`` to `
 ``STOP`` ends a search with every channel reporting no lock, or ends a sweep after the current point's update and the final restore transfer (``STATUS`` bit 5).
 ``CLEAR_MAP`` writes zero to every byte of the eye map and takes 256 cycles, with no stream.
 When a command ends, ``IRQ_STATUS`` bit 0 is set.
+Once a ``CMD`` write has completed, every later ``STATUS`` read shows that command as running or finished, never the state from before it.
 
 Pattern buffer access
 ~~~~~~~~~~~~~~~~~~~~~
