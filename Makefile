@@ -1,0 +1,158 @@
+FLOW_HOME ?= /opt/orfs/flow
+VARIANT   ?= base
+THREADS   ?= 8
+
+ROOT     := $(CURDIR)
+WORK     := $(ROOT)/build/flow
+RESULTS  := $(WORK)/results/asap7/wte/$(VARIANT)
+LOGS     := $(WORK)/logs/asap7/wte/$(VARIANT)
+REPORTS  := $(WORK)/reports/asap7/wte/$(VARIANT)
+STAMPS   := $(WORK)/stamps/$(VARIANT)
+
+# RTL comes from design.json's file list, else from rtl/.
+RTL ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan
+# twin, and barring it makes synthesis map every flop to DFFHQN, which the scan swap takes.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+  WTE_ROOT=$(ROOT) WTE_RTL="$(addprefix $(ROOT)/,$(RTL))" NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE)" $(if $(SIDE),WTE_SIDE=$(SIDE))
+
+# STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the
+# hashes of a stage's inputs and is rewritten only when they differ.
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) | sed 's| $(ROOT)/| |' > $@.new
+	@echo "side $(SIDE) rtl $(RTL)" >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+SYNTH_INPUTS     = $(RTL) flow/config.mk flow/scan_swap.tcl
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+                   flow/floorplan_done.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supplies.tcl \
+                   constraints/wte_flow.sdc constraints/wte_func.sdc
+PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl \
+                   flow/global_place_done.tcl flow/supplies.tcl flow/place_repair.tcl
+
+.PHONY: FORCE synth floorplan place ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
+
+$(STAMPS)/synth.inputs: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS))
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+
+$(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
+	$(call hash_inputs,$(PLACE_INPUTS))
+
+# RUN-TIME KIT COPIES
+KIT := $(WORK)/kit
+FAST_MACRO_LIBS := $(foreach m,fakeram7_64x256 fakeram_256x128 fakeregfile_64x64,$(KIT)/$(m)_fast.lib)
+
+$(KIT)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(KIT)
+	sed '1s/^library(\(.*\))/library(\1_fast)/' $< > $@
+
+# SYNTHESIS AND SCAN SWAP
+# The plain netlist's database is kept as 1_synth_plain.odb, and 1_synth.odb holds the scan flops.
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs $(FAST_MACRO_LIBS)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	mv $(RESULTS)/1_synth.odb $(RESULTS)/1_synth_plain.odb
+	WTE_SCAN_IN=$(RESULTS)/1_synth_plain.odb WTE_SCAN_OUT=$(RESULTS)/1_synth.odb \
+	  openroad -exit -no_init flow/scan_swap.tcl 2>&1 | tee $(LOGS)/1_3_scan_swap.log
+	grep -q "FLW-0923" $(LOGS)/1_3_scan_swap.log
+	touch $@
+
+synth: $(STAMPS)/synth.done
+
+# FLOORPLAN
+# Outline, pins, macros, taps and grid, one database each. Synthesis takes its clock
+# period from the settings alone, so the constraints enter here, in place of the copy that
+# synthesis made.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	cp constraints/wte_flow.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	for mux in h q p; do grep -q "set_case_analysis.*u_mux_$$mux\." $(RESULTS)/2_floorplan.sdc \
+	  || { echo "2_floorplan.sdc lost the case analysis of u_mux_$$mux"; exit 1; }; done
+	touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# PLACEMENT
+# Global placement, scan stitch by location, detailed placement, then setup repair with ideal
+# clocks. Hold waits for the tree.
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
+	touch $@
+
+place: $(STAMPS)/place.done
+
+# CI
+# scripts/ci.sh runs the model, signoff's function checks, the flow through global placement,
+# signoff's early run on the placed database and the floorplan and scan check.
+ci:
+	scripts/ci.sh
+
+ci-flow: $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/ci_flow_check.tcl RUN_LOG_NAME_STEM=ci_flow_check
+
+# The newest placed database: after setup repair if placement has run, else after global placement.
+PLACED_ODB = $(lastword $(wildcard $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_6_place_repair_timing.odb))
+
+print-placed-odb:
+	@echo $(PLACED_ODB)
+
+# REPORTS
+report: $(STAMPS)/place.done
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
+	  WTE_REPORT_ODB=$(RESULTS)/3_6_place_repair_timing.odb WTE_REPORT=$(REPORTS)/timing_placed.rpt
+
+KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef \
+  fakeregfile_64x64.lef)
+
+picture: $(STAMPS)/place.done
+	WTE_PICTURE_ODB=$(RESULTS)/3_6_place_repair_timing.odb WTE_PICTURE_DEF=$(RESULTS)/3_6_place_repair_timing.def \
+	  openroad -exit -no_init flow/picture.tcl
+	$${PYTHON_EXE:-python3} flow/picture.py $(RESULTS)/3_6_place_repair_timing.def $(WORK)/wte_placed.png $(KIT_LEFS)
+
+check-floorplan:
+	test -n "$(PLACED_ODB)" || { echo "no placed database under $(RESULTS)"; exit 1; }
+	openroad -python -exit -no_init scripts/check_floorplan.py $(PLACED_ODB) flow/config.mk
+
+clean-flow:
+	rm -rf $(WORK)/results/asap7/wte/$(VARIANT) $(WORK)/logs/asap7/wte/$(VARIANT) \
+	  $(WORK)/reports/asap7/wte/$(VARIANT) $(WORK)/objects/asap7/wte/$(VARIANT) $(STAMPS)
+
+# OWN CHECKS ON BAD INPUTS
+# Each check must fail on its bad input from tests/cases; a pass there is the error.
+test-checks: $(STAMPS)/place.done
+	! openroad -python -exit -no_init scripts/check_floorplan.py $(RESULTS)/3_6_place_repair_timing.odb \
+	  tests/cases/flow_config_m9.mk --faults tests/cases/floorplan_faults.py > $(REPORTS)/check_floorplan_bad.txt 2>&1
+	for fault in "pin sides" "macros" "keep-out notch" "scan flops" "routing layers"; do \
+	  grep -q "^FAIL $$fault:" $(REPORTS)/check_floorplan_bad.txt || { echo "missed: $$fault"; exit 1; }; done
+	! openroad -python -exit -no_init scripts/utilization.py $(RESULTS)/3_6_place_repair_timing.odb \
+	  --faults tests/cases/utilization_faults.py > $(REPORTS)/utilization_bad.txt 2>&1
+	grep -q "^FAIL utilization:" $(REPORTS)/utilization_bad.txt
+	@echo "test-checks: both checks failed on their bad inputs"
+
+# CELL COUNT FOR ONE COMPARE_OFFSETS VALUE
+# Synthesis alone, in a variant of its own, to choose the value nearest the planned 50,000 cells.
+# Logic cells leave out buffers and ties, as the size check counts them.
+OFFSETS ?= 32
+count-cells:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	  WORK_HOME=$(WORK) FLOW_VARIANT=offsets$(OFFSETS) WTE_ROOT=$(ROOT) WTE_RTL="$(addprefix $(ROOT)/,$(RTL))" \
+	  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" VERILOG_TOP_PARAMS="COMPARE_OFFSETS $(OFFSETS)" \
+	  clean_synth do-yosys-canonicalize do-yosys
+	awk -v offsets=$(OFFSETS) '/ cells$$/ && !all { all = $$1 } \
+	  $$3 ~ /^(BUF|TIE)/ { aside += $$1 } \
+	  END { printf "COMPARE_OFFSETS %d: %d cells, %d logic cells\n", offsets, all, all - aside }' \
+	  $(WORK)/reports/asap7/wte/offsets$(OFFSETS)/synth_stat.txt

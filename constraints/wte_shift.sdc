@@ -1,0 +1,51 @@
+# CK_F
+# Times are in ps and loads in fF. In shift every register, the divided and APB domains
+# included, runs on ck_f through the test clock muxes, at 200 MHz.
+create_clock -name ck_f -period 5000 [get_ports ck_f]
+set_clock_uncertainty -setup 150 [get_clocks ck_f]
+set_clock_uncertainty -hold 8 [get_clocks ck_f]
+
+# FORWARDED CLOCKS
+# In shift the command port's clock output carries ck_f itself, through the ck_h test mux.
+create_generated_clock -name cmd_clk -source [get_ports ck_f] -divide_by 1 [get_ports cmd_clk]
+# In shift the sideband's clock output carries ck_f itself, through the ck_q test mux.
+create_generated_clock -name sb_clk -source [get_ports ck_f] -divide_by 1 [get_ports sb_clk]
+set_clock_uncertainty -setup 150 [get_clocks {cmd_clk sb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {cmd_clk sb_clk}]
+
+# MODE
+# Test mode: the clock muxes select ck_f and every clock gate is open.
+set_case_analysis 1 [get_ports test_mode]
+# Shift: every scan flop takes its SI input.
+set_case_analysis 1 [get_ports scan_en]
+# The core reset is held inactive while the chains shift.
+set_case_analysis 1 [get_ports rst_n]
+# The APB reset is held inactive while the chains shift.
+set_case_analysis 1 [get_ports apb_presetn]
+
+# DRIVE, LOAD AND VARIATION
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM and register-file views are typical only.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+
+# EVERY PORT (CK_F)
+# The tester drives and samples every data port against ck_f.
+set outside [at_mean_arrival ck_f]
+set inputs [get_ports {phy_edc[*] apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[*]}]
+set outputs [get_ports {phy_wdata[*] phy_wvalid[*] sb_valid[*] sb_dq[*] sb_eye[*] sb_delay[*] sb_vref[*]
+  cmd_valid[*] cmd_op[*] apb_prdata[*] apb_pready apb_pslverr irq scan_out[*]}]
+set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2000 $outputs
+set_output_delay {*}$outside -min 0 $outputs

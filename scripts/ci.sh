@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Runs the CI steps in order, keeps going after a failure, and ends with a pass/fail count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+verdict() {
+    local log=$1
+    tail -n 1 "$log" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
+signoff_function() {
+    signoff run signoff/wte.toml --only "$CI_FUNCTION_CHECKS" --out build/ci/function | tee build/ci/function.log
+    verdict build/ci/function.log
+}
+
+signoff_early() {
+    signoff run signoff/wte.toml --early "$(make -s print-placed-odb)" --out build/ci/early | tee build/ci/early.log
+    verdict build/ci/early.log
+}
+
+mkdir -p build/ci
+CI_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench}
+
+step "reference model" python3 -m unittest discover -s model
+step "signoff $CI_FUNCTION_CHECKS" signoff_function
+step "flow through global placement" make ci-flow
+step "signoff early" signoff_early
+step "floorplan and scan targets" make check-floorplan
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
