@@ -63,8 +63,10 @@ module wte_pattern_buffer (
         end
     end
 
+    // Loaded only with a request, whose index is held on pclk and qualified by the synchronized request
     always @(posedge clk) begin
-        read_bank <= core_request_index[1:0];
+        if (pat_access)
+            read_bank <= core_request_index[1:0];
     end
 
     always @(*) begin
