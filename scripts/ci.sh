@@ -38,7 +38,7 @@ signoff_early() {
 }
 
 mkdir -p build/ci
-CI_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench}
+CI_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 step "reference model" python3 -m unittest discover -s model
 step "signoff $CI_FUNCTION_CHECKS" signoff_function
