@@ -361,6 +361,7 @@ The estimate below counts cells at synthesis with ``COMPARE_OFFSETS`` at 32.
 The planned size is 50,000 cells after scan, clock tree and repair.
 The CRC line assumes that synthesis shares about half of the 8,000 XORs of the 16 bursts, and it is the least certain figure.
 The first synthesis counts the cells, and ``COMPARE_OFFSETS`` is then set to the value that comes nearest to the plan.
+It counted 53,753 cells at 32 and 46,359 at 16, and 50,027 at 24, which is the value we build (run record Synthesis: cell counts against COMPARE_OFFSETS).
 Hold padding is budgeted apart, because the 2,238 data and control inputs of the macros could take several buffers each.
 Instances are counted again after the clock tree and reported beside the synthesis count.
 
@@ -376,6 +377,7 @@ The L is a square of side ``S`` without its north-east quadrant, so ``3 S^2 / 4 
 We take ``S = 256 um`` so that both halves fall on whole rows, with arms ``S/2 = 128 um`` wide.
 That is 52.5% over the L, well inside the accuracy of the estimate.
 The outline is recomputed from the first placed area and fixed at RTL freeze.
+The first placements at 24 offsets (runs place5 to place9) took 7,690 um2 of cells and taps in an L of 49,137 um2 on a side of 255.96 um, 51.6 to 51.7% with the macros, so the side stays.
 
 Floorplan
 ---------
