@@ -428,17 +428,17 @@ Reset of ``rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A running command stops at once, with no restore transfer and no eye-map update. The PHY keeps the codes that it last received, which is why every search and sweep begins with a nominal load.
-- ``phy_wvalid`` falls within 3 ck_f cycles of the fall of ``rst_n``. ``cmd_valid`` and ``sb_valid`` fall on an edge of their own clock, within 3 cycles of that clock. Neither changes at any other time than their own clock edge.
+- ``phy_wvalid`` falls within 3 ck_f cycles of the fall of ``rst_n``. ``cmd_valid`` and ``sb_valid`` fall on an edge of their own clock, within 3 cycles of that clock. Neither changes at any other time than their own clock edge. A transfer can still start on the first edge of its own clock after the fall of ``rst_n``, and none starts later.
 - ``cmd_clk`` and ``sb_clk`` keep running for 16 to 20 ck_f cycles after the fall of ``rst_n``, so that their registers are cleared on their own clock, and then stop low. At power-up, with ``rst_n`` low from the start, they are unknown for at most 24 ck_f cycles and then low. They stop and restart on ck_f edges and never give a pulse shorter than one ck_f period. After the release of ``rst_n``, the first rising edge of both comes on the same ck_f edge.
 - At power-up, with ``rst_n`` low from the start, ``phy_wvalid``, ``cmd_valid`` and ``sb_valid`` are low from no later than 24 ck_f cycles on.
 - ``phy_edc`` is ignored. Both SRAM contents are kept. Locks are cleared.
-- The pclk side refuses core register accesses (``apb_pslverr``, no effect) from no later than 3 pclk edges after the fall of ``rst_n`` until 3 or 4 pclk edges after its release, and completes an access that was waiting on the core in that window with ``apb_pslverr``. After the window, core accesses work from the first pclk cycle. A request raised before or during the reset never takes effect after it.
+- The pclk side refuses core register accesses (``apb_pslverr``, no effect) from no later than 3 pclk edges after the fall of ``rst_n`` until 3 or 4 pclk edges after its release, and completes an access that was waiting on the core in that window with ``apb_pslverr``. After the window, core accesses work from the first pclk cycle. A request raised before or during the reset never takes effect after it. An access whose request reached ck_f before the fall of ``rst_n`` may have taken effect there, and it still completes with ``apb_pslverr`` because its answer is lost in the reset.
 - The pclk registers keep their values.
 
 Reset of ``apb_presetn`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The pclk registers return to their reset values, ``irq`` falls, and a waiting APB access is abandoned. Whether an abandoned ``CMD`` write takes effect is not defined, so software reads ``STATUS`` after such a reset.
+- The pclk registers return to their reset values, ``irq`` falls, and a waiting APB access is abandoned. Whether an abandoned ``CMD`` write takes effect is not defined, so software reads ``STATUS`` after such a reset. An abandoned ``PAT_DATA`` or ``MAP_DATA`` write writes its whole SRAM word or nothing.
 - A running command continues with the settings that it took at its start.
 - An access in the first cycle after release is served normally.
 

@@ -170,6 +170,7 @@ module wte_tb;
   bit          map_pending [32768];
   longint      map_done_ps [32768];
   int          map_reads_racing;                 // reads that met an update
+  int          map_reads_updated;                // bytes read with an update that was due
 
   // COMMAND TRACKING
   typedef struct packed {
@@ -214,6 +215,7 @@ module wte_tb;
 
   bit [31:0]   random_state;
   bit          trace;
+  bit          status_after_command;
   int          late_failures;
 
   // UTILITIES
@@ -625,11 +627,33 @@ module wte_tb;
     command_code = code;
   endfunction
 
+  // Shortest run of a command in ck_f cycles, from its nominal load and one window or pass
+  function automatic int command_min_cycles(input int code);
+    case (code)
+      CMD_LOAD_NOMINAL: return 64 + int'(reg_settle);
+      CMD_SEARCH:       return 64 + int'(reg_settle) + int'(reg_latency) + 8 + int'(reg_search_cycles);
+      CMD_SWEEP:        return 64 + int'(reg_settle) + int'(reg_dwell);
+      CMD_CLEAR_MAP:    return 256;
+      default:          return 0;
+    endcase
+  endfunction
+
   task automatic do_command(input int code);
     bit [31:0] unused;
+    bit [31:0] status;
+    bit        may_have_ended;
     reg_write(ADDR_IRQ_STATUS, 32'h1);
+    may_have_ended = real'(command_min_cycles(code)) * period_ns < 20.0 * pclk_ns;
     arm_command(code);
     apb_operation(OP_WRITE, ADDR_CMD, code, "(a command the engine should accept)", unused);
+    if (!status_after_command)
+      return;
+
+    // The next STATUS read shows the command, or its end where it can be that short
+    read_status(status);
+    if (status[0] ? status[3:1] != code : !may_have_ended)
+      fail($sformatf("STATUS reads %h right after the write of command %0d completed", status, code));
+    note_check();
   endtask
 
   task automatic command_refused(input int code, input string reason);
@@ -986,11 +1010,16 @@ module wte_tb;
       position = map_position(sram, word, 4*index[1:0] + b);
       value = int'(data[8*b +: 8]);
       allowed = value == map_value[position];
-      if (map_pending[position])
-        allowed |= value == saturate(map_value[position] + map_addition[position]);
+      if (map_pending[position] && map_addition[position] != 0
+          && value == saturate(map_value[position] + map_addition[position])) begin
+        allowed = 1;
+        map_reads_updated++;
+      end
       if (map_done_ps[position] >= read_start_ps) begin
         allowed |= value == map_previous[position];
         map_reads_racing++;
+        if (value != map_previous[position] && value == map_value[position])
+          map_reads_updated++;
       end
       if (!allowed)
         fail($sformatf("eye map channel %0d eye %0d DQ %0d delay %0d Vref %0d reads %0d, expected %0d",
@@ -1399,12 +1428,23 @@ module wte_tb;
     search(5, offsets, locked);
     sweep(pack_range(1, 1, 1, 1, 12, 20, 6, 9), 6, 10, 1);
 
-    // Eye-map writes started 0 to 5 pclk edges after release. A refused one has no effect, and
-    // from the first cycle after the window every one works.
-    for (int edges = 0; edges <= 5; edges++) begin
-      reg_write(ADDR_MAP_INDEX, (5 << 10) | (edges << 2));
-      for (int slice = 0; slice < 3; slice++)
-        reg_write(ADDR_MAP_DATA, bench_random());
+    // Eye-map writes (trials 0 to 5) and pattern writes (6 to 11) started 0 to 5 pclk edges after
+    // release. A refused one has no effect, and from the first cycle after the window every one works.
+    for (int trial = 0; trial < 12; trial++) begin
+      bit pattern_kind;
+      int edges;
+
+      pattern_kind = trial >= 6;
+      edges = trial % 6;
+      if (pattern_kind) begin
+        reg_write(ADDR_PAT_INDEX, (3 << 5) | (3 << 3));
+        for (int slice = 0; slice < 7; slice++)
+          reg_write(ADDR_PAT_DATA, bench_random());
+      end else begin
+        reg_write(ADDR_MAP_INDEX, (5 << 10) | (edges << 2));
+        for (int slice = 0; slice < 3; slice++)
+          reg_write(ADDR_MAP_DATA, bench_random());
+      end
       rst_n = 1'b0;
       wait_ck_f(40);
       @(posedge pclk);
@@ -1412,19 +1452,27 @@ module wte_tb;
       rst_n = 1'b1;
       wait_pclk(edges);
       data = bench_random();
-      apb_access(1'b1, ADDR_MAP_DATA, data, unused, error, abandoned);
-      $display("eye-map write set up %0d pclk edges after release: %s", edges + 1, error ? "refused" : "done");
+      apb_access(1'b1, pattern_kind ? ADDR_PAT_DATA : ADDR_MAP_DATA, data, unused, error, abandoned);
+      $display("%s write set up %0d pclk edges after release: %s", pattern_kind ? "pattern" : "eye-map", edges + 1,
+               error ? "refused" : "done");
       if (!error)
-        mirror_write(ADDR_MAP_DATA, data);
+        mirror_write(pattern_kind ? ADDR_PAT_DATA : ADDR_MAP_DATA, data);
       else if (edges >= 4)
-        fail($sformatf("eye-map write set up %0d pclk edges after the release of rst_n was refused", edges + 1));
-      reg_expect(ADDR_MAP_INDEX, reg_map_index, "MAP_INDEX after a write at the end of the refusal window");
-      check_map_box(5, 0, edges, edges, 0, 15);
+        fail($sformatf("%s write set up %0d pclk edges after the release of rst_n was refused",
+                       pattern_kind ? "pattern" : "eye-map", edges + 1));
+      if (pattern_kind) begin
+        reg_expect(ADDR_PAT_INDEX, reg_pat_index, "PAT_INDEX after a write at the end of the refusal window");
+        check_patterns(3, 1);
+      end else begin
+        reg_expect(ADDR_MAP_INDEX, reg_map_index, "MAP_INDEX after a write at the end of the refusal window");
+        check_map_box(5, 0, edges, edges, 0, 15);
+      end
     end
 
     // Resets just after a stream rises or falls, while its start or stop transfer may be pending.
     // The port checks fail on any transfer that comes out after the release.
     reg_write(ADDR_SEARCH_CYCLES, 32);
+    status_after_command = 0;
     for (int trial = 0; trial < 8; trial++) begin
       command(CMD_SEARCH);
       wait (phy_wvalid != 4'h0);
@@ -1439,6 +1487,132 @@ module wte_tb;
       wait_pclk(6);
     end
     check_locks(none, "after resets at stream edges");
+
+    // Resets while a sideband transfer (trials 0 to 3), a start transfer (4, 5) or a stop
+    // transfer (6, 7) is on the port. The port checks see each valid fall on its own clock.
+    // The command write may still be waiting for its answer at the reset, so it may be refused.
+    for (int trial = 0; trial < 8; trial++) begin
+      arm_command(trial < 4 ? CMD_LOAD_NOMINAL : CMD_SEARCH);
+      fork
+        begin
+          apb_access(1'b1, ADDR_CMD, trial < 4 ? CMD_LOAD_NOMINAL : CMD_SEARCH, unused, error, abandoned);
+          if (abandoned || (error && rst_n))
+            fail("command refused before the reset");
+        end
+        begin
+          if (trial < 4) begin
+            wait (sb_valid != 4'h0);
+            wait_ck_f(trial);
+          end else if (trial < 6) begin
+            wait (cmd_valid != 4'h0);
+            wait_ck_f(trial % 2);
+          end else begin
+            wait (phy_wvalid != 4'h0);
+            wait (phy_wvalid == 4'h0);
+            wait (cmd_valid != 4'h0);
+            wait_ck_f(trial % 2);
+          end
+          #(ck_f_high_ps * 1ps / 2);
+          if ((trial < 4 && sb_valid == 4'h0) || (trial >= 4 && cmd_valid == 4'h0))
+            fail("bench: the transfer ended before the reset");
+          rst_n = 1'b0;
+        end
+      join
+      wait_ck_f(40);
+      @(posedge pclk);
+      #(pclk_high_ps * 1ps / 2);
+      rst_n = 1'b1;
+      wait_pclk(6);
+    end
+    status_after_command = 1;
+
+    // Pattern and eye-map writes waiting on the core at the fall of rst_n, 0 to 2 pclk edges
+    // after their setup phase. One that falls with the setup phase cannot reach ck_f, so it
+    // must be refused with no effect. Later ones may have been written before the fall.
+    for (int trial = 0; trial < 6; trial++) begin
+      bit        pattern_kind;
+      int        edges;
+      bit [31:0] written;
+      bit [31:0] old_word [8];
+      bit [31:0] new_word [8];
+      bit        is_old;
+      bit        is_new;
+      string     outcome;
+
+      pattern_kind = trial % 2 == 0;
+      edges = trial / 2;
+      if (pattern_kind) begin
+        reg_write(ADDR_PAT_INDEX, ((trial / 2) << 5) | (1 << 3));
+        for (int slice = 0; slice < 7; slice++)
+          reg_write(ADDR_PAT_DATA, bench_random());
+        for (int slice = 0; slice < 8; slice++) begin
+          old_word[slice] = pattern_word[trial / 2][8 + slice];
+          new_word[slice] = pattern_staging[slice];
+        end
+      end else begin
+        reg_write(ADDR_MAP_INDEX, (6 << 10) | (7 << 7) | ((20 + trial) << 2));
+        for (int slice = 0; slice < 3; slice++)
+          reg_write(ADDR_MAP_DATA, bench_random());
+        for (int slice = 0; slice < 4; slice++) begin
+          for (int b = 0; b < 4; b++)
+            old_word[slice][8*b +: 8] = map_value[map_position(6, {3'd7, 5'(20 + trial)}, 4*slice + b)];
+          new_word[slice] = map_staging[slice];
+        end
+      end
+      written = bench_random();
+      new_word[pattern_kind ? 7 : 3] = written;
+
+      fork
+        apb_access(1'b1, pattern_kind ? ADDR_PAT_DATA : ADDR_MAP_DATA, written, unused, error, abandoned);
+        begin
+          wait (apb_psel && !apb_penable);
+          @(posedge pclk);
+          wait_pclk(edges);
+          #(700ps);
+          rst_n = 1'b0;
+        end
+      join
+      if (abandoned || (edges == 0 && !error))
+        fail($sformatf("%s write in flight at the fall of rst_n was not refused", pattern_kind ? "pattern" : "eye-map"));
+      wait_ck_f(40);
+      @(posedge pclk);
+      #(pclk_high_ps * 1ps / 2);
+      rst_n = 1'b1;
+      wait_pclk(6);
+
+      // A refused write leaves its index. The word holds the old contents or the new ones as a whole.
+      if (!error)
+        mirror_write(pattern_kind ? ADDR_PAT_DATA : ADDR_MAP_DATA, written);
+      reg_expect(pattern_kind ? ADDR_PAT_INDEX : ADDR_MAP_INDEX, pattern_kind ? reg_pat_index : reg_map_index,
+                 "index after a write cut by rst_n");
+      is_old = 1;
+      is_new = 1;
+      if (pattern_kind) begin
+        reg_write(ADDR_PAT_INDEX, ((trial / 2) << 5) | (1 << 3));
+        for (int slice = 0; slice < 8; slice++) begin
+          reg_read(ADDR_PAT_DATA, data);
+          is_old &= data == old_word[slice];
+          is_new &= data == new_word[slice];
+          pattern_word[trial / 2][8 + slice] = data;
+        end
+      end else begin
+        reg_write(ADDR_MAP_INDEX, (6 << 10) | (7 << 7) | ((20 + trial) << 2));
+        for (int slice = 0; slice < 4; slice++) begin
+          reg_read(ADDR_MAP_DATA, data);
+          is_old &= data == old_word[slice];
+          is_new &= data == new_word[slice];
+          for (int b = 0; b < 4; b++)
+            map_value[map_position(6, {3'd7, 5'(20 + trial)}, 4*slice + b)] = data[8*b +: 8];
+        end
+      end
+      outcome = is_new ? "written" : is_old ? "not written" : "torn";
+      $display("%s write with rst_n falling %0d pclk edges after its setup: %s, %s", pattern_kind ? "pattern" : "eye-map",
+               edges, error ? "refused" : "done", outcome);
+      if (!(error ? (is_old || (edges > 0 && is_new)) : is_new))
+        fail($sformatf("%s word after a write cut by rst_n is neither the old nor the new word, or does not match the response",
+                       pattern_kind ? "pattern" : "eye-map"));
+      note_check();
+    end
   endtask
 
   task automatic test_reset_apb();
@@ -1522,6 +1696,105 @@ module wte_tb;
     reg_write(ADDR_LATENCY, 2);
     write_nominal_registers();
     sweep(pack_range(6, 6, 0, 1, 14, 18, 7, 8), 4, 12, 1);
+
+    // A pattern read after apb_presetn returns the stored slice, whatever an eye-map read of the
+    // same word number (16, as pattern 4 SRAM 0) left behind before the reset
+    reg_write(ADDR_MAP_INDEX, (1 << 10) | (16 << 2));
+    read_map_slice(data);
+    @(negedge pclk);
+    apb_presetn = 1'b0;
+    wait_pclk(5);
+    @(negedge pclk);
+    apb_presetn = 1'b1;
+    reg_write(ADDR_PAT_INDEX, 4 << 5);
+    for (int slice = 0; slice < 8; slice++)
+      reg_expect(ADDR_PAT_DATA, pattern_word[4][slice], $sformatf("pattern 4 word %0d after apb_presetn", slice));
+
+    // Pattern and eye-map writes waiting on the core at the fall of apb_presetn. Each is
+    // abandoned, and its word then holds the old contents or the new ones as a whole.
+    for (int trial = 0; trial < 6; trial++) begin
+      bit        pattern_kind;
+      int        edges;
+      bit [31:0] written;
+      bit [31:0] old_word [8];
+      bit [31:0] new_word [8];
+      bit        is_old;
+      bit        is_new;
+      string     outcome;
+
+      pattern_kind = trial % 2 == 0;
+      edges = trial / 2;
+      if (pattern_kind) begin
+        reg_write(ADDR_PAT_INDEX, ((4 + trial / 2) << 5) | (2 << 3));
+        for (int slice = 0; slice < 7; slice++)
+          reg_write(ADDR_PAT_DATA, bench_random());
+        for (int slice = 0; slice < 8; slice++) begin
+          old_word[slice] = pattern_word[4 + trial / 2][16 + slice];
+          new_word[slice] = pattern_staging[slice];
+        end
+      end else begin
+        reg_write(ADDR_MAP_INDEX, (3 << 10) | (2 << 7) | ((4 + trial) << 2));
+        for (int slice = 0; slice < 3; slice++)
+          reg_write(ADDR_MAP_DATA, bench_random());
+        for (int slice = 0; slice < 4; slice++) begin
+          for (int b = 0; b < 4; b++)
+            old_word[slice][8*b +: 8] = map_value[map_position(3, {3'd2, 5'(4 + trial)}, 4*slice + b)];
+          new_word[slice] = map_staging[slice];
+        end
+      end
+      written = bench_random();
+      new_word[pattern_kind ? 7 : 3] = written;
+
+      fork
+        apb_access(1'b1, pattern_kind ? ADDR_PAT_DATA : ADDR_MAP_DATA, written, unused, error, abandoned);
+        begin
+          wait (apb_psel && !apb_penable);
+          @(posedge pclk);
+          wait_pclk(edges);
+          #(1ns);
+          apb_presetn = 1'b0;
+        end
+      join
+      if (!abandoned)
+        fail($sformatf("%s write waiting at the fall of apb_presetn was not abandoned",
+                       pattern_kind ? "pattern" : "eye-map"));
+      wait_pclk(5);
+      @(negedge pclk);
+      apb_presetn = 1'b1;
+
+      is_old = 1;
+      is_new = 1;
+      if (pattern_kind) begin
+        reg_write(ADDR_PAT_INDEX, ((4 + trial / 2) << 5) | (2 << 3));
+        for (int slice = 0; slice < 8; slice++) begin
+          reg_read(ADDR_PAT_DATA, data);
+          is_old &= data == old_word[slice];
+          is_new &= data == new_word[slice];
+          pattern_word[4 + trial / 2][16 + slice] = data;
+        end
+      end else begin
+        reg_write(ADDR_MAP_INDEX, (3 << 10) | (2 << 7) | ((4 + trial) << 2));
+        for (int slice = 0; slice < 4; slice++) begin
+          reg_read(ADDR_MAP_DATA, data);
+          is_old &= data == old_word[slice];
+          is_new &= data == new_word[slice];
+          for (int b = 0; b < 4; b++)
+            map_value[map_position(3, {3'd2, 5'(4 + trial)}, 4*slice + b)] = data[8*b +: 8];
+        end
+      end
+      outcome = is_new ? "written" : is_old ? "not written" : "torn";
+      $display("%s write abandoned %0d pclk edges after its setup: %s", pattern_kind ? "pattern" : "eye-map", edges,
+               outcome);
+      if (!is_old && !is_new)
+        fail($sformatf("%s word after an abandoned write is neither the old nor the new word",
+                       pattern_kind ? "pattern" : "eye-map"));
+      note_check();
+    end
+
+    // Both memories still take whole words after the resets
+    write_patterns(7, 1);
+    check_patterns(4, 4);
+    check_map_box(3, 2, 0, 15, 0, 15);
   endtask
 
   task automatic test_search_latency();
@@ -1618,6 +1891,7 @@ module wte_tb;
     bit [31:0] staged [4];
     bit [31:0] status;
     int        reads;
+    point_t    point;
 
     common_setup(16, 8);
     write_patterns(0, 2);
@@ -1664,15 +1938,21 @@ module wte_tb;
     reg_write(ADDR_NOMINAL + 4*9, 32'h0011_0003);
     reg_write(ADDR_SOURCE, 32'hFFFF_FFFF);
 
-    // Reads of the word being updated, in channel 0 and channel 1
+    // Reads of the hammered word in channels 0 and 1, then of the slice that the point in
+    // progress will update on one of the four channels
     reads = 0;
     while (!final_seen[0]) begin
       reg_write(ADDR_MAP_INDEX, ((reads % 4) << 10) | (1 << 7) | (2 << 2));
       read_map_slice(data);
       read_map_slice(data);
-      reads += 2;
+      point = sweep_points[open_point[0] >= 0 ? open_point[0] : 0];
+      reg_write(ADDR_MAP_INDEX, ((2 * (reads % 4)) << 10) | (point.dq << 7) | (point.delay << 2) | (point.vref / 4));
+      read_map_slice(data);
+      reads += 3;
     end
-    $display("%0d eye-map reads during the sweep, %0d bytes updated while read", reads, map_reads_racing);
+    $display("%0d eye-map reads during the sweep, %0d bytes read with their update done", reads, map_reads_updated);
+    if (map_reads_updated == 0)
+      fail("no eye-map read during the sweep returned a byte that its point had just updated");
     wait_command_end(100);
     check_sweep_map();
     write_nominal_registers();
@@ -1729,6 +2009,8 @@ module wte_tb;
     bit [31:0] data;
     bit [31:0] expected;
     bit [31:0] map_words [8192];
+    bit        error;
+    bit        abandoned;
 
     power_up();
 
@@ -1754,8 +2036,31 @@ module wte_tb;
     end
     reg_expect(ADDR_MAP_INDEX, 0, "MAP_INDEX after 8,192 reads");
 
-    // Clear, then one slice in every 16 reads zero
-    clear_map();
+    // Clear with an eye-map read waiting on it. An apb_presetn abandons the read, and a refused
+    // command is raised behind it. The clear must still leave every byte zero.
+    command(CMD_CLEAR_MAP);
+    reg_write(ADDR_MAP_INDEX, (6 << 10) | (77 << 2) | 1);
+    fork
+      begin
+        apb_access(1'b0, ADDR_MAP_DATA, 0, data, error, abandoned);
+        if (!abandoned)
+          fail("eye-map read waiting on CLEAR_MAP was not abandoned by apb_presetn");
+      end
+      begin
+        wait (apb_psel && apb_penable);
+        wait_pclk(3);
+        #(1ns);
+        apb_presetn = 1'b0;
+      end
+    join
+    wait_pclk(5);
+    @(negedge pclk);
+    apb_presetn = 1'b1;
+    command_refused(6, "unknown command 6 behind an abandoned eye-map read");
+    wait_command_end(20);
+    map_model_clear();
+
+    // Then one slice in every 16 reads zero
     for (int slice = 0; slice < 8192; slice += 16) begin
       reg_write(ADDR_MAP_INDEX, slice + (slice / 16) % 4);
       reg_read(ADDR_MAP_DATA, data);
@@ -1770,6 +2075,17 @@ module wte_tb;
     expected = pattern_word[37][5];
     if (data != expected)
       fail("pattern 37 word 5 changed across CLEAR_MAP");
+
+    // Slices 0 to 3 staged for pattern 9 SRAM 2, then slices 4 to 7 of pattern 40 SRAM 1. Only the
+    // second word is written, and it takes the four staged slices as its slices 0 to 3.
+    reg_write(ADDR_PAT_INDEX, (9 << 5) | (2 << 3));
+    for (int slice = 0; slice < 4; slice++)
+      reg_write(ADDR_PAT_DATA, bench_random());
+    reg_write(ADDR_PAT_INDEX, (40 << 5) | (1 << 3) | 4);
+    for (int slice = 4; slice < 8; slice++)
+      reg_write(ADDR_PAT_DATA, bench_random());
+    check_patterns(9, 1);
+    check_patterns(40, 1);
   endtask
 
   task automatic test_misc();
@@ -1904,6 +2220,7 @@ module wte_tb;
     trace = $test$plusargs("trace");
     checks = 0;
     late_failures = 0;
+    status_after_command = 1;
     random_state = 32'h1F2E_3D4C;
     rst_n = 1'b0;
     apb_presetn = 1'b0;
@@ -1952,6 +2269,7 @@ module wte_tb;
       map_staging[s] = '0;
     map_model_clear();
     map_reads_racing = 0;
+    map_reads_updated = 0;
     mirror_defaults();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
