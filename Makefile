@@ -16,10 +16,12 @@ RTL ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".j
 # twin, and barring it makes synthesis map every flop to DFFHQN, which the scan swap takes.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+ORFS_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
   WTE_ROOT=$(ROOT) WTE_RTL="$(addprefix $(ROOT)/,$(RTL))" NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" $(if $(SIDE),WTE_SIDE=$(SIDE))
+ORFS        = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(ROOT)/flow/config.mk
+ORFS_LAYOUT = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(ROOT)/flow/layout.mk
 
 # STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the
@@ -37,8 +39,11 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow
                    constraints/wte_flow.sdc constraints/wte_func.sdc
 PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl \
                    flow/global_place_done.tcl flow/supplies.tcl flow/place_repair.tcl
+CTS_INPUTS       = $(RESULTS)/3_6_place_repair_timing.odb flow/layout.mk flow/rc.tcl flow/cts_prepare.tcl \
+                   flow/cts_done.tcl constraints/wte_flow.sdc constraints/wte_func.sdc
+ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/layout.mk
 
-.PHONY: FORCE synth floorplan place ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
+.PHONY: FORCE synth floorplan place cts grt route finish eco views picture-routed ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
 
 $(STAMPS)/synth.inputs: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS))
@@ -48,6 +53,12 @@ $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
 
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
 	$(call hash_inputs,$(PLACE_INPUTS))
+
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+
+$(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS))
 
 # RUN-TIME KIT COPIES
 KIT := $(WORK)/kit
@@ -93,6 +104,104 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 
 place: $(STAMPS)/place.done
 
+# CLOCK TREE
+# The tree starts from the repaired placement, not from the flow's own 3_place.odb, which is the
+# database before setup repair.
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	cp $(RESULTS)/3_6_place_repair_timing.sdc $(RESULTS)/3_place.sdc
+	$(ORFS_LAYOUT) clean_cts do-cts
+	grep -q "FLW-0958" $(LOGS)/4_1_cts.log
+	touch $@
+
+cts: $(STAMPS)/cts.done
+
+# ROUTE
+# Global route stops here if any g-cell overflows, before the detailed router starts.
+$(STAMPS)/grt.done: $(STAMPS)/route.inputs
+	$(ORFS_LAYOUT) clean_route do-5_1_grt
+	! grep -q "GRT-0116\|GRT-0118" $(LOGS)/5_1_grt.log
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+
+# FILL, FINAL REPORT AND GDS
+FINAL_HOOK = PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_prepare.tcl
+
+$(STAMPS)/finish.done: $(STAMPS)/route.done
+	$(ORFS_LAYOUT) do-finish do-gds $(FINAL_HOOK)
+	touch $@
+
+finish: $(STAMPS)/finish.done
+
+# ECO
+# On the routed database, with the slow corner alone. It rewrites 6_1_fill.odb, and the final
+# report and the GDS are made again from it.
+$(STAMPS)/eco.done: $(STAMPS)/finish.done flow/eco.tcl
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q "FLW-0974" $(LOGS)/6_0_eco.log
+	$(ORFS_LAYOUT) do-6_report do-gds $(FINAL_HOOK)
+	touch $@
+
+eco: $(STAMPS)/eco.done
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, SPEF and Liberty for each corner, and both modes' SDC. Each corner is
+# written in a session of its own.
+VIEWS = $(ROOT)/build/views
+
+views: $(STAMPS)/eco.done
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    WTE_VIEW_CORNER=$$corner WTE_VIEWS=$(VIEWS) || exit 1; \
+	done
+	$${PYTHON_EXE:-python3} flow/lef_outline.py $(VIEWS)/wte.lef $(RESULTS)/6_final.def
+
+# SIGN-OFF
+# Builds the level to GDS where its stamps say so, then runs signoff and every own check, all of
+# them even after a failure, and fails if any did.
+FINAL_ODB = $(RESULTS)/6_final.odb
+CHECKS    = $(ROOT)/build/checks
+OWN_CHECKS = check-chains scan-shift clock-report-ss clock-report-ff slvt-share utilization reset-xcheck
+
+.PHONY: signoff signoff-run $(OWN_CHECKS)
+
+signoff: $(STAMPS)/eco.done
+	@failed=""; \
+	for check in signoff-run $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off: signoff and every own check passed"
+
+signoff-run:
+	signoff run signoff/wte.toml --out build/signoff/wte
+
+check-chains:
+	openroad -python -exit -no_init scripts/check_chains.py $(FINAL_ODB) $(REPORTS)/scan_chains.rpt
+
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(FINAL_ODB) $(REPORTS)/scan_chains.rpt
+
+clock-report-ss clock-report-ff: clock-report-%:
+	ODB=$(FINAL_ODB) SDC=constraints/wte_func.sdc CORNER=$* FLOW_HOME=$(FLOW_HOME) \
+	  OUT=$(CHECKS)/clock_report_$*.txt openroad -exit -no_init -threads $(THREADS) scripts/clock_report.tcl
+
+slvt-share:
+	openroad -python -exit -no_init scripts/slvt_share.py $(FINAL_ODB)
+
+utilization:
+	openroad -python -exit -no_init scripts/utilization.py $(FINAL_ODB)
+
+reset-xcheck:
+	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
+
 # CI
 # scripts/ci.sh runs the model, signoff's function checks, the flow through global placement,
 # signoff's early run on the placed database and the floorplan and scan check.
@@ -122,6 +231,10 @@ picture: $(STAMPS)/place.done
 	WTE_PICTURE_ODB=$(RESULTS)/3_6_place_repair_timing.odb WTE_PICTURE_DEF=$(RESULTS)/3_6_place_repair_timing.def \
 	  openroad -exit -no_init flow/picture.tcl
 	$${PYTHON_EXE:-python3} flow/picture.py $(RESULTS)/3_6_place_repair_timing.def $(WORK)/wte_placed.png $(KIT_LEFS)
+
+picture-routed: $(STAMPS)/eco.done
+	klayout -zz -r flow/routed_picture.py -rd gds=$(RESULTS)/6_final.gds -rd png=doc/images/wte_routed.png \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 check-floorplan:
 	test -n "$(PLACED_ODB)" || { echo "no placed database under $(RESULTS)"; exit 1; }

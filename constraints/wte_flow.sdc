@@ -13,6 +13,11 @@ unset_case_analysis [get_ports scan_en]
 set test_pins [get_ports {scan_en test_mode}]
 set_input_delay {*}[at_mean_arrival ck_f] -max 376 $test_pins
 set_input_delay {*}[at_mean_arrival ck_f] -min 0 $test_pins
+# Both pins are static in every mode, so their setup only shapes the enable trees. Into pclk the
+# crossing bound leaves out clock latency but the input delay counts from ck_f's mean arrival,
+# which once the tree is built leaves about 180 ps for a tree to 9,000 pins. Setup from them to
+# pclk is therefore not checked, and their hold still is.
+set_false_path -setup -from $test_pins -to [get_clocks pclk]
 
 # CLOCK MUX SELECTS
 # The test clock muxes' select inputs, the mux pins that carry no clock and are not driven from

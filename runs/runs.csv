@@ -10,3 +10,11 @@ place6,wte COMPARE_OFFSETS 24,placement with chains stitched and setup repair,62
 ci1,wte COMPARE_OFFSETS 24,global placement (CI check: supply pins open),not reached,not reached,not run,not run,not run,not reached,not reached,255.96,place7.rst
 place8,wte COMPARE_OFFSETS 24,placement with chains stitched and setup repair,67.8,0.0,not run,not run,not run,7690,51.7,255.96,place7.rst
 place9,wte COMPARE_OFFSETS 24,placement with chains stitched and setup repair,73.2,0.0,not run,not run,not run,7683,51.6,255.96,place7.rst
+place10,wte COMPARE_OFFSETS 24,placement and setup repair (rebuilt for rtl/wte_pattern_buffer.v),not measured (flow SDC both corners 50.3),0.0,not run,not run,not run,not measured,not measured,255.96,cts.rst
+place11,wte COMPARE_OFFSETS 24,placement and setup repair (rebuilt for the flow SDC),not measured (flow SDC both corners 4.8),0.0,not run,not run,not run,not measured,not measured,255.96,cts.rst
+cts1,wte COMPARE_OFFSETS 24,clock tree (stopped by hand: scan_en setup into pclk),-344.3 (flow SDC),-12560 (start points),not reached,not run,not run,not measured,not measured,255.96,cts.rst
+cts2,wte COMPARE_OFFSETS 24,clock tree (stopped by hand: second pass of late arms added),not reached,not reached,not reached,not run,not run,not measured,not measured,255.96,cts.rst
+cts3,wte COMPARE_OFFSETS 24,clock tree and repair (SRAM clock slew 550 ps),-13.3 (flow SDC both corners),-172.5,-78.8 (flow SDC both corners),not run,not run,not measured,not measured,255.96,cts.rst
+cts4,wte COMPARE_OFFSETS 24,clock tree (stopped by hand: scan enable setup in repair),not reached,not reached,not reached,not run,not run,not measured,not measured,255.96,cts.rst
+cts5,wte COMPARE_OFFSETS 24,clock tree and repair,-4.9 (flow SDC both corners),-12.4,-95.1 (flow SDC both corners),not run,not run,8658,53.6,255.96,cts.rst
+route1,wte COMPARE_OFFSETS 24,GDS (detailed route clean after 5 iterations),-43.6 (signoff func SS),-1181 (signoff func SS),-1.0 func SS; -580 shift SS (signoff),0,0 (router and signoff drc),8723,53.8,255.96,route.rst

@@ -1,0 +1,324 @@
+set block [ord::get_db_block]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The net at the top of the buffer chain above a clock net: the net that the tree was built on.
+proc tree_top {net} {
+  while {[set driver [net_driver $net]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list $x $y
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin gets a buffer of its own at the pin, fed from the net above the leaf of the
+# nearest register that the same root clocks, so it arrives with the leaves. Hung on the leaf
+# net itself, four eye-map pins on one leaf took 550 ps of slew and 245 ps of wire.
+set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set flop_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flop_clocks [$inst findITerm CLK]
+  }
+}
+set index 0
+foreach entry $::sram_clocks {
+  lassign $entry pin root
+  lassign [iterm_xy $pin] x y
+  set ranked {}
+  foreach clock $flop_clocks {
+    lassign [iterm_xy $clock] fx fy
+    lappend ranked [list [expr {abs($fx - $x) + abs($fy - $y)}] $clock]
+  }
+  set parent NULL
+  foreach candidate [lsort -integer -index 0 $ranked] {
+    set net [[lindex $candidate 1] getNet]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [tree_top $net] eq $root} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      break
+    }
+  }
+  if {$parent eq "NULL"} {
+    utl::error FLW 953 "no register leaf of [$root getName] for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  set buffer [odb::dbInst_create $block $sram_master "clkbuf_sram_$index"]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  utl::info FLW 954 "[[$pin getInst] getName]/[[$pin getMTerm] getName] on clkbuf_sram_$index from [$parent getName]"
+  incr index
+}
+
+# EARLY BRANCHES
+# The tree builder hangs clock gates and the divider on ck_f leaves, so every branch below them
+# arrives late by the gate's delay and its own subtree (about 130 ps below a gate, and about
+# 100 ps of divider, output gate and test mux before the ck_h and ck_q trees). Each such branch
+# is moved up the ck_f tree, to the buffer within 80 um whose arrival cancels the difference.
+# Two passes, since the first move changes the loads.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc slow_latencies {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set found {}
+  dict for {pin corners} $pins {
+    dict set found [get_full_name $pin] [dict get $corners slow]
+  }
+  return [list [dict get $means slow] $found]
+}
+
+proc slow_arrival {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock slow]} {
+    utl::error FLW 959 "no $clock arrival at [get_full_name $pin]: $times"
+  }
+  return [dict get $times $clock slow]
+}
+
+proc plain_name {iterm} {
+  return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# Register clock pins below a net, through buffers
+proc sinks_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[$master isSequential]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+set ck_f_net [[$block findBTerm ck_f] getNet]
+set unit [$block getDbUnitsPerMicron]
+
+# Branches: the clock pins to move and the register pins whose mean they set
+set branches {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branches [list [list [$inst findITerm CLK]] [sinks_below [[$inst findITerm GCLK] getNet]] ck_f]
+  }
+}
+foreach {clock half} {ck_h h ck_q q} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_clock_reset\\.u_clock_divider\\.${half}(_state)?\\$" [$inst getName]]} {
+      lappend pins [$inst findITerm CLK]
+    }
+  }
+  if {[llength $pins] != 2} {
+    utl::error FLW 960 "found [llength $pins] divider registers for $clock"
+  }
+  lappend branches [list $pins {} $clock]
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+  lassign [slow_latencies ck_f] ck_f_mean latencies
+  set divided {}
+  foreach clock {ck_h ck_q} {
+    dict set divided $clock [lindex [slow_latencies $clock] 0]
+  }
+
+  # Trunk buffers and their arrivals
+  set trunks [list [list $ck_f_net 0.0 0 0]]
+  set arrivals [dict create $ck_f_net 0.0]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [tree_top $net] ne $ck_f_net} continue
+    set time [slow_arrival [get_pins [$inst getName]/Y] ck_f]
+    dict set arrivals $net $time
+    lassign [iterm_xy $output] x y
+    lappend trunks [list $net $time $x $y]
+  }
+
+  set moved 0
+  set worst 0.0
+  foreach branch $branches {
+    lassign $branch movers sinks clock
+    set current [[lindex $movers 0] getNet]
+    if {![dict exists $arrivals $current]} continue
+    if {$clock eq "ck_f"} {
+      set times {}
+      foreach sink $sinks {
+        set name [plain_name $sink]
+        if {[dict exists $latencies $name]} {
+          lappend times [dict get $latencies $name]
+        }
+      }
+      if {![llength $times]} continue
+      set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $ck_f_mean}]
+    } else {
+      set late [expr {[dict get $divided $clock] - $ck_f_mean}]
+    }
+    set target [expr {[dict get $arrivals $current] - $late}]
+    lassign [iterm_xy [lindex $movers 0]] x y
+    set best [list [expr {abs([dict get $arrivals $current] - $target)}] $current]
+    foreach trunk $trunks {
+      lassign $trunk net time trunk_x trunk_y
+      if {$net ne $ck_f_net && abs($trunk_x - $x) + abs($trunk_y - $y) > 80 * $unit} continue
+      if {abs($time - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($time - $target)}] $net]
+      }
+    }
+    set worst [expr {max($worst, abs($late))}]
+    if {[lindex $best 1] eq $current} continue
+    foreach mover $movers {
+      $mover disconnect
+      $mover connect [lindex $best 1]
+    }
+    incr moved
+  }
+  utl::info FLW 956 [format "pass %d: ck_f mean %.1f ps, ck_h %.1f ps, ck_q %.1f ps, worst branch %.1f ps off, %d branches moved" \
+    $pass [expr {$ck_f_mean * 1e12}] [expr {[dict get $divided ck_h] * 1e12}] [expr {[dict get $divided ck_q] * 1e12}] \
+    [expr {$worst * 1e12}] $moved]
+  estimate_parasitics -placement
+}
+
+# LATE ARMS OF CK_F
+# The builder centres the tree on the sinks, so the ends of the south arm (channels 0 and 3) come
+# 70 to 80 ps after the middle, and the PHY port registers there miss their 47 ps window. The
+# topmost subtree on each path that is over 20 ps late gets a buffer of its own, fed from an
+# earlier trunk net, in two passes. One new load per trunk keeps the other branches where they were.
+set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+
+proc subtree_late {net latencies mean} {
+  set times {}
+  foreach sink [sinks_below $net] {
+    set name [plain_name $sink]
+    if {[dict exists $latencies $name]} {
+      lappend times [dict get $latencies $name]
+    }
+  }
+  if {![llength $times]} {
+    return 0.0
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}
+}
+
+set added 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  lassign [slow_latencies ck_f] ck_f_mean latencies
+  set trunks {}
+  set arrivals [dict create $ck_f_net 0.0]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [tree_top $net] ne $ck_f_net} continue
+    set time [slow_arrival [get_pins [$inst getName]/Y] ck_f]
+    dict set arrivals $net $time
+    lassign [iterm_xy $output] x y
+    lappend trunks [list $net $time $x $y $inst]
+  }
+
+  set pending [list $ck_f_net]
+  set late_roots {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match clkbuf* [[$iterm getInst] getName]]} continue
+      set output [[$iterm getInst] findITerm Y]
+      set late [subtree_late [$output getNet] $latencies $ck_f_mean]
+      if {$late > 20e-12} {
+        lappend late_roots [list [$iterm getInst] $net $late]
+      } else {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+
+  foreach root $late_roots {
+    lassign $root inst parent late
+    set target [expr {[dict get $arrivals $parent] - $late - 15e-12}]
+    lassign [iterm_xy [$inst findITerm A]] x y
+    set best {}
+    foreach trunk [concat [list [list $ck_f_net 0.0 $x $y NULL]] $trunks] {
+      lassign $trunk net time trunk_x trunk_y trunk_inst
+      if {$trunk_inst eq $inst || $time >= [dict get $arrivals $parent]} continue
+      if {$net ne $ck_f_net && abs($trunk_x - $x) + abs($trunk_y - $y) > 80 * $unit} continue
+      if {![llength $best] || abs($time - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($time - $target)}] $net $time]
+      }
+    }
+    if {![llength $best]} continue
+    set name "clkbuf_arm_$added"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_arm_$added"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+    [$buffer findITerm A] connect [lindex $best 1]
+    utl::info FLW 961 [format "pass $pass, %s: %.1f ps late below %s, fed from %s at %.1f ps" \
+      $name [expr {$late * 1e12}] [$inst getName] [[lindex $best 1] getName] [expr {[lindex $best 2] * 1e12}]]
+    incr added
+  }
+  estimate_parasitics -placement
+}
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets count from the registers' mean arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(WTE_FLOW_SDC)
+
+# scan_en and test_mode are static in both modes, and placement has already sized their trees.
+# Their setup is left out from here on, because against the built tree it only flags the scan
+# enables of early registers. Their hold is still repaired.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach clock {ck_f ck_h ck_q pclk} {
+  utl::info FLW 957 [format "%s mean arrival %.1f ps at SS" $clock [expr {[lindex [slow_latencies $clock] 0] * 1e12}]]
+}
+
+# SETUP AND HOLD AT BOTH CORNERS
+repair_timing_helper
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+source $::env(WTE_ROOT)/flow/supplies.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+utl::info FLW 958 "[llength [$block getInsts]] instances after the tree and its repair"

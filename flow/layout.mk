@@ -1,0 +1,21 @@
+# Settings from the clock tree on. They live apart from config.mk because the content stamps hash
+# config.mk into synthesis, and a change here must not rerun it.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TREE
+# The platform estimates clock wires at 51 ohm/um. The trunks run on M5 at 19 ohm/um, so the
+# tree is sized with M5's resistance (flow/rc.tcl) and LVT buffers. Leaf clusters of 30 sinks
+# took a level out of the tree and 27 ps off ck_f's mean arrival against the default of 10.
+export SET_RC_TCL     = $(WTE_ROOT)/flow/rc.tcl
+export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 50
+export PRE_CTS_TCL    = $(WTE_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL   = $(WTE_ROOT)/flow/cts_done.tcl
+export WTE_FLOW_SDC   = $(WTE_ROOT)/constraints/wte_flow.sdc
+
+# GLOBAL ROUTE
+export ROUTING_LAYER_ADJUSTMENT = 0.5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
