@@ -18,3 +18,4 @@ cts3,wte COMPARE_OFFSETS 24,clock tree and repair (SRAM clock slew 550 ps),-13.3
 cts4,wte COMPARE_OFFSETS 24,clock tree (stopped by hand: scan enable setup in repair),not reached,not reached,not reached,not run,not run,not measured,not measured,255.96,cts.rst
 cts5,wte COMPARE_OFFSETS 24,clock tree and repair,-4.9 (flow SDC both corners),-12.4,-95.1 (flow SDC both corners),not run,not run,8658,53.6,255.96,cts.rst
 route1,wte COMPARE_OFFSETS 24,GDS (detailed route clean after 5 iterations),-43.6 (signoff func SS),-1181 (signoff func SS),-1.0 func SS; -580 shift SS (signoff),0,0 (router and signoff drc),8723,53.8,255.96,route.rst
+signoff1,wte COMPARE_OFFSETS 24,whole sign-off of route1: SIGNOFF OPEN (25 passed; slack clocks and electrical open),-43.6 (func SS),-1181 (func SS),-1.0 func SS; -580 shift SS,0,0,8723,53.8,255.96,signoff1.rst

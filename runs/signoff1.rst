@@ -1,9 +1,12 @@
 Sign-off 1: the routed database of run route1
 =============================================
 
-We ran ``signoff run signoff/wte.toml`` on route1 (sources at commit 40b0c22), first by groups (timing, layout, decks) and then whole.
+We ran ``signoff run signoff/wte.toml`` on route1 (sources at commit 40b0c22), first by groups (timing, layout, decks) and then whole, with ``--record``, in 16 minutes on 14 cores::
+
+    SIGNOFF OPEN wte (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The block is not signed off.
-Every failing item stands in ``signoff/pending`` with its figure.
+Every failing item stands in ``signoff/pending`` with its figure, and the run's main figures are in ``runs/signoff.csv``.
 
 Results by check
 ----------------
@@ -18,9 +21,12 @@ Results by check
    * - lock, design, bench, coverage, mutants
      - pass
      - as in CI; coverage 99.0% of lines, 97.75% of branches
-   * - size, structure, equiv, crossings
+   * - size, structure, equiv, rtl, crossings, gatesim
      - pass
-     - crossings 8 of 8 items
+     - 49,963 cells in the synthesized netlist; crossings 8 of 8 items; gatesim on the synthesized and the final netlist
+   * - goals
+     - pass
+     - 8 bursts per cycle in the workload run
    * - placement, grid, macros, routing
      - pass
      - die 65,516 um2, cell area 8,486.6 um2, wire 613,490 um
