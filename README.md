@@ -34,7 +34,8 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | EDC arrival to pass/fail | at most 6 ck_f cycles | 3 cycles (E0 to E2), by construction | `doc/plan.rst` | ed2e613 |
 
 The block is routed to GDS but it is **not signed off**.
-Every item that sign-off finds open stands in `signoff/pending` with its figure and cause.
+The whole sign-off run on route1 ended `SIGNOFF OPEN wte (not signed off): 25 passed; open: slack, clocks, electrical` (`runs/signoff1.rst`, figures in `runs/signoff.csv`).
+Every item that sign-off or our own checks find open stands in `signoff/pending` with its figure and cause.
 
 ## Status
 
@@ -44,11 +45,11 @@ Closed:
 - RTL of every unit, at full size, and a self-checking testbench of nine runs written from the specification.
 - `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants` passes and runs in CI.
 - Constraints for the `func` and `shift` modes, the flow on the L-shaped polygon die with 16 scan chains stitched by placement, clock tree, routing, fill and GDS (runs place9, cts5, route1).
-- On route1, sign-off's DRC, LVS, routing, placement, grid, macros, power, IR drop, crossings, structure, equivalence, constraints and exceptions pass.
+- On route1, sign-off's DRC, LVS, routing, placement, grid, macros, power, IR drop, crossings, structure, equivalence, RTL match, gate-level simulation, constraints and exceptions pass, and the shift simulation passes through all 16 chains.
 
 Open:
 
-- Setup at func SS on the eye-map SRAM write data. The accumulator's write word fans out across the west arm to 1,024 `wd_in` pins, and the report asks for a register at each SRAM pin wall. That is an RTL change, so the RTL is not frozen yet.
+- Setup at func SS on the eye-map SRAM write data. The accumulator's write word fans out across the west arm to 1,024 `wd_in` pins, and the report asks for a register at each SRAM pin wall. That is an RTL change, so RTL freeze is not declared yet.
 - Hold in shift mode on the chain hops into pclk registers, which in shift hang behind the test clock mux and the pclk tree; the flow repairs hold in func mode only.
 - Clock skew within ck_f and between crossing registers, the port register window and 68 slew pins.
 - The ECO stage (`flow/eco.tcl`) is written but has not run on the routed database.
