@@ -319,6 +319,7 @@ SRAM paths (estimates)
 
 - Pattern read. 913 ps less 240 ps clock to output and about 30 ps flop setup leaves about 640 ps from the SRAM pin to the select register, before OCV.
 - Eye-map update. The write register to the SRAM input has 913 ps less about 70 ps clock to output and 55 ps setup, about 790 ps. The read side has the same 640 ps as the pattern read and holds the 8-bit add and saturation.
+- Eye-map write word. Each bank chooses its write word with its own copies of the write-stage and clear flags, so the map grant, which depends on the request, the update stages and the clear, drives only the enables and the address. The first routed run (route1) missed setup by 43.6 ps at SS where the grant also gated all 1,024 data pins across the west arm.
 - Latency buffer. Its read data go straight into the window register, so the same 640 ps applies.
 
 Size and outline

@@ -189,9 +189,37 @@ module wte_error_accumulator (
                 assign merged[8*v+7:8*v] = point_lane[v] ? new_byte[8*(k/2)+7:8*(k/2)] : stored[8*v+7:8*v];
             end
 
+            // WRITE WORD SELECT
+            // The word is chosen by bank-local copies of write_stage and clear_active, so the map
+            // grant reaches only the enables and the address, not the 1,024 data pins. The word
+            // is free whenever the bank does not write. The copies are kept apart because
+            // synthesis would otherwise merge them into one register that drives every bank.
+            reg select_merged;
+            reg select_zero;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst_f) begin
+                    select_merged <= 1'b0;
+                end else begin
+                    select_merged <= modify_stage;
+                end
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst_f) begin
+                    select_zero <= 1'b0;
+                end else if (clear_start) begin
+                    select_zero <= 1'b1;
+                end else if (clear_word == 8'hff) begin
+                    select_zero <= 1'b0;
+                end
+            end
+
             assign enable = ((read_stage | write_stage) & point_bank) | clear_active | (map_grant & (map_bank == k));
             assign write = write_stage | clear_active | map_write_grant;
-            assign write_data = ({128{map_write_grant}} & map_data) | ({128{write_stage}} & merged);
+            assign write_data = select_merged ? merged : (select_zero ? 128'd0 : map_data);
 
             wte_sram_256x128 u_sram (
                 .clk        (clk),
