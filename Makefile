@@ -39,8 +39,9 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow
                    constraints/wte_flow.sdc constraints/wte_func.sdc
 PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl \
                    flow/global_place_done.tcl flow/supplies.tcl flow/place_repair.tcl
-CTS_INPUTS       = $(RESULTS)/3_6_place_repair_timing.odb flow/layout.mk flow/rc.tcl flow/cts_prepare.tcl \
-                   flow/cts_done.tcl constraints/wte_flow.sdc constraints/wte_func.sdc
+CTS_INPUTS       = $(RESULTS)/3_6_place_repair_timing.odb flow/layout.mk flow/rc.tcl flow/cts_prepare.tcl flow/divider_arrival.tcl \
+                   flow/cts_done.tcl flow/repair_corner.tcl constraints/wte_flow.sdc constraints/wte_func.sdc \
+                   constraints/wte_shift.sdc
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/layout.mk
 
 .PHONY: FORCE synth floorplan place cts grt route finish eco views picture-routed ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
@@ -106,20 +107,31 @@ place: $(STAMPS)/place.done
 
 # CLOCK TREE
 # The tree starts from the repaired placement, not from the flow's own 3_place.odb, which is the
-# database before setup repair.
+# database before setup repair. Timing is then repaired one corner and one mode a session: setup
+# and hold in func at SS, hold in func at FF, hold of the shift paths at SS and FF, and setup and
+# hold in func at SS once more for what the fast-corner buffers took.
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	cp $(RESULTS)/3_6_place_repair_timing.sdc $(RESULTS)/3_place.sdc
 	$(ORFS_LAYOUT) clean_cts do-cts
 	grep -q "FLW-0958" $(LOGS)/4_1_cts.log
+	step=1; for run in func:slow func:fast shift:slow shift:fast func:slow; do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=4_2_repair_$${step}_$${mode}_$${corner}; \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/repair_corner.tcl RUN_LOG_NAME_STEM=$$log \
+	    WTE_REPAIR_MODE=$$mode WTE_REPAIR_CORNER=$$corner; \
+	  grep -q "FLW-0966" $(LOGS)/$$log.log || exit 1; \
+	  step=$$((step + 1)); \
+	done
 	touch $@
 
 cts: $(STAMPS)/cts.done
 
 # ROUTE
-# Global route stops here if any g-cell overflows, before the detailed router starts.
+# Global route stops here if any g-cell overflows, before the detailed router starts. Its own
+# repair would load both corners in one session, so it is skipped, and the ECO repairs the routed
+# database one corner a session.
 $(STAMPS)/grt.done: $(STAMPS)/route.inputs
-	$(ORFS_LAYOUT) clean_route do-5_1_grt
+	$(ORFS_LAYOUT) clean_route do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
 	! grep -q "GRT-0116\|GRT-0118" $(LOGS)/5_1_grt.log
 	touch $@
 
@@ -140,11 +152,15 @@ $(STAMPS)/finish.done: $(STAMPS)/route.done
 finish: $(STAMPS)/finish.done
 
 # ECO
-# On the routed database, with the slow corner alone. It rewrites 6_1_fill.odb, and the final
-# report and the GDS are made again from it.
+# On the routed database, one corner a session: slew, setup and hold at SS, then hold at FF. It
+# rewrites 6_1_fill.odb, and the final report and the GDS are made again from it.
 $(STAMPS)/eco.done: $(STAMPS)/finish.done flow/eco.tcl
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	grep -q "FLW-0974" $(LOGS)/6_0_eco.log
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_slow \
+	  WTE_ECO_CORNER=slow WTE_ECO_IN=$(RESULTS)/5_route.odb
+	grep -q "FLW-0974" $(LOGS)/6_0_eco_slow.log
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_fast \
+	  WTE_ECO_CORNER=fast WTE_ECO_IN=$(RESULTS)/6_1_fill.odb
+	grep -q "FLW-0974" $(LOGS)/6_0_eco_fast.log
 	$(ORFS_LAYOUT) do-6_report do-gds $(FINAL_HOOK)
 	touch $@
 

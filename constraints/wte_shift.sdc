@@ -23,6 +23,20 @@ set_case_analysis 1 [get_ports rst_n]
 # The APB reset is held inactive while the chains shift.
 set_case_analysis 1 [get_ports apb_presetn]
 
+# REGISTERS BEHIND THE TEST CLOCK MUXES
+# In shift the ck_h, ck_q and APB registers run on ck_f through u_mux_h, u_mux_q and u_mux_p and
+# then their own trees, so they are clocked apart from the ck_f registers that feed them (the APB
+# registers about 480 ps later), and the kit's scan flop times its D pin whatever SE is. No D pin
+# is sampled in shift: case analysis puts scan_en on every SE pin, and the flop's next state
+# (!D & !SE) | (!D & !SI) | (SE & !SI) is then !SI alone. The paths into the D pins of these scan
+# flops are therefore false in this mode. Their SI pins stay timed.
+set muxed_registers {}
+foreach mux {u_mux_h u_mux_q u_mux_p} {
+  set clock_pins [get_fanout -from [get_pins u_clock_reset.$mux.u_cell/Y] -endpoints_only -flat]
+  lappend muxed_registers {*}[get_cells -of_objects $clock_pins -filter "ref_name =~ SDFH*"]
+}
+set_false_path -to [get_pins -of_objects $muxed_registers -filter "lib_pin_name == D"]
+
 # DRIVE, LOAD AND VARIATION
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

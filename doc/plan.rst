@@ -467,7 +467,7 @@ The chip's own grid drop comes on top of ours, so the integration notes state th
 Clock tree
 ~~~~~~~~~~
 
-- The dividers sit beside the ``ck_f`` pin at the centre of the south edge.
+- The dividers stay where placement puts them, near the middle of the die between the command and sideband registers, and their registers are clocked from the ck_f root. Moved beside the ``ck_f`` pin without the gates that placement keeps next to them, they put 256 ps of wire and inverter ahead of the output gate (run cts9).
 - The ck_f tree has an insertion delay ceiling of 350 ps and the divided trees one of 420 ps. Both are ceilings, not targets.
 - The divider path (clock to output of about 60 ps at SS, then the output gate and the test clock mux) takes about 100 ps, so the divided trees are built shallower than ck_f's. Their leaves at crossing registers are aimed at the arrival of their ck_f partners within 20 ps.
 - Skew stays within 80 ps in each domain and between ck_f and divided-clock registers that exchange data.
@@ -475,6 +475,9 @@ Clock tree
 - ck_q's tree serves the sideband registers on the south edge and ck_h's the command registers at the inner corner.
 - SRAM clock pins are taken off the macro tree and hung on the register tree after it is built, balanced with the registers they exchange data with, which keeps hold padding small.
 - Clock wires are planned with M5 and M6 resistance.
+- The SDC drives ck_f with BUFx4 like every input, so a BUFx16f at the pin takes the whole root net.
+- In shift the ck_h, ck_q and APB trees take ck_f at their test clock muxes. Each mux input is fed from the ck_f trunk whose arrival, with the mux and the tree below it, meets ck_f's mean, so the three trees also sit with ck_f in shift.
+- Timing is repaired after the tree one corner and one mode a session, as sign-off times them. With both corners loaded, the divided clocks and the eye-map write paths took part of their delay from the other corner, and hold repair filled the eye-map write paths with buffers that neither corner alone asked for.
 
 Signals use M1 to M7.
 Flops and clock buffers are LVT, repair uses RVT and SLVT, and SLVT stays under 35% of cells.
@@ -586,6 +589,11 @@ Test mode and scan
 There are 16 chains of about 710 flops each, balanced by length and stitched by placement, so a shift load takes about 3.6 us at 200 MHz.
 ASAP7 has no scan flop with an asynchronous reset, so the reset synchronizer stages and the refusal flag stay off the chains, and so do the divider registers, whose outputs are clocks.
 The stitch keeps the stages of each synchronizer adjacent and in order, and no chain ends on a stage other than the last.
+
+In shift the APB registers hang behind ``u_mux_p`` and the whole pclk tree, so they are clocked about 480 ps after the ck_f registers that feed them across the functional crossing.
+No D pin is sampled in shift, because ``scan_en`` reaches every SE pin through buffers alone (``scripts/check_chains.py`` checks this) and the scan flop's next state is then its SI input alone.
+The shift constraints therefore make the paths into the D pins of the APB scan flops false.
+Chain hops and scan inputs into those registers are real shift paths, and the flow repairs their hold with the shift constraints after the tree (``flow/repair_corner.tcl``).
 
 Known risks
 -----------

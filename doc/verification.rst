@@ -93,6 +93,13 @@ Four-state reset run
 It fails with ``+skip_reset`` and when the ``cmd_valid`` port gate is removed.
 It does not check ``scan_out``.
 
+Scan chain check
+----------------
+
+``scripts/check_chains.py`` traces the 16 chains in a database against the stitch report and checks their balance, coverage, synchronizer order, chain ends, the flops kept off the chains, and that ``scan_en`` reaches every SE pin through buffers alone.
+The shift constraints rest on that last check, because they make the D pins of the registers behind the test clock muxes false in shift.
+On the placed database of place12 it passed all 11 checks, and with ``tests/cases/chain_faults.py`` applied it failed 8 of them, the scan enable check included.
+
 Not covered
 -----------
 

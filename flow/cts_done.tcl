@@ -28,9 +28,11 @@ proc iterm_xy {iterm} {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own at the pin, fed from the net above the leaf of the
-# nearest register that the same root clocks, so it arrives with the leaves. Hung on the leaf
-# net itself, four eye-map pins on one leaf took 550 ps of slew and 245 ps of wire.
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the nearest register that
+# the same root clocks, fed from that leaf buffer's input, so it arrives with the leaves. Hung on
+# the leaf net itself, four eye-map pins on one leaf took 550 ps of slew and 245 ps of wire (run
+# cts3). Placed at the SRAM pin instead, the eight eye-map buffers stretched one trunk net across
+# the west arm and arrived 190 ps after the registers (run cts10).
 set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set flop_clocks {}
 foreach inst [$block getInsts] {
@@ -53,6 +55,7 @@ foreach entry $::sram_clocks {
     set driver [net_driver $net]
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [tree_top $net] eq $root} {
       set parent [[[$driver getInst] findITerm A] getNet]
+      lassign [iterm_xy [[$driver getInst] findITerm A]] x y
       break
     }
   }
@@ -74,9 +77,9 @@ foreach entry $::sram_clocks {
 # EARLY BRANCHES
 # The tree builder hangs clock gates and the divider on ck_f leaves, so every branch below them
 # arrives late by the gate's delay and its own subtree (about 130 ps below a gate, and about
-# 100 ps of divider, output gate and test mux before the ck_h and ck_q trees). Each such branch
-# is moved up the ck_f tree, to the buffer within 80 um whose arrival cancels the difference.
-# Two passes, since the first move changes the loads.
+# 100 ps of divider, output gate and test mux before the ck_h and ck_q trees). Each gate's
+# branch is moved up the ck_f tree, to the buffer within 80 um whose arrival cancels the
+# difference. Two passes, since the first move changes the loads. The divider follows below.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -127,6 +130,29 @@ proc sinks_below {net} {
 set ck_f_net [[$block findBTerm ck_f] getNet]
 set unit [$block getDbUnitsPerMicron]
 
+# ROOT BUFFER
+# The SDC drives every input with BUFx4, clocks too, and the port net runs 70 to 115 um to the
+# tree's first buffers. A BUFx16f at the port takes all of its loads, so the BUFx4 sees one pin.
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set root [odb::dbInst_create $block $root_master clkbuf_root_ck_f]
+set box [[$block findBTerm ck_f] getBBox]
+set core [$block getCoreArea]
+$root setLocation \
+  [expr {max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - [$root_master getWidth]))}] \
+  [expr {max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - [$root_master getHeight]))}]
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block ck_f_root]
+$root_net setSigType CLOCK
+foreach iterm [$ck_f_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+[$root findITerm A] connect $ck_f_net
+[$root findITerm Y] connect $root_net
+estimate_parasitics -placement
+
 # Branches: the clock pins to move and the register pins whose mean they set
 set branches {}
 foreach inst [$block getInsts] {
@@ -134,28 +160,12 @@ foreach inst [$block getInsts] {
     lappend branches [list [list [$inst findITerm CLK]] [sinks_below [[$inst findITerm GCLK] getNet]] ck_f]
   }
 }
-foreach {clock half} {ck_h h ck_q q} {
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {[regexp "^u_clock_reset\\.u_clock_divider\\.${half}(_state)?\\$" [$inst getName]]} {
-      lappend pins [$inst findITerm CLK]
-    }
-  }
-  if {[llength $pins] != 2} {
-    utl::error FLW 960 "found [llength $pins] divider registers for $clock"
-  }
-  lappend branches [list $pins {} $clock]
-}
 
 for {set pass 1} {$pass <= 2} {incr pass} {
   lassign [slow_latencies ck_f] ck_f_mean latencies
-  set divided {}
-  foreach clock {ck_h ck_q} {
-    dict set divided $clock [lindex [slow_latencies $clock] 0]
-  }
 
   # Trunk buffers and their arrivals
-  set trunks [list [list $ck_f_net 0.0 0 0]]
+  set trunks {}
   set arrivals [dict create $ck_f_net 0.0]
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
@@ -184,15 +194,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       }
       if {![llength $times]} continue
       set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $ck_f_mean}]
-    } else {
-      set late [expr {[dict get $divided $clock] - $ck_f_mean}]
     }
     set target [expr {[dict get $arrivals $current] - $late}]
     lassign [iterm_xy [lindex $movers 0]] x y
     set best [list [expr {abs([dict get $arrivals $current] - $target)}] $current]
     foreach trunk $trunks {
       lassign $trunk net time trunk_x trunk_y
-      if {$net ne $ck_f_net && abs($trunk_x - $x) + abs($trunk_y - $y) > 80 * $unit} continue
+      if {$net ne $root_net && abs($trunk_x - $x) + abs($trunk_y - $y) > 80 * $unit} continue
       if {abs($time - $target) < [lindex $best 0]} {
         set best [list [expr {abs($time - $target)}] $net]
       }
@@ -205,9 +213,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     incr moved
   }
-  utl::info FLW 956 [format "pass %d: ck_f mean %.1f ps, ck_h %.1f ps, ck_q %.1f ps, worst branch %.1f ps off, %d branches moved" \
-    $pass [expr {$ck_f_mean * 1e12}] [expr {[dict get $divided ck_h] * 1e12}] [expr {[dict get $divided ck_q] * 1e12}] \
-    [expr {$worst * 1e12}] $moved]
+  utl::info FLW 956 [format "pass %d: ck_f mean %.1f ps, worst branch %.1f ps off, %d branches moved" \
+    $pass [expr {$ck_f_mean * 1e12}] [expr {$worst * 1e12}] $moved]
   estimate_parasitics -placement
 }
 
@@ -269,10 +276,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set target [expr {[dict get $arrivals $parent] - $late - 15e-12}]
     lassign [iterm_xy [$inst findITerm A]] x y
     set best {}
-    foreach trunk [concat [list [list $ck_f_net 0.0 $x $y NULL]] $trunks] {
+    foreach trunk $trunks {
       lassign $trunk net time trunk_x trunk_y trunk_inst
       if {$trunk_inst eq $inst || $time >= [dict get $arrivals $parent]} continue
-      if {$net ne $ck_f_net && abs($trunk_x - $x) + abs($trunk_y - $y) > 80 * $unit} continue
+      if {$net ne $root_net && abs($trunk_x - $x) + abs($trunk_y - $y) > 80 * $unit} continue
       if {![llength $best] || abs($time - $target) < [lindex $best 0]} {
         set best [list [expr {abs($time - $target)}] $net $time]
       }
@@ -295,6 +302,122 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
 }
 
+# DIVIDER
+# Measured in a session with the slow corner alone (flow/divider_arrival.tcl), because with both
+# corners loaded the divided clocks read their latency up to the divider from the fast corner,
+# about 70 ps early.
+set divider_odb $::env(RESULTS_DIR)/4_1_cts_divider.odb
+set divider_moves $::env(RESULTS_DIR)/4_1_cts_divider.txt
+write_db $divider_odb
+exec env WTE_DIVIDER_ODB=$divider_odb WTE_DIVIDER_OUT=$divider_moves \
+  $::env(OPENROAD_EXE) -exit -no_init $::env(WTE_ROOT)/flow/divider_arrival.tcl >@ stdout 2>@ stderr
+set moves [open $divider_moves]
+foreach line [split [string trim [read $moves]] "\n"] {
+  lassign $line half name
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 962 "divider trunk net $name not found"
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_clock_reset\\.u_clock_divider\\.${half}(_state)?\\$" [$inst getName]]} {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+      utl::info FLW 963 "[$inst getName] on [$net getName]"
+    }
+  }
+}
+close $moves
+estimate_parasitics -placement
+
+# TEST CLOCK FEEDS
+# In shift every register runs on ck_f, and the ck_h, ck_q and APB trees take it at the B1 input
+# of their test clock mux. Left where the builder put them, those inputs sat about 600 ps deep in
+# the ck_f tree, so that the three trees came about 400 ps after the ck_f registers in shift.
+# Each input moves to the ck_f trunk net whose arrival, plus the mux and the tree below it, meets
+# ck_f's mean. The tree below the mux is the same in both modes, so it is measured in func.
+lassign [slow_latencies ck_f] ck_f_mean latencies
+set trunks {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [tree_top $net] ne $ck_f_net} continue
+  lassign [iterm_xy [$inst findITerm Y]] x y
+  lappend trunks [list $net [slow_arrival [get_pins [$inst getName]/Y] ck_f] $x $y]
+}
+foreach {mux clock} {u_mux_h ck_h u_mux_q ck_q u_mux_p pclk} {
+  set cell u_clock_reset.$mux.u_cell
+  set below [expr {[lindex [slow_latencies $clock] 0] - [slow_arrival [get_pins $cell/A1] $clock]}]
+  set target [expr {$ck_f_mean - $below}]
+  set input [[$block findInst $cell] findITerm B1]
+  lassign [iterm_xy $input] x y
+  set best {}
+  foreach trunk $trunks {
+    lassign $trunk net time trunk_x trunk_y
+    if {$net ne $root_net && abs($trunk_x - $x) + abs($trunk_y - $y) > 80 * $unit} continue
+    if {![llength $best] || abs($time - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($time - $target)}] $net $time]
+    }
+  }
+  lassign $best miss net time
+  $input disconnect
+  $input connect $net
+  utl::info FLW 965 [format "%s/B1: tree and mux %.1f ps, target %.1f ps, on %s at %.1f ps" \
+    $cell [expr {$below * 1e12}] [expr {$target * 1e12}] [$net getName] [expr {$time * 1e12}]]
+}
+estimate_parasitics -placement
+
+# EARLY PORT LEAVES
+# The PHY and EDC port registers must arrive within 47 ps of ck_f's mean. A leaf whose port
+# registers arrive more than 30 ps early on average gets a buffer of its own ahead of all its
+# loads, which delays it by one stage. The late ends are moved up by the arms above.
+lassign [slow_latencies ck_f] ck_f_mean latencies
+set port_registers {}
+foreach pin [concat [get_fanout -from [get_ports phy_edc*] -endpoints_only -flat] \
+                    [get_fanin -to [get_ports {phy_wdata* phy_wvalid*}] -startpoints_only -flat]] {
+  dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+}
+set leaf_times [dict create]
+foreach inst [dict keys $port_registers] {
+  if {![[$inst getMaster] isSequential]} continue
+  set clock_pin [$inst findITerm CLK]
+  set key [plain_name $clock_pin]
+  if {![dict exists $latencies $key]} continue
+  dict lappend leaf_times [$clock_pin getNet] [dict get $latencies $key]
+}
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delayed 0
+dict for {net times} $leaf_times {
+  set early [expr {$ck_f_mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {$early <= 30e-12} continue
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    lassign [iterm_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "clkbuf_port_$delayed"
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block "clknet_port_$delayed"]
+  $leaf setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  utl::info FLW 964 [format "%s: %d port registers on %s at %.1f ps before the mean" \
+    $name [llength $times] [$net getName] [expr {$early * 1e12}]]
+  incr delayed
+}
+estimate_parasitics -placement
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the registers' mean arrival, which exists only now.
 set ::clock_tree_built 1
@@ -310,8 +433,8 @@ foreach clock {ck_f ck_h ck_q pclk} {
   utl::info FLW 957 [format "%s mean arrival %.1f ps at SS" $clock [expr {[lindex [slow_latencies $clock] 0] * 1e12}]]
 }
 
-# SETUP AND HOLD AT BOTH CORNERS
-repair_timing_helper
+# Setup and hold are repaired after this stage, one corner and one mode a session
+# (flow/repair_corner.tcl).
 
 # LEGALIZE
 detailed_placement
@@ -321,4 +444,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-utl::info FLW 958 "[llength [$block getInsts]] instances after the tree and its repair"
+utl::info FLW 958 "[llength [$block getInsts]] instances after the tree"

@@ -1,132 +1,55 @@
-# SLOW CORNER ONLY
-# With both corners loaded, a divided clock takes its source latency up to the divider from the
-# other corner, which hid 110 ps of ck_h and ck_q lateness from the tree stage. Measured here
-# with the slow corner alone, as sign-off does.
-foreach lib $::env(SLOW_LIB_FILES) {
+# LOAD
+# One corner a session, as sign-off times them: slew, setup and hold at SS, then hold at FF.
+# The constraints are the flow's from the route stage, clock wires on M5.
+source $::env(SCRIPTS_DIR)/util.tcl
+set corner $::env(WTE_ECO_CORNER)
+if {$corner eq "slow"} {
+  set libs $::env(SLOW_LIB_FILES)
+} else {
+  set libs $::env(FAST_LIB_FILES)
+}
+foreach lib $libs {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(WTE_ECO_IN)
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
 source $::env(SET_RC_TCL)
-set ::clock_tree_built 1
-read_sdc $::env(WTE_ROOT)/constraints/wte_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc tree_top {net} {
-  while {[set driver [net_driver $net]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
-
-proc mean_of {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  return [lindex [dict values $means] 0]
-}
-
-proc arrival_at {pin clock} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times $clock]} {
-    utl::error FLW 971 "no $clock arrival at [get_full_name $pin]"
-  }
-  return [lindex [dict values [dict get $times $clock]] 0]
-}
-
-# TRUNK NETS NEAR THE DIVIDER
-set ck_f_net [[$block findBTerm ck_f] getNet]
-lassign [[[$block findInst u_clock_reset.u_clock_divider.u_gate_h] findITerm A] getAvgXY] found divider_x divider_y
-# The root's arrival is taken at its first load, after the port's driver.
-foreach iterm [$ck_f_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set root_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    break
-  }
-}
-set trunks [list [list $ck_f_net $root_pin]]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf* $name] || [string match clkbuf_sram* $name]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || [tree_top $net] ne $ck_f_net} continue
-  lassign [$output getAvgXY] found x y
-  if {abs($x - $divider_x) + abs($y - $divider_y) <= 80 * $unit} {
-    lappend trunks [list $net [get_pins $name/Y]]
-  }
-}
-
-# DIVIDER HALVES
-# Each half moves to the trunk net whose arrival puts its clock's mean on ck_f's.
-set touched {}
-foreach {clock half} {ck_h h ck_q q} {
-  set registers {}
-  foreach inst [$block getInsts] {
-    if {[regexp "^u_clock_reset\\.u_clock_divider\\.${half}(_state)?\\$" [$inst getName]]} {
-      lappend registers $inst
-    }
-  }
-  if {[llength $registers] != 2} {
-    utl::error FLW 972 "found [llength $registers] divider registers for $clock"
-  }
-  set ck_f_mean [mean_of ck_f]
-  set divided_mean [mean_of $clock]
-  set current [[[lindex $registers 0] findITerm CLK] getNet]
-  set arrival [arrival_at [get_pins [[lindex $registers 0] getName]/CLK] ck_f]
-  set target [expr {$arrival - ($divided_mean - $ck_f_mean)}]
-  set best {}
-  foreach trunk $trunks {
-    lassign $trunk net pin
-    set time [arrival_at $pin ck_f]
-    if {![llength $best] || abs($time - $target) < [lindex $best 0]} {
-      set best [list [expr {abs($time - $target)}] $net $time]
-    }
-  }
-  lassign $best miss net time
-  utl::info FLW 973 [format "%s: ck_f mean %.1f ps, %s mean %.1f ps, divider clock %.1f ps, moved to %s at %.1f ps" \
-    $half [expr {$ck_f_mean * 1e12}] $clock [expr {$divided_mean * 1e12}] [expr {$arrival * 1e12}] [$net getName] [expr {$time * 1e12}]]
-  if {$net eq $current} continue
-  dict set touched $current 1
-  dict set touched $net 1
-  set moves($half) [list $registers $net]
-}
-
-# REROUTE
+# OPEN THE ROUTING
 source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
-foreach half [array names moves] {
-  lassign $moves($half) registers net
-  foreach inst $registers {
-    set pin [$inst findITerm CLK]
-    $pin disconnect
-    $pin connect $net
-  }
+
+# REPAIR
+# Detailed routing lengthens some long nets past the slew limit that placement estimates had met,
+# and placement estimates read a little fast against extracted wires, so slew and setup are
+# repaired with margins.
+if {$corner eq "slow"} {
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 }
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# LEGALIZE AND ROUTE
+detailed_placement
+check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$corner.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 source $::env(WTE_ROOT)/flow/supplies.tcl
 check_placement
 
 # RESULT
 estimate_parasitics -placement
-foreach clock {ck_f ck_h ck_q} {
-  utl::info FLW 974 [format "after the ECO: %s mean %.1f ps at SS" $clock [expr {[mean_of $clock] * 1e12}]]
-}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+utl::info FLW 974 "ECO at $corner: [llength [$block getInsts]] instances"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -327,6 +327,28 @@ def run(block, args, checks):
     checks.expect("balance", lengths and max(lengths) - min(lengths) <= 1,
                   f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
 
+    # SCAN ENABLES
+    # The shift constraints make the D pins of the APB scan flops false because scan_en, held at 1,
+    # reaches every SE pin. Each SE net must lead back to the scan_en port through buffers only.
+    enable = block.findBTerm("scan_en")
+    loose = []
+    for inst in block.getInsts():
+        if not is_scan_flop(master_name(inst)):
+            continue
+        net = inst.findITerm("SE").getNet()
+        for _ in range(64):
+            if net is None or net.getBTerms():
+                break
+            source = driver(net)
+            if source is None or not is_buffer(master_name(source.getInst())):
+                net = None
+                break
+            net = source.getInst().findITerm("A").getNet()
+        if net is None or not any(same(b, enable) for b in net.getBTerms()):
+            loose.append(inst.getName())
+    checks.expect("scan enables", enable is not None and not loose,
+                  f"{len(loose)} scan flops whose SE is not reached from scan_en through buffers alone {loose[:2]}")
+
     # COVERAGE
     scan = {inst.getName() for inst in block.getInsts() if is_scan_flop(master_name(inst))}
     seen = {}

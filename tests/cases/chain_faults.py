@@ -74,3 +74,7 @@ def apply(block):
     # A reset synchronizer stage feeding the head of a chain
     reset_stage = block.findInst("u_clock_reset.u_reset_f.stage_1$_DFF_PN1_")
     rewire(orders[spare[2]][0].findITerm("SI"), reset_stage.findITerm("QN").getNet())
+
+    # A scan enable taken from a functional net
+    flop = orders[spare[3]][0]
+    rewire(flop.findITerm("SE"), flop.findITerm("QN").getNet())

@@ -1,0 +1,99 @@
+# SLOW CORNER ONLY
+# With both corners loaded, a divided clock takes its latency up to the divider from the wrong
+# corner, so the tree stage measures ck_h and ck_q here, alone at SS, as sign-off does.
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(WTE_DIVIDER_ODB)
+source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
+read_sdc $::env(WTE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc tree_top {net} {
+  while {[set driver [net_driver $net]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc mean_of {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [lindex [dict values $means] 0]
+}
+
+proc arrival_at {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock]} {
+    utl::error FLW 971 "no $clock arrival at [get_full_name $pin]"
+  }
+  return [lindex [dict values [dict get $times $clock]] 0]
+}
+
+# TRUNK NETS NEAR THE DIVIDER
+# The root is the net of the buffer at the port, and its arrival is taken at its first load.
+set ck_f_net [[$block findBTerm ck_f] getNet]
+set root_net [[[$block findInst clkbuf_root_ck_f] findITerm Y] getNet]
+lassign [[[$block findInst u_clock_reset.u_clock_divider.u_gate_h] findITerm A] getAvgXY] found divider_x divider_y
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    break
+  }
+}
+set trunks [list [list $root_net $root_pin]]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf* $name] || [string match clkbuf_sram* $name]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [tree_top $net] ne $ck_f_net} continue
+  lassign [$output getAvgXY] found x y
+  if {abs($x - $divider_x) + abs($y - $divider_y) <= 80 * $unit} {
+    lappend trunks [list $net [get_pins $name/Y]]
+  }
+}
+
+# DIVIDER HALVES
+# Each half goes to the trunk net whose arrival puts its clock's mean on ck_f's.
+set result [open $::env(WTE_DIVIDER_OUT) w]
+foreach {clock half} {ck_h h ck_q q} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_clock_reset\\.u_clock_divider\\.${half}(_state)?\\$" [$inst getName]]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] != 2} {
+    utl::error FLW 972 "found [llength $registers] divider registers for $clock"
+  }
+  set ck_f_mean [mean_of ck_f]
+  set divided_mean [mean_of $clock]
+  set arrival [arrival_at [get_pins [[lindex $registers 0] getName]/CLK] ck_f]
+  set target [expr {$arrival - ($divided_mean - $ck_f_mean)}]
+  set best {}
+  foreach trunk $trunks {
+    lassign $trunk net pin
+    set time [arrival_at $pin ck_f]
+    if {![llength $best] || abs($time - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($time - $target)}] $net $time]
+    }
+  }
+  lassign $best miss net time
+  utl::info FLW 973 [format "%s: ck_f mean %.1f ps, %s mean %.1f ps, divider clock %.1f ps, best net %s at %.1f ps" \
+    $half [expr {$ck_f_mean * 1e12}] $clock [expr {$divided_mean * 1e12}] [expr {$arrival * 1e12}] [$net getName] [expr {$time * 1e12}]]
+  puts $result "$half [$net getName]"
+}
+close $result
