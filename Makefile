@@ -142,28 +142,27 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 
-# FILL, FINAL REPORT AND GDS
-FINAL_HOOK = PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_prepare.tcl
+# ECO, FINAL REPORT AND GDS
+# flow/eco.tcl repairs the routed database one corner a session, with ECO_CORNERS="slow fast":
+# slew, setup and hold at SS, then hold at FF. It is off by default, because its detailed route
+# on route2 rerouted the whole die (1.4 million violations in its first pass) instead of the
+# changed nets. The kit has no density fill, so 6_1_fill.odb is the routed database, or the
+# ECO's, and the final report and the GDS are made from it.
+FINAL_HOOK  = PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_prepare.tcl
+ECO_CORNERS ?=
 
-$(STAMPS)/finish.done: $(STAMPS)/route.done
-	$(ORFS_LAYOUT) do-finish do-gds $(FINAL_HOOK)
-	touch $@
-
-finish: $(STAMPS)/finish.done
-
-# ECO
-# On the routed database, one corner a session: slew, setup and hold at SS, then hold at FF. It
-# rewrites 6_1_fill.odb, and the final report and the GDS are made again from it.
-$(STAMPS)/eco.done: $(STAMPS)/finish.done flow/eco.tcl
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_slow \
-	  WTE_ECO_CORNER=slow WTE_ECO_IN=$(RESULTS)/5_route.odb
-	grep -q "FLW-0974" $(LOGS)/6_0_eco_slow.log
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_fast \
-	  WTE_ECO_CORNER=fast WTE_ECO_IN=$(RESULTS)/6_1_fill.odb
-	grep -q "FLW-0974" $(LOGS)/6_0_eco_fast.log
+$(STAMPS)/eco.done: $(STAMPS)/route.done flow/eco.tcl
+	$(ORFS_LAYOUT) do-6_1_fill.sdc do-6_final.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb
+	for corner in $(ECO_CORNERS); do \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$corner \
+	    WTE_ECO_CORNER=$$corner WTE_ECO_IN=$(RESULTS)/6_1_fill.odb; \
+	  grep -q "FLW-0974" $(LOGS)/6_0_eco_$$corner.log || exit 1; \
+	done
 	$(ORFS_LAYOUT) do-6_report do-gds $(FINAL_HOOK)
 	touch $@
 
+finish: $(STAMPS)/eco.done
 eco: $(STAMPS)/eco.done
 
 # HAND-OFF VIEWS

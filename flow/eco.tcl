@@ -16,7 +16,14 @@ read_sdc $::env(RESULTS_DIR)/5_route.sdc
 source $::env(SET_RC_TCL)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-estimate_parasitics -placement
+
+# PARASITICS
+# Extracted from the routed wires, as sign-off extracts them. Nets that the repair changes are
+# estimated afresh.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+read_spef $::env(RESULTS_DIR)/6_0_eco_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -27,9 +34,8 @@ remove_fillers
 global_route -start_incremental
 
 # REPAIR
-# Detailed routing lengthens some long nets past the slew limit that placement estimates had met,
-# and placement estimates read a little fast against extracted wires, so slew and setup are
-# repaired with margins.
+# Nets that the repair changes are estimated, not extracted, so slew and setup are repaired with
+# margins.
 if {$corner eq "slow"} {
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
@@ -46,7 +52,6 @@ source $::env(WTE_ROOT)/flow/supplies.tcl
 check_placement
 
 # RESULT
-estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns

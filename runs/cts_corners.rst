@@ -106,3 +106,75 @@ cells at FF and the read side lost the same time in setup.
 
 Fix (cts11): each SRAM clock buffer stands beside the leaf buffer of its nearest register and is
 fed from that leaf buffer's input, so it arrives with the leaves.
+
+Result (cts11)
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS before, after (ps)
+     - hold WNS before, after (ps)
+     - hold buffers
+   * - func, SS
+     - +58.8, +27.9
+     - -188.4, +9.9
+     - 1,202
+   * - func, FF
+     - not repaired
+     - -102.2, +9.6
+     - 2,522
+   * - shift, SS
+     - not repaired
+     - -118.3, +18.4
+     - 12
+   * - shift, FF
+     - not repaired
+     - -94.0, +10.0
+     - 40
+   * - func, SS again
+     - -587.8, +0.3
+     - +10.7, +10.7
+     - none (60 buffers removed, 70 cells resized)
+
+The FF session starts at the SRAM data pins, whose 50 ps hold time is the same at every corner
+in the typical-only views::
+
+    0 | 0 | 0 | 0 | +0.0% | -102.208 | -52137.684 | u_error_accumulator.g_bank[0].u_sram.u_macro/wd_in[65]
+
+Its buffers cost setup at SS on the pattern SRAM data pins (-587.8 ps at ``u_pattern_buffer.g_bank[3]``),
+and the last SS session took back 60 of them, so some FF hold at SRAM pins is left to the ECO.
+The tree ends with 64,333 instances.
+
+``scripts/clock_report.tcl`` at SS on this database, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cts11
+     - limit
+   * - ck_f insertion, min, mean and max (ps)
+     - 81, 375, 435
+     - 350
+   * - ck_f skew (ps)
+     - 354 (the divider registers at 81 ps included)
+     - 80
+   * - ck_h and ck_q insertion, mean (ps)
+     - 416, 430
+     - 420
+   * - ck_f to ck_h and ck_f to ck_q, worst pair (ps)
+     - 89, 115
+     - 80
+   * - pclk skew (ps)
+     - 144
+     - 80
+
+In shift at SS (own measurement with signoff's arrival procedure, shift SDC) ck_f's mean is
+323 ps, and the registers behind ``u_mux_p``, ``u_mux_h`` and ``u_mux_q`` arrive at 304, 368 and
+376 ps. Shift hold after the tree is +4.7 ps at SS.
+
+Not done: the ck_f skew and insertion targets. The builder's tree spreads from 300 to 435 ps over
+the L before our moves, and closing 80 ps needs a tree of our own design, which these runs did
+not attempt.

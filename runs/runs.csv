@@ -19,3 +19,12 @@ cts4,wte COMPARE_OFFSETS 24,clock tree (stopped by hand: scan enable setup in re
 cts5,wte COMPARE_OFFSETS 24,clock tree and repair,-4.9 (flow SDC both corners),-12.4,-95.1 (flow SDC both corners),not run,not run,8658,53.6,255.96,cts.rst
 route1,wte COMPARE_OFFSETS 24,GDS (detailed route clean after 5 iterations),-43.6 (signoff func SS),-1181 (signoff func SS),-1.0 func SS; -580 shift SS (signoff),0,0 (router and signoff drc),8723,53.8,255.96,route.rst
 signoff1,wte COMPARE_OFFSETS 24,whole sign-off of route1: SIGNOFF OPEN (25 passed; slack clocks and electrical open),-43.6 (func SS),-1181 (func SS),-1.0 func SS; -580 shift SS,0,0,8723,53.8,255.96,signoff1.rst
+place12,wte COMPARE_OFFSETS 24 (bank-local eye-map selects),placement and setup repair (ideal clocks),+3.7,0.0,not run,not run,not run,7763,51.8,255.96,cts_corners.rst
+cts6,wte COMPARE_OFFSETS 24,clock tree and two-corner repair (hold padding on eye-map write data),-148.8 (func SS alone after repair),-33610 (func SS alone),-106.1 (flow SDC both corners),not run,not run,not measured,not measured,255.96,cts_corners.rst
+cts7,wte COMPARE_OFFSETS 24,clock tree (stopped by hand: SRAM buffers on trunk nets took ck_f mean to 534 ps),not reached,not reached,not reached,not run,not run,not measured,not measured,255.96,cts_corners.rst
+cts8,wte COMPARE_OFFSETS 24,clock tree and repair by corner (stopped by hand for the root buffer),+1.9 (flow SDC SS),0.0,+7.0 (flow SDC FF),not run,not run,not measured,not measured,255.96,cts_corners.rst
+cts9,wte COMPARE_OFFSETS 24,clock tree (stopped by hand: divider beside the pin took ck_h to 1063 ps),not reached,not reached,not reached,not run,not run,not measured,not measured,255.96,cts_corners.rst
+cts10,wte COMPARE_OFFSETS 24,clock tree and repair by corner (SRAM clocks 190 ps late),+0.7 (flow SDC SS),0.0,+10.9 SS (flow SDC),not run,not run,not measured,not measured,255.96,cts_corners.rst
+cts11,wte COMPARE_OFFSETS 24,clock tree and repair by corner,+0.3 (flow SDC SS),0.0,+10.7 SS (flow SDC),0 (global route),not run,not measured,not measured,255.96,cts_corners.rst
+route2,wte COMPARE_OFFSETS 24,GDS (detailed route clean after 6 iterations; ECO stopped in its route),-106.1 (signoff func SS),-1384 (signoff func SS),-35.1 func SS; -45.4 func FF; -107.7 shift FF (signoff),0,0 (router),8386,53.1,255.96,route2.rst
+signoff2,wte COMPARE_OFFSETS 24,whole sign-off of route2,-106.1 (func SS),-1384 (func SS),-35.1 func SS; -45.4 func FF; -107.7 shift FF,0,see record,8386,53.1,255.96,signoff2.rst
