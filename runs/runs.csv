@@ -27,4 +27,4 @@ cts9,wte COMPARE_OFFSETS 24,clock tree (stopped by hand: divider beside the pin 
 cts10,wte COMPARE_OFFSETS 24,clock tree and repair by corner (SRAM clocks 190 ps late),+0.7 (flow SDC SS),0.0,+10.9 SS (flow SDC),not run,not run,not measured,not measured,255.96,cts_corners.rst
 cts11,wte COMPARE_OFFSETS 24,clock tree and repair by corner,+0.3 (flow SDC SS),0.0,+10.7 SS (flow SDC),0 (global route),not run,not measured,not measured,255.96,cts_corners.rst
 route2,wte COMPARE_OFFSETS 24,GDS (detailed route clean after 6 iterations; ECO stopped in its route),-106.1 (signoff func SS),-1384 (signoff func SS),-35.1 func SS; -45.4 func FF; -107.7 shift FF (signoff),0,0 (router),8386,53.1,255.96,route2.rst
-signoff2,wte COMPARE_OFFSETS 24,whole sign-off of route2,-106.1 (func SS),-1384 (func SS),-35.1 func SS; -45.4 func FF; -107.7 shift FF,0,see record,8386,53.1,255.96,signoff2.rst
+signoff2,wte COMPARE_OFFSETS 24,whole sign-off of route2: SIGNOFF OPEN (25 passed; slack clocks and electrical open),-106.1 (func SS),-1384 (func SS),-35.1 func SS; -45.4 func FF; -107.7 shift FF,0,0 (signoff drc on 136 of 676 windows),8386,53.1,255.96,signoff2.rst

@@ -5,11 +5,40 @@ Whole sign-off of route2: run signoff2
 RTL frozen at 7667d15), every check in both modes at SS, TT and FF. The ECO did not run on this
 database (``runs/route2.rst``).
 
-Every check but DRC had finished when this record was written. Passed: lock, placement, size,
-design, structure, grid, equiv, crossings, bench, parasitics, corners, coverage, macros, lvs,
-power, exceptions, constrained, sdc, gatesim, ir, rtl, routing and mutants. N/A: rebuilt, frozen
-and antenna (the kit has no antenna rules). IR drop 2.68% on VDD and 2.25% on VSS at 74.9 mW
-(estimate, typical-only SRAM views).
+The tool's verdict::
+
+    SIGNOFF OPEN wte (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, placement, size, design, structure, grid, equiv, crossings, bench, parasitics,
+corners, coverage, macros, lvs, power, exceptions, constrained, sdc, gatesim, ir, rtl, routing,
+mutants, drc and goals. DRC ran on 136 of the die's 676 windows. IR drop is 2.68% on VDD and
+2.25% on VSS at 74.9 mW (estimate, typical-only SRAM views). The record wrote 15 figures to
+``runs/signoff.csv``.
+
+.. list-table:: Worst slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - -106.1
+     - +161.1
+     - +258.0
+     - -35.1
+     - -24.7
+     - -45.4
+   * - shift
+     - +1,713.1
+     - +2,053.6
+     - +2,238.9
+     - -72.8
+     - -89.3
+     - -107.7
 
 Failing checks by class
 -----------------------
@@ -28,9 +57,8 @@ The tool's own lines::
     fail slew/func/SS: 194 pins over; worst u_error_accumulator.map_response_data[50]$_SDFF_PN0_/SI 0.563 ns (at most 0.32)
     fail capacitance/func/SS: 2 pins over; worst _59765_/Y 24.79 fF (at most 23.04)
 
-These lines are from the same database signed the same way a few minutes earlier
-(``-D results`` of a copy, stopped before its DRC). Setup passed at TT and FF in func and at
-every corner in shift.
+The same lines came from an earlier run on a copy of the same database (``-D results``),
+stopped before its DRC.
 
 
 Diagnosis
@@ -102,6 +130,6 @@ Before and after
      - 194
    * - crossings, DRC, LVS
      - pass
-     - crossings and LVS pass; DRC in the verdict below
+     - pass (DRC on 136 of 676 windows)
 
 Not run: the ECO's FF session, and the hand-off views of route2.

@@ -30,11 +30,11 @@ RTL freeze is at commit 7667d15: from there on an RTL change needs a reason from
 | skew between ck_f and ck_h, ck_q crossing registers, SS | at most 80 ps | 79 ps and 96 ps | route2, `scripts/clock_report.tcl` | 4fe8f74 |
 | port registers around the mean arrival | within 47 ps (func), 250 ps (shift) | func 50.7 ps, 26 of 1,106 over; shift passes | signoff2 on route2 | 4fe8f74 |
 | static IR drop per rail | at most 3% | 2.68% on VDD, 2.25% on VSS at 74.9 mW (estimate) | signoff2 on route2 | 4fe8f74 |
-| global route overflow, DRC, LVS | none | 0 overflow, 0 router violations, LVS passes; DRC in `runs/signoff2.rst` | route2 and signoff2 on route2 | 4fe8f74 |
+| global route overflow, DRC, LVS | none | 0 overflow, 0 router violations, DRC (136 of 676 windows) and LVS pass | route2 and signoff2 on route2 | 4fe8f74 |
 | EDC arrival to pass/fail | at most 6 ck_f cycles | 3 cycles (E0 to E2), by construction | `doc/plan.rst` | ed2e613 |
 
 The block is routed to GDS but it is **not signed off**.
-The whole sign-off run on route2 (`runs/signoff2.rst`, figures in `runs/signoff.csv`) leaves slack, clocks and electrical open; every other check that finished passed.
+The whole sign-off run on route2 ended `SIGNOFF OPEN wte (not signed off): 25 passed; open: slack, clocks, electrical` (`runs/signoff2.rst`, figures in `runs/signoff.csv`).
 Every item that sign-off or our own checks find open stands in `signoff/pending` with its figure and cause.
 
 ## Status
