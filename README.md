@@ -17,6 +17,7 @@ RTL freeze is at commit 7667d15: from there on an RTL change needs a reason from
 |---|---|---|---|---|
 | sustained write rate | 8 bursts per ck_f cycle | 8.000 over 5,079 sweep cycles | bench `test=workload` | 7667d15 |
 | size at first synthesis | about 50,000 instances | 50,027 (46,405 without buffers and ties) at `COMPARE_OFFSETS` 24 | `runs/synth_cell_counts.rst` | ed2e613 |
+| size of the frozen RTL at synthesis | about 50,000 instances | 50,691 (46,927 logic cells) | signoff2 (size check) | 7667d15 |
 | instances after the clock tree | counted beside synthesis | 64,333 after the tree and its repair, against 46,927 logic cells at synthesis | cts11 | 4fe8f74 |
 | utilization over the L | 52% starting | 51.8% placed (place12), 53.1% routed | place12, route2 | 7667d15, 4fe8f74 |
 | die | L in a square of side S | S = 255.96 um, L of 49,137 um2 (bounding box 65,516 um2) | route2 | 4fe8f74 |
