@@ -587,9 +587,11 @@ Test mode and scan
      - ck_f at 5 ns only, every register on it through the test clock muxes
      - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1, ``apb_presetn`` 1
 
-There are 16 chains of about 710 flops each, balanced by length and stitched by placement, so a shift load takes about 3.6 us at 200 MHz.
+There are 16 chains of 596 or 597 flops each (9,537 scan flops on route3), balanced by length and stitched by placement, so a shift load takes about 3.0 us at 200 MHz.
 ASAP7 has no scan flop with an asynchronous reset, so the reset synchronizer stages and the refusal flag stay off the chains, and so do the divider registers, whose outputs are clocks.
 The stitch keeps the stages of each synchronizer adjacent and in order, and no chain ends on a stage other than the last.
+Within its region each chain takes the registers of one shift clock tree in one run, and it starts and ends on ck_f's own tree: its first ck_f register, then the runs of the other trees (the APB registers behind ``u_mux_p``, the ck_h and ck_q registers), then the rest of the ck_f run.
+On route3 six chains started or ended on APB registers; the shift hold repair then padded ``scan_in`` into their SI pins, and the func session after it removed the padding again to meet the 376 ps func budget of ``scan_in`` (trial next, see the CTS attempts record).
 
 In shift the APB registers hang behind ``u_mux_p`` and the whole pclk tree, so they are clocked about 480 ps after the ck_f registers that feed them across the functional crossing.
 No D pin is sampled in shift, because ``scan_en`` reaches every SE pin through buffers alone (``scripts/check_chains.py`` checks this) and the scan flop's next state is then its SI input alone.

@@ -52,6 +52,136 @@ if {$stage ne "grt"} {
   remove_fillers
 }
 
+# CLOCK LEAVES
+# A leaf buffer that stands off its registers' centre drives the far ones through the whole
+# cluster. On route3, clkbuf_leaf_14_ck_f_regs stood 11 um east of the centre of its 31 registers,
+# which span 40 um, and its far clock pins saw 106 ps of slew at TT against 60. Each leaf buffer
+# whose clock pins see more than 50 ps here and that stands more than 4 um from their centre moves
+# there; legalizing below places it.
+set moved {}
+if {"leaves" in $repairs} {
+  set unit [$block getDbUnitsPerMicron]
+  set seen 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $driver eq "NULL" || [llength $sinks] < 2} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set worst 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      # slew_max is in the Liberty's unit, ps
+      set slew [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max]
+      set worst [expr {max($worst, $slew)}]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr seen
+    set count [llength $sinks]
+    lassign [$driver getAvgXY] found x y
+    set offset [expr {(abs($sum_x / $count - $x) + abs($sum_y / $count - $y)) / double($unit)}]
+    if {$worst <= 50.0 || $offset <= 4.0} continue
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+    lappend moved $buffer
+    utl::info FLW 983 "[$buffer getName]: [format %.1f $worst] ps at its clock pins, moved [format %.1f $offset] um to the centre of its $count registers"
+  }
+  utl::info FLW 984 "clock leaves: [llength $moved] of $seen leaf buffers moved to the centre of their registers"
+}
+
+# LONG CLOCK NETS
+# The builder puts each level's buffer at its branch point, up to 105 um from the centre of the
+# buffers that it drives, and the test clock muxes stand where their trees need them, up to 118 um
+# from their feed. On route3 three buffer inputs of ck_f's tree saw more than 320 ps of slew at FF
+# (clkbuf_leaf_47_ck_f_regs/A 324.5 ps) and u_mux_p's A2 324.6 ps at SS; in trial next the 47 pclk
+# gates on clknet_0_ck_p, spread over 80 um, saw 520 ps here. The loads of each clock net that a
+# buffer drives and whose loads see more than 220 ps here are split into groups of at most 12
+# within 40 um, and each group gets a buffer of its own at its centre; a single load gets one
+# halfway to its driver.
+proc clock_groups {items unit} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($unit)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($unit)}]
+  if {[llength $items] <= 12 && $width + $height <= 40.0} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $unit] [clock_groups [lrange $sorted $half end] $unit]
+}
+
+if {"trunks" in $repairs} {
+  set unit [$block getDbUnitsPerMicron]
+  set long {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![llength $loads] || [llength [$net getBTerms]]} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0
+    foreach iterm $loads {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > 220.0} {
+      lappend long [list $net $driver $loads $worst]
+    }
+  }
+  if {[llength $long]} {
+    detailed_placement
+  }
+  set count 0
+  foreach entry $long {
+    lassign $entry net driver loads worst
+    set name [$net getName]
+    set items {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    set groups [clock_groups $items $unit]
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+      if {[llength $loads] == 1} {
+        lassign [$driver getAvgXY] found dx dy
+        set x [expr {($x + $dx) / 2.0}]
+        set y [expr {($y + $dy) / 2.0}]
+      }
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets $name] \
+        -load_pins [lmap item $group {lindex $item 2}] \
+        -location [list [expr {$x / $unit}] [expr {$y / $unit}]] \
+        -buffer_name clkbuf_trunk_eco_$count -net_name clknet_trunk_eco_$count
+      incr count
+    }
+    utl::info FLW 986 "$name: [format %.1f $worst] ps at its [llength $loads] loads, [llength $groups] buffers"
+  }
+  utl::info FLW 987 "long clock nets: [llength $long] nets, $count buffers"
+}
+
 # EARLY PORT REGISTERS
 # The registers at ports timed against ck_f (PHY, EDC and, in func, the scan ports at the chain
 # ends) must arrive within 47 ps of ck_f's mean at SS. Routing moves them from where the tree
@@ -112,13 +242,13 @@ if {"hold" in $repairs || "divided" in $repairs} {
 }
 
 # LEGALIZE
-# Cells that were there before the repair and kept their master stay where they are, so that
-# only new and resized cells move and the wires of every other net remain valid.
+# Cells that were there before the repair and kept their master and place stay where they are, so
+# that only new, resized and moved cells move and the wires of every other net remain valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      && [dict get $masters $name] eq [[$inst getMaster] getName] && $inst ni $moved} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -144,6 +274,19 @@ foreach inst [$block getInsts] {
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized
   }
+}
+if {"leaves" in $repairs} {
+  set over 0
+  set worst 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 50.0} {
+      incr over
+    }
+  }
+  utl::info FLW 985 "clock leaves after: worst clock pin slew [format %.1f $worst] ps, $over clock pins over 50 ps"
 }
 foreach corner $corners {
   utl::info FLW 976 "$stage $mode $corner after: setup [format %.1f [sta::worst_slack -corner $corner -max]] hold [format %.1f [sta::worst_slack -corner $corner -min]]"

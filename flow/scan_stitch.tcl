@@ -139,20 +139,37 @@ proc scan_split {units sizes axis} {
 
 # Serpentine through one region in an even number of bands, so that the chain starts and ends
 # on its west side, nearest the scan ports. The flops of each shift clock tree are taken in one
-# run, largest tree first, because every change of tree along a chain is a hold path between
-# trees that are balanced only in functional mode.
+# run, because every change of tree along a chain is a hold path between trees that are balanced
+# only in functional mode. The chain starts and ends on the ck_f tree: its first unit comes first,
+# the other trees' runs follow, largest first, and the rest of the ck_f run ends the chain. A
+# chain head or tail on another tree (an APB register on pclk, say) puts a shift hold repair on the
+# scan port's path, which func mode times against the port's budget.
 proc scan_serpentine {units} {
   set groups [dict create]
   foreach unit $units {
     dict lappend groups [lindex $unit 4] $unit
   }
-  set order {}
-  foreach group [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict values $groups]] {
-    lappend order {*}[scan_serpentine_run $group]
+  if {![dict exists $groups ck_f] || [llength [dict get $groups ck_f]] < 2} {
+    utl::error FLW 944 "scan stitch finds fewer than two ck_f units in a region, so a chain cannot start and end on ck_f"
+  }
+  set primary [scan_serpentine_run [dict get $groups ck_f]]
+  set order [lindex $primary 0 3]
+  set others [lmap tree [dict keys $groups] {
+    if {$tree eq "ck_f"} continue
+    dict get $groups $tree
+  }]
+  foreach group [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $others] {
+    foreach unit [scan_serpentine_run $group] {
+      lappend order {*}[lindex $unit 3]
+    }
+  }
+  foreach unit [lrange $primary 1 end] {
+    lappend order {*}[lindex $unit 3]
   }
   return $order
 }
 
+# Units of one tree in serpentine order
 proc scan_serpentine_run {units} {
   set xs [lmap unit $units {lindex $unit 0}]
   set ys [lmap unit $units {lindex $unit 1}]
@@ -178,9 +195,7 @@ proc scan_serpentine_run {units} {
   set order {}
   for {set band 0} {$band < $bands} {incr band} {
     set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
-    foreach unit [lsort -real $direction -index 0 $members($band)] {
-      lappend order {*}[lindex $unit 3]
-    }
+    lappend order {*}[lsort -real $direction -index 0 $members($band)]
   }
   return $order
 }

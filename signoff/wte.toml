@@ -64,16 +64,6 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB registers are 32-bit words, so the byte address bits 1:0 are not decoded"
 
 # CROSSINGS
-# The chains end where placement put their last flop, and in route3 six of those are APB registers on
-# pclk. scan_out is read only in shift, where every register runs on ck_f, so in func mode
-# these ports carry nothing that is sampled. This entry comes first so that no data entry below
-# takes them.
-[[crossing]]
-scheme = "other"
-from = ["u_apb_regs.read_buffer", "u_apb_regs.g_nominal[*].value", "u_apb_regs.core_request_index"]
-to = ["scan_out"]
-reason = "chain ends on pclk registers; scan_out is sampled only in shift mode, where every register is on ck_f"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
