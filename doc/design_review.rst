@@ -165,7 +165,7 @@ The reviewer found no blocker. A directed simulation of the accumulator, old aga
    * - F8
      - The pair word register is shared by writes and reads on the invariant that one map access is outstanding, which lives in the APB registers.
      - note
-     - No assertion added yet. Listed as open in the verification note.
+     - Checked in the bench by ``tb/wte_map_check.sv``, bound into the error accumulator by ``scripts/map_check.sh`` on every bench run, with a bad input that fails it (verification note, section Eye-map access checker).
      - none
    * - F9
      - ``map_response_data`` is now an AND-OR of four pair words across the west arm into the APB response register, a new path.

@@ -77,6 +77,36 @@ Each assertion is seen to fail on a bad input:
 - ``tests/cases/port_gate_fault.sh`` closes the sideband gate in the cycle after each ck_q edge, and the restore run stops on the ``wte_sideband`` assertion.
 - ``tests/cases/cmd_gate_fault.sh`` does the same to the command gate, and the restore run stops on the ``wte_cmd_port`` assertion. A second copy compares the gate with itself, so the assertion never checks anything, and the workload run ends with ``port gate rule never checked``.
 
+Eye-map access checker
+----------------------
+
+Each channel pair's word register in the error accumulator holds both the write word and the read word, which is safe only while at most one eye-map access is outstanding.
+The APB side guarantees this by raising a core request only while none is pending.
+``tb/wte_map_check.sv`` checks it on every ck_f edge: a map request must never arrive between an earlier request and the cycle of its ``map_response``.
+It counts every request and prints the count after ``BENCH PASS``, or ends the run with ``$error`` when it checked nothing.
+
+Because sign-off's bench must not look inside the design, the checker is not part of that bench.
+``tb/wte_map_tb.sv`` wraps the bench and binds the checker into ``wte_error_accumulator``, and ``scripts/map_check.sh`` runs the nine bench runs with it in CI.
+It therefore runs on the RTL only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - checks (reads, writes)
+   * - ``test=workload``
+     - 192 (192, 0)
+   * - ``test=memories``
+     - 10,753 (8,705, 2,048)
+   * - ``test=collisions``
+     - 213 (196, 17)
+   * - the six other runs
+     - 40 to 497 each, with 0 to 4 writes
+
+No run reaches the accumulator's own refusal (``map_refused``), because the APB side already refuses a map write while a sweep or clear shows in its status copy.
+``tests/cases/map_outstanding_fault.sh`` shows the checker failing twice: on a copy of ``wte_apb_regs`` that raises a map request again while one is pending, and on a copy of the checker that never counts, where the workload run ends with ``eye-map access rule never checked``.
+
 Timing exceptions
 -----------------
 
@@ -202,4 +232,4 @@ Not covered
 - Test and scan mode in the testbench; the scan chains are checked by ``scripts/scan_shift_sim.sh`` on the netlist instead.
 - Which cycle a STATUS read first shows a change, beyond the rule that a completed CMD write is seen.
 - The exact length of CLEAR_MAP.
-- The invariant that at most one eye-map access is outstanding, on which the shared pair word register rests, has no assertion in the error accumulator; it follows from the APB side, which raises a core request only while none is pending.
+- The eye-map access checker in a netlist simulation, since it is bound to a module that the flat netlists do not have.

@@ -47,6 +47,8 @@ step "signoff early" signoff_early
 step "floorplan and scan targets" make check-floorplan
 step "SRAM enables in shift" scripts/sram_shift_proof.sh
 step "SRAM enables in shift, bad inputs" tests/cases/sram_shift_fault.sh
+step "eye-map access checker" scripts/map_check.sh
+step "eye-map access checker, bad inputs" tests/cases/map_outstanding_fault.sh
 
 echo
 for name in "${failures[@]}"; do
