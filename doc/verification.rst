@@ -179,19 +179,28 @@ For each survivor we looked for a difference that the interface specification de
      - Checked against the restructured accumulator, in which each bank registers its own read select from ``map_bank`` at the grant. ``core_request_index`` is held from the setup phase until the answer is taken, so ``map_bank`` moves only after an ``apb_presetn`` abandoned a read that waits for its grant. That read then fetches another bank, and its answer is dropped. A MAP_DATA write is never kept waiting, because writes are refused while a sweep or clear runs. No formal run.
    * - 106 (104)
      - APB read data of a core access loaded while a command write waits for its status
-     - ``finish`` fires in the FINISH state of a ``CMD`` write before the snapshot is fresh and loads 0 into ``apb_prdata``, which the original loads one or more cycles later. APB defines ``apb_prdata`` only in a read transfer with ``apb_pready`` high.
+     - ``finish`` fires in the FINISH state of a ``CMD`` write before the snapshot is fresh and loads 0 into ``apb_prdata``, which the original loads one or more cycles later. APB defines ``apb_prdata`` only in a read transfer with ``apb_pready`` high. Proven by ``scripts/mutant_prdata_equiv.sh`` (below).
 
-``scripts/mutant_prdata_equiv.sh`` backs mutant 106 in part.
-It proves with ``equiv_simple`` and ``equiv_induct`` that every register and output of ``wte_apb_regs`` other than ``apb_prdata`` is equal in the mutant, with both clocks free after ``clk2fflogic``.
-Its comparison of ``apb_prdata`` while ``apb_pready`` is high stays unproven.
-The induction starts from unreachable states, such as FINISH with ``apb_pready`` high, in which the mutant does differ, and the run needs the invariant that ``apb_pready`` is high only in RESPOND before it can close.
-The script therefore fails, and it stays in as a listed miss until that invariant is added.
+``scripts/mutant_prdata_equiv.sh`` proves that no port shows mutant 106.
+It places ``wte_apb_regs`` and the mutant side by side on shared inputs (``tests/cases/apb_regs_view.sv``), with both clocks free after ``clk2fflogic``, and starts both from the same arbitrary state.
+Yosys ``sat -tempinduct`` then proves seven assertions together by induction of length 1:
+
+- every register and every output other than ``apb_prdata`` is equal in the two copies,
+- after the first ``rst_p``, ``apb_pready`` is high only in RESPOND, in each copy,
+- after the first ``rst_p``, ``apb_prdata`` is equal while ``apb_pready`` is high.
+
+The second assertion is the invariant that the earlier ``equiv_induct`` run lacked, and it is proven with the others, not assumed.
+Without it the induction fails up to length 3 on an unreachable state (FINISH with ``apb_pready`` high), in which the mutant loads ``apb_prdata`` and the original holds it.
+``tests/cases/mutant_prdata_fault.sh`` runs the same proof on two edits that a port shows, and passes only when each gives a counterexample: ``finish`` without ``~core_refuse_p``, where a refused access still steps the index, and a refused PAT_DATA read that returns the read buffer instead of 0.
+The proof covers ``wte_apb_regs`` alone, with every ck_f-side input free, and the clock gates' latch states are not among the compared registers.
 
 .. code-block:: text
 
    $ scripts/mutant_prdata_equiv.sh
-   Of those cells 5276 are proven and 32 are unproven.
-   FAIL finish mutant equivalence: unproven \prdata_ready_gold
+   PASS finish mutant equivalence: 7 asserts proven by induction of length 1
+   $ tests/cases/mutant_prdata_fault.sh
+   PASS finish_refused: counterexample at step 2
+   PASS refused_read: counterexample at step 4
 
 The SRAM proof and its bad inputs gave:
 

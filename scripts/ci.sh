@@ -49,6 +49,8 @@ step "SRAM enables in shift" scripts/sram_shift_proof.sh
 step "SRAM enables in shift, bad inputs" tests/cases/sram_shift_fault.sh
 step "eye-map access checker" scripts/map_check.sh
 step "eye-map access checker, bad inputs" tests/cases/map_outstanding_fault.sh
+step "mutant 106 equivalence" scripts/mutant_prdata_equiv.sh
+step "mutant 106 equivalence, bad inputs" tests/cases/mutant_prdata_fault.sh
 
 echo
 for name in "${failures[@]}"; do
