@@ -52,12 +52,29 @@ if {$stage ne "grt"} {
   remove_fillers
 }
 
+# CLOCK NET GROUPS
+# Loads of one clock net in groups of at most limit within 40 um, split along the longer side
+proc clock_groups {items unit limit} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($unit)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($unit)}]
+  if {[llength $items] <= $limit && $width + $height <= 40.0} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $unit $limit] [clock_groups [lrange $sorted $half end] $unit $limit]
+}
+
 # CLOCK LEAVES
 # A leaf buffer that stands off its registers' centre drives the far ones through the whole
 # cluster. On route3, clkbuf_leaf_14_ck_f_regs stood 11 um east of the centre of its 31 registers,
 # which span 40 um, and its far clock pins saw 106 ps of slew at TT against 60. Each leaf buffer
-# whose clock pins see more than 50 ps here and that stands more than 4 um from their centre moves
-# there; legalizing below places it.
+# whose clock pins see more than 50 ps here and that stands 4 to 15 um off their centre moves
+# there. Longer moves put the leaf's wire onto the net above it: route4 moved four leaf buffers of
+# u_sweep_sequencer.settings_clock 54 to 65 um, after which one of their clock pins saw 86.5 ps at
+# TT and another arrived 64 ps late at a scan port, where route3, with no move, passed both.
 set moved {}
 if {"leaves" in $repairs} {
   set unit [$block getDbUnitsPerMicron]
@@ -79,22 +96,23 @@ if {"leaves" in $repairs} {
     if {!$leaf || $driver eq "NULL" || [llength $sinks] < 2} continue
     set buffer [$driver getInst]
     if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    incr seen
     set worst 0
-    set sum_x 0
-    set sum_y 0
+    set items {}
     foreach iterm $sinks {
       # slew_max is in the Liberty's unit, ps
-      set slew [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max]
-      set worst [expr {max($worst, $slew)}]
+      set pin [get_pins [[$iterm getInst] getName]/CLK]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
       lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
+      lappend items [list $x $y $pin]
     }
-    incr seen
+    if {$worst <= 50.0} continue
     set count [llength $sinks]
+    set sum_x [tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]]
+    set sum_y [tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]]
     lassign [$driver getAvgXY] found x y
     set offset [expr {(abs($sum_x / $count - $x) + abs($sum_y / $count - $y)) / double($unit)}]
-    if {$worst <= 50.0 || $offset <= 4.0} continue
+    if {$offset <= 4.0 || $offset > 15.0} continue
     set master [$buffer getMaster]
     $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
     lappend moved $buffer
@@ -112,19 +130,6 @@ if {"leaves" in $repairs} {
 # buffer drives and whose loads see more than 220 ps here are split into groups of at most 12
 # within 40 um, and each group gets a buffer of its own at its centre; a single load gets one
 # halfway to its driver.
-proc clock_groups {items unit} {
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($unit)}]
-  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($unit)}]
-  if {[llength $items] <= 12 && $width + $height <= 40.0} {
-    return [list $items]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $unit] [clock_groups [lrange $sorted $half end] $unit]
-}
-
 if {"trunks" in $repairs} {
   set unit [$block getDbUnitsPerMicron]
   set long {}
@@ -162,7 +167,7 @@ if {"trunks" in $repairs} {
       lassign [$iterm getAvgXY] found x y
       lappend items [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     }
-    set groups [clock_groups $items $unit]
+    set groups [clock_groups $items $unit 12]
     foreach group $groups {
       set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group])}]
       set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]

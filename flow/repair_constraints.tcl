@@ -5,11 +5,11 @@ if {$mode eq "func"} {
   # scan_en and test_mode are static in both modes; their setup only shapes the enable trees.
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 } else {
+  # The shift constraints as sign-off reads them. The D pins of the ck_f registers stay timed, as
+  # the kit's scan flop times D whatever SE is: on route4, where this session left them out,
+  # sign-off found shift hold misses of up to -68.3 ps at SS on 194 u_sweep_sequencer.copy_nominal
+  # D pins, fed from APB registers whose shift clock comes through u_mux_p.
   read_sdc $::env(WTE_ROOT)/constraints/wte_shift.sdc
-  # Only the shift paths are repaired in shift. No D pin is sampled there, and a hold buffer on a
-  # functional path would only cost setup in func.
-  set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
-  set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
   # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, as test_mode holds
   # it here, so every register below a gate went untimed in this session, while sign-off times
   # them (route3: shift hold -127.8 ps at SS on chain hops into APB registers that the repair never
