@@ -37,3 +37,8 @@ cts12,wte COMPARE_OFFSETS 24 (pair word registers),clock tree and two-corner rep
 grt3,wte COMPARE_OFFSETS 24 (pair word registers),global route and its repair sessions,+21.1 (flow SDC SS on route guides),0.0,+34.4 SS; +20.0 FF (flow SDC on route guides),0,not run,9157,54.6,255.96,route3.rst
 route3,wte COMPARE_OFFSETS 24 (pair word registers),GDS (detailed route clean after 7 passes; no ECO),+8.0 (signoff func SS),0.0 (signoff func SS),+21.2 func SS; +0.1 func FF; -127.8 shift SS (signoff),0,0 (router and signoff drc),9157,54.6,255.96,route3.rst
 signoff3,wte COMPARE_OFFSETS 24 (pair word registers),whole sign-off of route3: SIGNOFF OPEN (25 passed; slack clocks and electrical open),+8.0 (func SS),0.0 (func SS),+21.2 func SS; +0.1 func FF; -127.8 shift SS,0,0,9157,54.6,255.96,signoff3.rst
+place14,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),placement and setup repair (ideal clocks),+1.2,0.0,not run,not run,not run,7957,52.2,255.96,route4.rst
+cts13,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),clock tree and two-corner repair,+3.9 (flow SDC SS),0.0,+15.3 SS; +10.0 FF (flow SDC),not run,not run,not measured,not measured,255.96,route4.rst
+grt4,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),global route (clocks on M4 to M7) and its repair sessions,+20.7 (flow SDC SS on route guides),0.0,+30.2 SS; +20.0 FF (flow SDC on route guides),0,not run,9372,55.1,255.96,route4.rst
+route4,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),GDS (detailed route clean after 7 passes; no ECO),-4.3 (signoff func SS),-4.3 (signoff func SS),+20.0 func SS; +6.6 func FF; -68.3 shift SS (signoff),0,0 (router and signoff drc),9372,55.1,255.96,route4.rst
+signoff4,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),whole sign-off of route4: SIGNOFF FAIL (25 passed; slack clocks and electrical failed on the pending list),-4.3 (func SS),-4.3 (func SS),+20.0 func SS; +6.6 func FF; -68.3 shift SS,0,0,9372,55.1,255.96,signoff4.rst

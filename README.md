@@ -11,54 +11,65 @@ The block is one flat level, `wte`, in ASAP7 at 1.0625 GHz, with ck_h and ck_q d
 
 Every figure names the run that made it and the commit of the sources it ran on; the runs are recorded in `runs/`.
 Figures that rest on the SRAMs' typical-only views are estimates.
-RTL freeze is at commit dbb915e: from there on an RTL change needs a reason from a report, a review or a failing test. The last change (eye-map pair word registers and SRAM enables held off in shift) answered route2's setup and hold reports; `runs/route3.rst` gives its layout.
+RTL freeze is at commit dbb915e: from there on an RTL change needs a reason from a report, a review or a failing test. The last change (eye-map pair word registers and SRAM enables held off in shift) answered route2's setup and hold reports.
+The latest layout is route4 (`runs/route4.rst`), built with the flow of 2c2b343; route3 (`runs/route3.rst`) is the one before it, and the table gives route3's figure where it differs.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sustained write rate | 8 bursts per ck_f cycle | 8.000 over 5,079 sweep cycles | bench `test=workload` in signoff3 | dbb915e |
+| sustained write rate | 8 bursts per ck_f cycle | 8.000 over 5,079 sweep cycles | bench `test=workload` in signoff4 | dbb915e |
 | size at first synthesis | about 50,000 instances | 50,027 (46,405 without buffers and ties) at `COMPARE_OFFSETS` 24 | `runs/synth_cell_counts.rst` | ed2e613 |
-| size of the frozen RTL at synthesis | about 50,000 instances | 51,346 cells, 47,546 logic cells | signoff3 (size check) | dbb915e |
-| instances after the tree and the global route's repair | counted beside synthesis | 66,429 after the tree, 70,425 after the global route's repair (9,092 hold buffers, most on scan hops) | cts12, grt3 | 71ce90d |
-| utilization over the L | 52% starting | 52.2% placed (place13), 54.6% after the global route's repair | place13, grt3 | 71ce90d |
-| die | L in a square of side S | S = 255.96 um, L of 49,137 um2 (bounding box 65,515.5 um2, inside the outline goal of 64,650 to 65,910 um2) | route3, signoff3 | 71ce90d |
-| SLVT share | at most 35% of cells | 9.6% | route3 | 71ce90d |
-| setup, func, SS, TT, FF, 5% OCV | slack at least 0 | +8.0 ps, +254.3 ps, +300.8 ps | signoff3 on route3 | 71ce90d |
-| hold, func, SS, TT, FF | slack at least 0 | +21.2 ps, +10.7 ps, +0.1 ps | signoff3 on route3 | 71ce90d |
-| setup, shift, SS, TT, FF | slack at least 0 | +1,796.9 ps, +2,112.8 ps, +2,288.2 ps | signoff3 on route3 | 71ce90d |
-| hold, shift, SS, TT, FF | slack at least 0 | -127.8 ps, -95.1 ps, -76.9 ps (70, 92 and 119 chain hops into APB registers below clock gates) | signoff3 on route3 | 71ce90d |
-| ck_f insertion, SS | at most 350 ps | mean 305 ps, latest register 364 ps | route3, `scripts/clock_report.tcl` | 71ce90d |
-| ck_h and ck_q insertion, SS | at most 420 ps | 355 ps and 392 ps | route3, `scripts/clock_report.tcl` | 71ce90d |
-| skew within ck_f, SS | at most 80 ps | 111 ps (114 ps at FF); pclk 161 ps (109 ps at FF) | route3, `scripts/clock_report.tcl` | 71ce90d |
-| skew between ck_f and ck_h, ck_q crossing registers, SS | at most 80 ps, aim 20 ps | 84 ps and 119 ps (23 ps and 43 ps at FF) | route3, `scripts/clock_report.tcl` | 71ce90d |
-| clock pin slew | at most 60 ps at TT | 106.0 ps on one leaf, 28 of 9,550 pins over (divider pins pass) | signoff3 on route3 | 71ce90d |
-| port registers around the mean arrival | within 47 ps (func), 250 ps (shift) | both pass | signoff3 on route3 | 71ce90d |
-| slew and capacitance | at most 320 ps, 23.04 fF | 2 pins over at SS (worst 324.6 ps), 3 at FF; capacitance passes | signoff3 on route3 | 71ce90d |
-| static IR drop per rail | at most 3% | 2.66% on VDD, 2.25% on VSS at 76.4 mW (estimate) | signoff3 on route3 | 71ce90d |
-| global route overflow, DRC, LVS | none | 0 overflow, 0 router violations, DRC and LVS pass | route3 and signoff3 on route3 | 71ce90d |
+| size of the frozen RTL at synthesis | about 50,000 instances | 51,346 cells, 47,546 logic cells | signoff4 (size check) | dbb915e |
+| instances after the tree and the global route's repair | counted beside synthesis | 68,151 after the tree, 72,485 after the global route's repair (route3: 66,429 and 70,425) | cts13, grt4 | 2c2b343 |
+| utilization over the L | 52% starting | 52.2% placed (place14), 55.1% after the global route's repair | place14, grt4 | 2c2b343 |
+| die | L in a square of side S | S = 255.96 um, L of 49,137 um2 (bounding box 65,515.5 um2, inside the outline goal of 64,650 to 65,910 um2) | route4, signoff4 | 2c2b343 |
+| SLVT share | at most 35% of cells | 9.3% | route4 | 2c2b343 |
+| setup, func, SS, TT, FF, 5% OCV | slack at least 0 | **-4.3 ps** (2 endpoints), +252.6 ps, +304.0 ps (route3: +8.0 ps at SS) | signoff4 on route4 | 2c2b343 |
+| hold, func, SS, TT, FF | slack at least 0 | +20.0 ps, +17.9 ps, +6.6 ps | signoff4 on route4 | 2c2b343 |
+| setup, shift, SS, TT, FF | slack at least 0 | +1,676.8 ps, +2,024.3 ps, +2,220.2 ps | signoff4 on route4 | 2c2b343 |
+| hold, shift, SS, TT, FF | slack at least 0 | **-68.3 ps, -80.5 ps, -87.5 ps** (195, 410 and 431 D pins of ck_f registers fed from APB registers; route3: -127.8 ps at SS on 70 chain hops) | signoff4 on route4 | 2c2b343 |
+| ck_f insertion, SS | at most 350 ps | mean 304 ps, **latest register 398 ps** (route3: 364 ps) | route4, `scripts/clock_report.tcl` | 2c2b343 |
+| ck_h and ck_q insertion, SS | at most 420 ps | 357 ps and 378 ps | route4, `scripts/clock_report.tcl` | 2c2b343 |
+| skew within ck_f, SS | at most 80 ps | **138 ps** (114 ps at FF; route3: 111 ps); pclk **107 ps** (109 ps at FF; route3: 161 ps) | route4, `scripts/clock_report.tcl` | 2c2b343 |
+| skew between ck_f and ck_h, ck_q crossing registers, SS | at most 80 ps, aim 20 ps | **92 ps and 108 ps** (23 ps and 43 ps at FF) | route4, `scripts/clock_report.tcl` | 2c2b343 |
+| clock pin slew | at most 60 ps at TT | **86.5 ps**, 2 of 9,550 pins (route3: 106.0 ps, 28 pins) | signoff4 on route4 | 2c2b343 |
+| port registers around the mean arrival | within 47 ps (func), 250 ps (shift) | shift passes; func: **1 of 1,118** ck_f port registers at 64.1 ps (`set_source[25]` at `scan_in[13]`; route3 passed) | signoff4 on route4 | 2c2b343 |
+| slew and capacitance | at most 320 ps, 23.04 fF | both pass (route3: 2 pins over at SS, 3 at FF) | signoff4 on route4 | 2c2b343 |
+| static IR drop per rail | at most 3% | 2.66% on VDD, 2.26% on VSS at 76.0 mW (estimate) | signoff4 on route4 | 2c2b343 |
+| global route overflow, DRC, LVS | none | 0 overflow, 0 router violations, DRC and LVS pass | route4 and signoff4 | 2c2b343 |
 | EDC arrival to pass/fail | at most 6 ck_f cycles | 3 cycles (E0 to E2), by construction | `doc/plan.rst` | ed2e613 |
 
 The block is routed to GDS but it is **not signed off**.
-The whole sign-off run on route3, `signoff run signoff/wte.toml --record`, ended `SIGNOFF OPEN wte (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/signoff3.rst`, figures in `runs/signoff.csv`).
+The whole sign-off run on route4, `signoff run signoff/wte.toml --record`, ended `SIGNOFF FAIL wte (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/signoff4.rst`, figures in `runs/signoff.csv`).
+Electrical failed only because its pending row named a slew miss that route4 no longer has, and slack and clocks because two misses were new.
+With `signoff/pending` updated, `signoff run --only slack,clocks,electrical` on route4 gave electrical PASS and slack and clocks OPEN; the whole run has not been repeated.
+route3's whole run had ended `SIGNOFF OPEN: 25 passed; open: slack, clocks, electrical` (`runs/signoff3.rst`).
 Every item that sign-off or our own checks find open stands in `signoff/pending` with its figure and cause.
 
 ## Status
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan with its table of timing exceptions (`doc/plan.rst`), review table (`doc/design_review.rst`), verification note (`doc/verification.rst`), integration notes (`doc/integration.rst`) and reference model (`model/`).
+- Specification (`doc/interface.rst`), plan with its table of timing exceptions (`doc/plan.rst`), review table (`doc/design_review.rst`), verification note (`doc/verification.rst`), integration notes (`doc/integration.rst`, on route3) and reference model (`model/`).
 - RTL of every unit at full size, frozen at dbb915e, and a self-checking testbench of nine runs written from the specification. The port-gate assertions behind the func false path count their checks and report them at the end of every run.
-- `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants` passes and runs in CI; a trial of `.ci/run` from a fresh clone of 65e9cd1 with an empty HOME ended "7 passed, 0 failed".
-- Setup in both modes and hold in func at SS, TT and FF, the port windows, capacitance, crossings, DRC, LVS, IR drop, equivalence and the gate-level bench pass on route3 (signoff3).
-- Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF and both modes' SDC, each Liberty held to the block's own timing (14 of 14 items at each corner, and the check fails on its bad model).
+- The eye-map access checker (`scripts/map_check.sh`) binds an assertion that at most one map access is outstanding into the error accumulator and counts it on all nine bench runs (192 checks in the workload); it fails on its bad inputs.
+- Mutant 106 is proven invisible at the ports by induction with the APB handshake invariant (`scripts/mutant_prdata_equiv.sh`), and the proof fails on two edits that a port shows.
+- `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants` passes and runs in CI. A trial of `.ci/run` from a fresh clone of 1666389 with an empty HOME and `THREADS=4` ended "9 passed, 0 failed" in about 30 minutes; the two mutant-106 steps were added after it.
+- Every chain starts and ends on a ck_f register, so no scan port meets a pclk, ck_h or ck_q register (route4), and the crossings pass without an entry for chain ends.
+- Slew and capacitance pass on route4, after the global route's repair split four long clock nets.
+- Func hold at every corner, shift setup, crossings, DRC, LVS, IR drop, equivalence and the gate-level bench pass on route4 (signoff4).
+- Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF and both modes' SDC, each Liberty held to the block's own timing (14 of 14 items at each corner on route4, and the check fails on its bad model).
 
 Open:
 
-- Hold in shift (-127.8 ps at SS): the flow's shift repair never timed the registers below clock gates, because OpenSTA passes no edge through a gate whose SE is held at 1. `flow/repair_constraints.tcl` now times them, which reproduces sign-off's -127.79 ps on route3; it is not yet in a routed run. In trial next (`runs/cts_attempts.rst`) the shift sessions repaired it, but the func session after each took back the hold buffers on `scan_in` into chain-head APB registers to meet that input's 376 ps func budget, so the stitch should start and end chains on ck_f registers.
-- Clock pin slew at TT on one leaf (106 ps, 28 pins), slew on 2 pins at SS and 3 at FF (up to 324.6 ps), both in `signoff/pending`.
-- Our clock report: ck_f's latest register (364 ps against 350 ps), skew within ck_f (111 ps) and pclk (161 ps), and the ck_f to ck_h and ck_q crossing pairs (84 and 119 ps against 80 ps). Trials ctsw3 and ctsw5 (`runs/cts_attempts.rst`) brought pclk to 59 ps and the ck_h pairs to 73 ps on placement estimates; they are in `flow/cts_done.tcl` since route3 and not yet routed.
+- Hold in shift (-68.3 ps at SS on 195 D pins): the flow's shift sessions made every scan flop's D pin false, while the shift constraints time the ck_f registers' D pins. `flow/repair_constraints.tcl` now reads the shift constraints as sign-off does (b589b69, not yet routed).
+- Clock pin slew (86.5 ps at TT on 2 pins), the ck_f port window at `set_source[25]` (64.1 ps) and the latest ck_f register (398 ps): all on `u_sweep_sequencer.settings_clock`, whose four leaf buffers the global route's repair moved 54 to 65 um. `flow/eco.tcl` now moves a leaf buffer 15 um at most (b589b69, not yet routed).
+- Clock leaves still run on M2 and M3 (93% of the leaf wire on route4), although the global route session now asks for M4 to M7 for clock nets (`flow/grt_prepare.tcl`). A global route alone on route3's tree put the leaves' guides on M4 and M5; the trunks moved there on route4, and the leaves probably went back to M2 and M3 in the repair sessions' incremental global routes, which was not checked.
+- Func setup at SS: -4.3 ps on two endpoints into `g_word[0]`'s clock gate enable and `g_bank[2]`'s write data; the global route's repair left +20.7 ps on estimated wires.
+- Our clock report: skew within ck_f (138 ps) and pclk (107 ps), and the ck_f to ck_h and ck_q crossing pairs (92 and 108 ps against 80 ps). The gated branches of ck_f come 30 to 75 ps after the ungated registers, and ck_q's path through the divider is about 100 ps longer than ck_f's mean.
 - The ECO on the routed database (`flow/eco.tcl`, `flow/eco_route.tcl`) reroutes only the nets it changed, but on route2 its detailed route still found hundreds of thousands of violations, so it is off by default and timing is repaired on the global route instead (`runs/eco.rst`).
-- `make signoff` has not yet been run from a clean checkout of the current commit; route3 was built from synthesis on in the flow's own results folder.
-- Four mutants survive; `doc/verification.rst` gives the reason for each and the formal check behind one, which is still unproven.
+- `make signoff` has not yet been run from a clean checkout of the current commit; route4 was built from placement on in the flow's own results folder, with synthesis and the floorplan kept from route3 because their inputs had not changed.
+- Four mutants survive the draw (9, 23, 101, 106). Mutant 106 is proven invisible at the ports; the other three rest on arguments in `doc/verification.rst` that were checked by reading the RTL, with no formal run.
+- The integration notes keep route3's figures, because route4 misses func setup and the port window where route3 passed.
 
 ## Building and testing
 
@@ -66,7 +77,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the reference model's tests, `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its own checks, `signoff run --early` on the placed database, the floorplan and scan check, and the proof that `scan_en` holds every SRAM enable low with its bad inputs, and ends with a pass/fail count.
+It runs the reference model's tests, `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its own checks, `signoff run --early` on the placed database, the floorplan and scan check, the proof that `scan_en` holds every SRAM enable low, the eye-map access checker on every bench run and the mutant-106 proof, each of the last three with its bad inputs, and ends with a pass/fail count.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` (final report and GDS, with the ECO when `ECO_RUNS` names its sessions), `make eco`, `make views`, `make signoff`, `make report`, `make picture`, `make picture-routed`, `make check-floorplan`, `make test-checks` and `make count-cells OFFSETS=N`.
 `make signoff` builds the level to GDS where needed, then runs `signoff run signoff/wte.toml --record --out build/signoff/wte` and every own check (chains, shift simulation, clock report at SS and FF, SLVT share, utilization, four-state reset run), and fails if any of them fails.
@@ -83,7 +94,7 @@ Tools: the installed `signoff` command, which is the project's sign-off and is n
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC for `func`, `shift` and the flow |
 | `flow/` | ORFS configuration and our own Tcl by stage |
-| `scripts/` | own checks: floorplan and scan targets, chains, shift simulation, clock report, SLVT share, feed points, utilization |
+| `scripts/` | own checks: floorplan and scan targets, chains, shift simulation, clock report, SLVT share, feed points, utilization, eye-map access checker, SRAM and mutant proofs |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | plan, interface specification, review table |
 | `runs/` | table of runs and a record of each run that decided something |
