@@ -114,8 +114,12 @@ The clock leaves did not move up. In the routed database 93% of the 281 leaf net
 M2 and M3 (5,097 and 4,911 um, against 501 um on M4), and the stored guides of
 ``clknet_leaf_13_ck_f_regs`` are on M1 to M3 only, while trunk nets such as
 ``clknet_4_11__leaf_ck_f_regs`` run on M4 and M5. The global route's log shows the settings
-sourced before it ran. The probable cause is the repair sessions' incremental global routes, which
-reroute every net that a resize or a new cell touched; this was not checked.
+sourced before it ran. A global route alone on route4's tree, in a session of its own with the
+flow's SDC loaded and the settings sourced, gave the same guides (``clknet_leaf_13_ck_f_regs`` on
+M1 to M3 only, ``clknet_4_11__leaf_ck_f_regs`` mostly on M4), so the repair sessions are not the
+cause. The earlier trial on route3's tree, whose leaf guides went to M4 and M5, read no SDC. The
+global router thus kept the register leaves on the signal layers in this flow, and why was not
+found.
 
 Result
 ------
