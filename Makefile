@@ -163,7 +163,7 @@ endef
 # buffers took. Wires are estimated from the guides here, so setup and hold get 20 ps of margin,
 # which is about what route2's hold moved from the tree's repair to sign-off (25 to 35 ps at SS).
 GRT_RUNS     ?= func:slow,fast:leaves,trunks,ports,design,setup,hold func:fast:divided shift:slow,fast:hold func:slow,fast:setup,hold
-ROUTE_INPUTS += flow/grt_prepare.tcl flow/eco.tcl flow/repair_constraints.tcl flow/corners.tcl flow/rc.tcl \
+ROUTE_INPUTS += flow/eco.tcl flow/repair_constraints.tcl flow/corners.tcl flow/rc.tcl \
                 constraints/wte_flow.sdc constraints/wte_func.sdc constraints/wte_shift.sdc
 
 $(STAMPS)/grt.done: $(STAMPS)/route.inputs

@@ -18,7 +18,6 @@ export WTE_FLOW_SDC   = $(WTE_ROOT)/constraints/wte_flow.sdc
 
 # GLOBAL ROUTE
 export ROUTING_LAYER_ADJUSTMENT = 0.5
-export PRE_GLOBAL_ROUTE_TCL = $(WTE_ROOT)/flow/grt_prepare.tcl
 
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -13,10 +13,10 @@ Against route3 the flow changed in four places:
 - The shift sessions hold the clock gates' SE at 0 (d48b82a), so OpenSTA times the registers below
   them, and the tree stage moves the pclk gates up the pclk tree and gives the divider SLVT output
   gates (d48b82a).
-- The global route session reads the platform's routing settings again, which ask for M4 to M7
-  for clock nets (``flow/grt_prepare.tcl``). route3's leaves ran on M2 and M3, at about twice the
-  resistance that the tree was sized for, and one leaf's far clock pins saw 106 ps of slew at TT.
-  A global route alone on route3's tree put the leaves' guides on M4 and M5.
+- The global route session read the platform's routing settings again, which ask for M4 to M7
+  for clock nets. route3's leaves ran on M2 and M3, at about twice the resistance that the tree was
+  sized for, and one leaf's far clock pins saw 106 ps of slew at TT. A global route alone on
+  route3's tree, with no SDC read, had put the leaves' guides on M4 and M5.
 - The first repair session on the global route moves leaf buffers that stand off their registers'
   centre and splits clock nets whose loads see more than 220 ps (``flow/eco.tcl``).
 
@@ -113,13 +113,13 @@ It laid 603,679 um of wire and 658,686 vias. No ECO ran on the routed database (
 The clock leaves did not move up. In the routed database 93% of the 281 leaf nets' wire lies on
 M2 and M3 (5,097 and 4,911 um, against 501 um on M4), and the stored guides of
 ``clknet_leaf_13_ck_f_regs`` are on M1 to M3 only, while trunk nets such as
-``clknet_4_11__leaf_ck_f_regs`` run on M4 and M5. The global route's log shows the settings
-sourced before it ran. A global route alone on route4's tree, in a session of its own with the
-flow's SDC loaded and the settings sourced, gave the same guides (``clknet_leaf_13_ck_f_regs`` on
-M1 to M3 only, ``clknet_4_11__leaf_ck_f_regs`` mostly on M4), so the repair sessions are not the
-cause. The earlier trial on route3's tree, whose leaf guides went to M4 and M5, read no SDC. The
-global router thus kept the register leaves on the signal layers in this flow, and why was not
-found.
+``clknet_4_11__leaf_ck_f_regs`` run on M4 and M5. A global route alone on route4's tree, in a
+session of its own with the flow's SDC loaded and the settings sourced, gave the same guides, so
+the repair sessions are not the cause. The trial on route3's tree, whose leaf guides went to M4
+and M5, read no SDC. The global router thus keeps the register leaves on the signal layers in
+this flow, and why was not found. route3's trunks had already run on M4 and M5
+(``clknet_4_11__leaf_ck_f_regs``), so the floorplan's settings were in force without the hook,
+which changed nothing and was removed.
 
 Result
 ------

@@ -63,7 +63,7 @@ Open:
 
 - Hold in shift (-68.3 ps at SS on 195 D pins): the flow's shift sessions made every scan flop's D pin false, while the shift constraints time the ck_f registers' D pins. `flow/repair_constraints.tcl` now reads the shift constraints as sign-off does (b589b69, not yet routed).
 - Clock pin slew (86.5 ps at TT on 2 pins), the ck_f port window at `set_source[25]` (64.1 ps) and the latest ck_f register (398 ps): all on `u_sweep_sequencer.settings_clock`, whose four leaf buffers the global route's repair moved 54 to 65 um. `flow/eco.tcl` now moves a leaf buffer 15 um at most (b589b69, not yet routed).
-- Clock leaves still run on M2 and M3 (93% of the leaf wire on route4), although the global route session now asks for M4 to M7 for clock nets (`flow/grt_prepare.tcl`). The trunks moved there on route4. A global route alone on route4's tree with the flow's SDC loaded kept the leaves' guides on M1 to M3 too, while the earlier trial without an SDC had put them on M4 and M5; why the router keeps register leaves on the signal layers here was not found.
+- Clock leaves run on M2 and M3 (93% of the leaf wire on route4), at about twice the resistance that the tree is sized for, while the trunks run on M4 and M5 as the platform's settings ask for clock nets. A global route alone on route4's tree with the flow's SDC loaded kept the leaves' guides on M1 to M3, while a trial without an SDC had put them on M4 and M5; why the router keeps register leaves on the signal layers here was not found.
 - Func setup at SS: -4.3 ps on two endpoints into `g_word[0]`'s clock gate enable and `g_bank[2]`'s write data; the global route's repair left +20.7 ps on estimated wires.
 - Our clock report: skew within ck_f (138 ps) and pclk (107 ps), and the ck_f to ck_h and ck_q crossing pairs (92 and 108 ps against 80 ps). The gated branches of ck_f come 30 to 75 ps after the ungated registers, and ck_q's path through the divider is about 100 ps longer than ck_f's mean.
 - The ECO on the routed database (`flow/eco.tcl`, `flow/eco_route.tcl`) reroutes only the nets it changed, but on route2 its detailed route still found hundreds of thousands of violations, so it is off by default and timing is repaired on the global route instead (`runs/eco.rst`).
