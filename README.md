@@ -53,7 +53,7 @@ Closed:
 - RTL of every unit at full size, frozen at dbb915e, and a self-checking testbench of nine runs written from the specification. The port-gate assertions behind the func false path count their checks and report them at the end of every run.
 - The eye-map access checker (`scripts/map_check.sh`) binds an assertion that at most one map access is outstanding into the error accumulator and counts it on all nine bench runs (192 checks in the workload); it fails on its bad inputs.
 - Mutant 106 is proven invisible at the ports by induction with the APB handshake invariant (`scripts/mutant_prdata_equiv.sh`), and the proof fails on two edits that a port shows.
-- `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants` passes and runs in CI. A trial of `.ci/run` from a fresh clone of 1666389 with an empty HOME and `THREADS=4` ended "9 passed, 0 failed" in about 30 minutes; the two mutant-106 steps were added after it.
+- `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants` passes and runs in CI. A trial of `.ci/run` from a fresh clone of 8d2c658 with an empty HOME and `THREADS=4` ended "11 passed, 0 failed" in about 33 minutes.
 - Every chain starts and ends on a ck_f register, so no scan port meets a pclk, ck_h or ck_q register (route4), and the crossings pass without an entry for chain ends.
 - Slew and capacitance pass on route4, after the global route's repair split four long clock nets.
 - Func hold at every corner, shift setup, crossings, DRC, LVS, IR drop, equivalence and the gate-level bench pass on route4 (signoff4).
