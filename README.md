@@ -55,7 +55,7 @@ Closed:
 - Mutant 106 is proven invisible at the ports by induction with the APB handshake invariant (`scripts/mutant_prdata_equiv.sh`), and the proof fails on two edits that a port shows.
 - `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants` passes and runs in CI. A trial of `.ci/run` from a fresh clone of 8d2c658 with an empty HOME and `THREADS=4` ended "11 passed, 0 failed" in about 33 minutes.
 - Every chain starts and ends on a ck_f register, so no scan port meets a pclk, ck_h or ck_q register (route4), and the crossings pass without an entry for chain ends.
-- Slew and capacitance pass on route4, after the global route's repair split four long clock nets.
+- Slew and capacitance pass on route4. Its global route's repair split four long clock nets, among them the ck_f trunk whose buffer inputs were over 320 ps at FF on route3.
 - Func hold at every corner, shift setup, crossings, DRC, LVS, IR drop, equivalence and the gate-level bench pass on route4 (signoff4).
 - Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF and both modes' SDC, each Liberty held to the block's own timing (14 of 14 items at each corner on route4, and the check fails on its bad model).
 
