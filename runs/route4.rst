@@ -164,3 +164,8 @@ route's repair moved four settings_clock leaf buffers 54 to 65 um.
    * - instances after the global route's repair
      - 70,425
      - 72,485
+
+The tree stage was rerun afterwards on place14 with b589b69 (cts14), whose shift session times the
+ck_f registers' D pins. Its sessions read the same figures as cts13 (shift hold -249.3 ps before and
++15.3 ps after at SS), and it ended with 68,158 instances against 68,151, so on placement estimates
+the D pins that failed sign-off were not yet short of hold. The global route was not rerun.

@@ -42,3 +42,4 @@ cts13,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f)
 grt4,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),global route (clocks on M4 to M7) and its repair sessions,+20.7 (flow SDC SS on route guides),0.0,+30.2 SS; +20.0 FF (flow SDC on route guides),0,not run,9372,55.1,255.96,route4.rst
 route4,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),GDS (detailed route clean after 7 passes; no ECO),-4.3 (signoff func SS),-4.3 (signoff func SS),+20.0 func SS; +6.6 func FF; -68.3 shift SS (signoff),0,0 (router and signoff drc),9372,55.1,255.96,route4.rst
 signoff4,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),whole sign-off of route4: SIGNOFF FAIL (25 passed; slack clocks and electrical failed on the pending list),-4.3 (func SS),-4.3 (func SS),+20.0 func SS; +6.6 func FF; -68.3 shift SS,0,0,9372,55.1,255.96,signoff4.rst
+cts14,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),clock tree and two-corner repair with the shift session timing ck_f D pins (b589b69),+3.9 (flow SDC SS),0.0,+15.3 SS; +10.0 FF (flow SDC),not run,not run,not measured,not measured,255.96,route4.rst
