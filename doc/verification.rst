@@ -310,6 +310,52 @@ The SRAM proof and its bad inputs gave:
    PASS regfile_write: SAT proof finished - model found: FAIL!
    PASS pattern_tied: SAT proof finished - model found: FAIL!
 
+Equivalence
+-----------
+
+Both of sign-off's equivalence checks pass in release1, with ``scan_en`` held at 0.
+The ``equiv`` check proves the final netlist equal to the synthesized one for all 9,550 registers.
+The ``rtl`` check proves every output, clock, reset and macro input equal to the RTL, and 9,638 of 9,645 registers' next states.
+
+The ``rtl`` check is therefore not a full proof.
+Its note in release1 reads "not a full proof: 7 of 32384 compare points rest on 20000 random cycles".
+The prover left these seven points undecided, and they pass only on 64 random runs of 20,000 cycles, which found no difference from the RTL.
+Every point is a bit of ``partial``, the first pipeline stage of ``wte_crc8``. Each such bit is the XOR of the burst bits in one 32-bit group that feed one CRC bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - register
+     - burst bits
+     - CRC bit
+   * - ``g_channel[1].g_burst[0].u_crc8.partial[25]``
+     - 96 to 127
+     - 1
+   * - ``g_channel[1].g_burst[1].u_crc8.partial[14]``
+     - 32 to 63
+     - 6
+   * - ``g_channel[1].g_burst[1].u_crc8.partial[25]``
+     - 96 to 127
+     - 1
+   * - ``g_channel[2].g_burst[0].u_crc8.partial[8]``
+     - 32 to 63
+     - 0
+   * - ``g_channel[2].g_burst[1].u_crc8.partial[25]``
+     - 96 to 127
+     - 1
+   * - ``g_channel[3].g_burst[0].u_crc8.partial[13]``
+     - 32 to 63
+     - 5
+   * - ``g_channel[3].g_burst[1].u_crc8.partial[25]``
+     - 96 to 127
+     - 1
+
+The check's points file lists them as undecided registers.
+Its prover ran ABC's ``&fraig`` and ``&sat`` with a limit of 3,000 conflicts and wrote no counterexample, so these next states were neither proved nor refuted within that limit.
+The log gives no other reason.
+Because the ``equiv`` check proves all registers of the final netlist against the synthesized one, the seven open points lie between the RTL and the synthesized netlist.
+
 Gate-level trial
 ----------------
 
