@@ -183,6 +183,88 @@ The reviewer found no blocker. A directed simulation of the accumulator, old aga
      - The plan describes the pair word registers and the SRAM gating in shift.
      - none
 
+Review of the clock gate clones
+------------------------------
+
+Before any layout with it, the tree stage's clock gate clones, the branch moves that follow them and the shorter front end of the divided trees were reviewed by a reviewer who had only the requirements, the plan and the change, after trial t14 (``runs/cts_clones.rst``).
+Nothing was run for the review.
+It found two blockers, C1 and C2, which are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The stage read two settings that no makefile set, and ``flow/clock_view.tcl`` was not yet under version control, so a fresh clone would stop at the tree stage.
+     - serious
+     - The settings are fixed in the script. The separate measuring session was dropped (see C6).
+     - a tree stage run from a fresh clone
+   * - C2
+     - Every load of a gate's output moved onto the ungated clock. The settings gate and others drive inverters there beside buffers, so the registers behind those inverters lost their gating (trials t7 to t14).
+     - serious
+     - A gate whose output drives anything but buffers keeps its place (FLW-0993). A clone replaces each buffer that drives anything but buffers, so inverters, latches and macro pins stay below a clone. The stage records the enables above every clock pin before the clones and stops (FLW-0995) if any pin has gained or lost one after the clones or at the end of the stage.
+     - FLW-0996 in every tree stage log; the check fails on the old code (trial t22)
+   * - C3
+     - Gates that stay uncloned were not reported.
+     - minor
+     - FLW-0993 names each one with the number of loads that kept it.
+     - tree stage log
+   * - C4
+     - Removing a branch's top level did nothing when its movers were clones or gates, and still skipped the branch's move.
+     - minor
+     - A branch loses a level only if one of its movers is a buffer, and only on ck_f.
+     - FLW-0956 counts
+   * - C5
+     - An ICGx4 at a leaf gives two to three times the slew of the BUFx16f it replaces (62 and 120 ps at 23 and 46 fF at SS).
+     - serious
+     - The clones are ICGx8DC, and a leaf wider than 45 um (half perimeter) is split into two clones or more.
+     - sign-off clock pin slew at TT on the routed database (not yet run)
+   * - C6
+     - The branch moves and the divider aim used the functional constraints, the other moves the flow's, whose ck_f mean was thought to differ by about 60 ps.
+     - minor
+     - Measured: a separate session at SS alone with the functional constraints gave the same branch arrivals as the stage's own session (FLW-0956 of trial t11 equals t10's), so the branch moves went back to the stage's session. The divider aim keeps the functional constraints, and its comment claims no difference.
+     - FLW-0956 in t10 and t11
+   * - C7
+     - The clones of one gate drive parts of unequal size, the aim is taken on placement estimates at SS, and the last pass is not measured.
+     - minor
+     - Our clock report is read at SS and FF after the stage for every trial, with each gate's clones as one group (min and max of their clock pins and registers).
+     - clock report at SS and FF
+   * - C8
+     - Each enable now drives one pin per clone across its branch, one ICG delay ahead of the registers, which moves setup and hold on the enable paths.
+     - minor
+     - Timed by the repair sessions and by sign-off in every mode and corner. The gates never carried dont_touch, and ICG cells are on the don't-use list, so repair cannot resize them.
+     - sign-off setup and hold (not yet run on this tree)
+   * - C9
+     - The pclk register tree move had been removed without a figure.
+     - minor
+     - Restored after trial t11 gave 151 ps of pclk skew without it, against 107 ps with it (t7).
+     - clock report pclk skew
+   * - C10
+     - One BUFx16f in front of each divided tree drives every leaf of ck_q along the south edge, and loads of the removed chain that are not leaf buffers would stay deeper.
+     - minor
+     - ck_q skew stays at 12 to 13 ps in every trial, and only leaf buffers hung below the removed chain (FLW-0989, FLW-0990). The forwarded clocks' port timing is judged by sign-off on the routed database.
+     - clock report ck_h and ck_q skew; sign-off port timing (not yet run)
+   * - C11
+     - The clock report counts any gate fed by a buffer as a tree cell.
+     - note
+     - Kept: a clone or an uncloned gate with a built tree above it is a tree cell. On an unbuilt database no buffer drives a gate's clock pin, so the check should still fail there, but that case was not run with the new rule.
+     - clock report tree items
+   * - C12
+     - The plan, the comments and the run records lagged the code.
+     - note
+     - The plan's clock tree section, the stage's comments and ``runs/cts_clones.rst`` describe the stage as it stands.
+     - none
+   * - C13
+     - A register name that the measuring session spells differently would drop out of a branch's mean without notice.
+     - note
+     - Not changed, and not checked.
+     - none
+
 Found sound
 -----------
 

@@ -74,13 +74,7 @@ foreach entry $::sram_clocks {
   incr index
 }
 
-# EARLY BRANCHES
-# The tree builder hangs clock gates and the divider on leaves of their root clock, so every
-# branch below them arrives late by the gate's delay and its own subtree (about 130 ps below a
-# gate, and about 100 ps of divider, output gate and test mux before the ck_h and ck_q trees).
-# Each gate's branch is moved up its own clock's tree, ck_f's or pclk's, to the buffer within
-# 80 um whose arrival cancels the difference. Two passes, since the first move changes the
-# loads. The divider follows below.
+# ARRIVALS
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -181,25 +175,383 @@ proc gates_below {net} {
   return $count
 }
 
+# GATE CLONES
+# Each clock gate is cloned into the leaves of its own branch. A clone takes the place of each
+# buffer below the gate that drives anything but buffers (at most 30 registers within 50 um), and
+# the branch's upper buffers then take the clock ungated. Every clone takes the original's enable
+# and test enable, and the original serves the first leaf. Below one gate cell, the 141 registers of the settings gate
+# spread over a leaf of 80 by 60 um and broke the clock slew limit, and the gate's delay (61 ps for
+# an ICGx1) came on top of its subtree. Clones hung on the register tree instead slowed its
+# ungated registers by up to 90 ps (trials t1 to t5).
+set clone_master [[ord::get_db] findMaster $::env(WTE_CLONE_MASTER)]
+if {$clone_master eq "NULL"} {
+  utl::error FLW 983 "no clock gate cell $::env(WTE_CLONE_MASTER)"
+}
+
+proc register_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
 # Branches: the clock pins to move, the register pins whose mean they set, and their clock
 set pclk_net [[[$block findInst u_clock_reset.u_mux_p.u_cell] findITerm Y] getNet]
 set tree_clocks [dict create $ck_f_net ck_f $pclk_net pclk]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [dict exists $tree_clocks [tree_top [[$inst findITerm CLK] getNet]]]} {
+    lappend gates $inst
+  }
+}
+# A leaf wider than 45 um, half perimeter, is split in halves across its longer side: the settings
+# gate's leaf of 80 by 60 um gave 125 ps of clock slew at TT on one clone (trial t7).
+proc split_by_span {sinks span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+         [split_by_span [lrange $sorted $half end] $span]
+}
+
+# The enables above every clock pin of a register, latch or macro, through buffers, inverters
+# and gates, as a list of enable net names from the pin up. Taken before the clones and compared
+# after the tree edits, so that no clock pin gains or loses a gate.
+proc enables_above {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] && ![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {CLK clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+      set enables {}
+      set net [$iterm getNet]
+      while {[set driver [net_driver $net]] ne "NULL"} {
+        set cell [$driver getInst]
+        set name [[$cell getMaster] getName]
+        if {[string match ICG* $name]} {
+          lappend enables [[[$cell findITerm ENA] getNet] getName]
+          set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $name]} {
+          set net [[$cell findITerm A] getNet]
+        } else {
+          break
+        }
+        if {$net eq "NULL"} break
+      }
+      dict set found "[$inst getName]/[[$iterm getMTerm] getName]" $enables
+    }
+  }
+  if {[dict size $found] < 9000} {
+    utl::error FLW 997 "found only [dict size $found] clock pins of registers and macros"
+  }
+  return $found
+}
+
+proc check_enables {block before step} {
+  set after [enables_above $block]
+  set changed 0
+  dict for {pin enables} $before {
+    if {![dict exists $after $pin] || [dict get $after $pin] ne $enables} {
+      if {$changed < 5} {
+        utl::warn FLW 994 "$step: $pin had enables {$enables}, now {[expr {[dict exists $after $pin] ? [dict get $after $pin] : "none"}]}"
+      }
+      incr changed
+    }
+  }
+  if {$changed} {
+    utl::error FLW 995 "$step: $changed clock pins changed their gating"
+  }
+  utl::info FLW 996 "$step: every one of [dict size $before] clock pins keeps its gating"
+}
+
+set enables_before [enables_above $block]
 set branches {}
 set gated {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set top [tree_top [[$inst findITerm CLK] getNet]]
-  if {![dict exists $tree_clocks $top]} continue
-  set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
-  lappend branches [list [list [$inst findITerm CLK]] $sinks [dict get $tree_clocks $top]]
+set cloned 0
+set gate_index 0
+foreach gate $gates {
+  set clock [dict get $tree_clocks [tree_top [[$gate findITerm CLK] getNet]]]
+  set clock_net [[$gate findITerm CLK] getNet]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks [sinks_below $gclk]
   foreach sink $sinks {
     dict set gated [plain_name $sink] 1
   }
+  # A gate whose output drives anything but buffers keeps its place, since those loads would
+  # lose their gating. Inverters and registers on the leaves stay below the clones.
+  set direct 0
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr direct
+    }
+  }
+  if {$direct} {
+    utl::warn FLW 993 "[$gate getName] is not cloned: it drives $direct cells other than buffers"
+    lappend branches [list [list [$gate findITerm CLK]] $sinks $clock]
+    continue
+  }
+  set movers {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend movers $iterm
+    }
+  }
+  set mover_names {}
+  foreach iterm $movers {
+    lappend mover_names [[$iterm getInst] getName]
+  }
+  [$gate findITerm GCLK] disconnect
+  foreach iterm $movers {
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  odb::dbNet_destroy $gclk
+  set leaves {}
+  set nets {}
+  foreach iterm $movers {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    set driver [net_driver $net]
+    set ends 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr ends
+      }
+    }
+    if {$ends && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves $driver
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  set index 0
+  foreach leaf $leaves {
+    set buffer [$leaf getInst]
+    set parent [[$buffer findITerm A] getNet]
+    set net [[$buffer findITerm Y] getNet]
+    # A leaf that also feeds buffers keeps its buffer for them, so that the leaves below are not
+    # gated twice, and its other loads move to the clones.
+    set sinks_here {}
+    set mixed 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set mixed 1
+        continue
+      }
+      lassign [iterm_xy $iterm] x y
+      lappend sinks_here [list $iterm [expr {int($x)}] [expr {int($y)}]]
+    }
+    if {$mixed} {
+      set net NULL
+    } else {
+      odb::dbInst_destroy $buffer
+    }
+    foreach part [split_by_span $sinks_here [expr {45 * $unit}]] {
+      if {$index == 0} {
+        set clone $gate
+        $gate setDoNotTouch 0
+        $gate swapMaster $clone_master
+        [$gate findITerm CLK] disconnect
+      } else {
+        set clone [odb::dbInst_create $block $clone_master "[$gate getName]_clone_$index"]
+        foreach pin {ENA SE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        incr cloned
+      }
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "clknet_clone_${gate_index}_$index"]
+        $net setSigType CLOCK
+        foreach sink $part {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $net
+        }
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach sink $part {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      [$clone findITerm CLK] connect $parent
+      [$clone findITerm GCLK] connect $net
+      $clone setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+      $clone setPlacementStatus PLACED
+      set net NULL
+      incr index
+    }
+  }
+  incr gate_index
+  set branch {}
+  foreach iterm [$clock_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ([lsearch -exact $mover_names $name] >= 0 || $name eq [$gate getName] ||
+                                   [string first "[$gate getName]_clone_" $name] == 0)} {
+      lappend branch $iterm
+    }
+  }
+  lappend branches [list $branch $sinks $clock]
+  utl::info FLW 984 "[$gate getName]: $index copies in place of the leaf buffers of its branch"
+}
+foreach branch $branches {
+  foreach sink [lindex $branch 1] {
+    if {[net_driver [$sink getNet]] eq "NULL"} {
+      utl::error FLW 986 "[plain_name $sink] lost its clock driver"
+    }
+  }
+}
+utl::info FLW 985 "$cloned clock gate clones added"
+check_enables $block $enables_before "gate clones"
+
+# Nets inside the branches are ungated now, but a branch moved onto one of them would loop.
+set branch_nets {}
+foreach branch $branches {
+  set nets {}
+  foreach iterm [lindex $branch 0] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $branch_nets $net]} continue
+    dict set branch_nets $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+
+# LATE ARMS OF CK_F
+# The builder centres the tree on the sinks, so the ends of the south arm (channels 0 and 3) come
+# 40 to 80 ps after the middle, and the PHY port registers there miss their 47 ps window. The
+# topmost subtree on each path that is over 12 ps later than the ungated registers' mean gets a
+# buffer of its own, fed from an earlier trunk net, in two passes. One new load per trunk keeps
+# the other branches where they were. The walk passes the builder's delay buffers, which it
+# stopped at until trial t19, so that no arm was ever added.
+set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+proc subtree_late {net latencies mean} {
+  set times {}
+  foreach sink [sinks_below $net] {
+    set name [plain_name $sink]
+    if {[dict exists $latencies $name]} {
+      lappend times [dict get $latencies $name]
+    }
+  }
+  if {![llength $times]} {
+    return 0.0
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}
 }
 
+set added 0
 for {set pass 1} {$pass <= 2} {incr pass} {
-  # Reference arrival per clock. Five in six pclk registers sit below a gate, so pclk's mean
-  # hides how late the gates are, and its gates are aimed at the ungated registers instead.
+  lassign [slow_latencies ck_f] ck_f_mean latencies
+  set times {}
+  dict for {name time} $latencies {
+    if {![dict exists $gated $name]} {
+      lappend times $time
+    }
+  }
+  set ck_f_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set trunks {}
+  set arrivals [dict create $ck_f_net 0.0]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [tree_top $net] ne $ck_f_net} continue
+    set time [slow_arrival [get_pins [$inst getName]/Y] ck_f]
+    dict set arrivals $net $time
+    lassign [iterm_xy $output] x y
+    lappend trunks [list $net $time $x $y $inst]
+  }
+
+  set pending [list $ck_f_net]
+  set late_roots {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(clkbuf|delaybuf)} [[$iterm getInst] getName]]} continue
+      set output [[$iterm getInst] findITerm Y]
+      set late [subtree_late [$output getNet] $latencies $ck_f_mean]
+      if {$late > 12e-12} {
+        lappend late_roots [list [$iterm getInst] $net $late]
+      } else {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+
+  foreach root $late_roots {
+    lassign $root inst parent late
+    set target [expr {[dict get $arrivals $parent] - $late - 15e-12}]
+    lassign [iterm_xy [$inst findITerm A]] x y
+    set best {}
+    foreach trunk $trunks {
+      lassign $trunk net time trunk_x trunk_y trunk_inst
+      if {$trunk_inst eq $inst || $time >= [dict get $arrivals $parent]} continue
+      if {$net ne $root_net && abs($trunk_x - $x) + abs($trunk_y - $y) > 80 * $unit} continue
+      if {![llength $best] || abs($time - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($time - $target)}] $net $time]
+      }
+    }
+    if {![llength $best]} continue
+    set name "clkbuf_arm_$added"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_arm_$added"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+    [$buffer findITerm A] connect [lindex $best 1]
+    utl::info FLW 961 [format "pass $pass, %s: %.1f ps late below %s, fed from %s at %.1f ps" \
+      $name [expr {$late * 1e12}] [$inst getName] [[lindex $best 1] getName] [expr {[lindex $best 2] * 1e12}]]
+    incr added
+  }
+  estimate_parasitics -placement
+}
+
+# BRANCH MOVES
+# Each gate's branch moves along its own clock's tree, ck_f's or pclk's, to the buffer within
+# 80 um whose arrival cancels its offset, in three passes, since each move changes the loads.
+# ck_f branches are aimed at ck_f's mean. pclk branches can only move within the builder's
+# tree of gates, all of it late, so they are aimed at the mean of the gated pclk registers, and
+# the ungated register tree follows them below.
+set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set deepened_total 0
+for {set pass 1} {$pass <= 3} {incr pass} {
   set references {}
   set latencies {}
   foreach clock {ck_f pclk} {
@@ -211,7 +563,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     set times {}
     dict for {name time} $found {
-      if {![dict exists $gated $name]} {
+      if {[dict exists $gated $name]} {
         lappend times $time
       }
     }
@@ -227,7 +579,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
-    if {$net eq "NULL" || ![dict exists $tree_clocks [tree_top $net]]} continue
+    if {$net eq "NULL" || [dict exists $branch_nets $net] || ![dict exists $tree_clocks [tree_top $net]]} continue
     set clock [dict get $tree_clocks [tree_top $net]]
     if {$clock eq "pclk" && ![gates_only $net]} continue
     set time [slow_arrival [get_pins [$inst getName]/Y] $clock]
@@ -237,8 +589,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 
   set moved 0
+  set flattened 0
+  set deepened 0
   set worst {ck_f 0.0 pclk 0.0}
+  set branch_index -1
   foreach branch $branches {
+    incr branch_index
     lassign $branch movers sinks clock
     set current [[lindex $movers 0] getNet]
     if {![dict exists $arrivals $current]} continue
@@ -262,6 +618,58 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       }
     }
     dict set worst $clock [expr {max([dict get $worst $clock], abs($late))}]
+    # A branch still over 20 ps late loses its top buffer level, whose loads take the buffer's
+    # place on the trunk, so that the next pass can aim it again.
+    set buffered 0
+    foreach mover $movers {
+      if {[string match BUF* [[[$mover getInst] getMaster] getName]]} {
+        incr buffered
+      }
+    }
+    if {$clock eq "ck_f" && $pass < 3 && [lindex $best 0] > 20e-12 && $late > 20e-12 && $buffered} {
+      set lower {}
+      foreach mover $movers {
+        set inst [$mover getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL"} {
+          lappend lower $mover
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $current
+            lappend lower $iterm
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+      }
+      lset branches $branch_index 0 $lower
+      incr flattened
+      continue
+    }
+    # One still over 20 ps early gets a buffer level of its own on top.
+    if {$pass < 3 && [lindex $best 0] > 20e-12 && $late < -20e-12} {
+      set name "clkbuf_branch_$deepened_total"
+      set buffer [odb::dbInst_create $block $branch_master $name]
+      lassign [iterm_xy [lindex $movers 0]] x y
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "clknet_branch_$deepened_total"]
+      $net setSigType CLOCK
+      dict set branch_nets $net 1
+      foreach mover $movers {
+        $mover disconnect
+        $mover connect $net
+      }
+      [$buffer findITerm A] connect $current
+      [$buffer findITerm Y] connect $net
+      lset branches $branch_index 0 [list [$buffer findITerm A]]
+      incr deepened
+      incr deepened_total
+      continue
+    }
     if {[lindex $best 1] eq $current} continue
     foreach mover $movers {
       $mover disconnect
@@ -269,17 +677,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     incr moved
   }
-  utl::info FLW 956 [format "pass %d: ck_f mean %.1f ps, pclk ungated mean %.1f ps, worst branch %.1f and %.1f ps off, %d branches moved" \
+  utl::info FLW 956 [format "pass %d: ck_f mean %.1f ps, pclk ungated mean %.1f ps, worst branch %.1f and %.1f ps off, %d branches moved, %d lost a level, %d gained one" \
     $pass [expr {[dict get $references ck_f] * 1e12}] [expr {[dict get $references pclk] * 1e12}] \
-    [expr {[dict get $worst ck_f] * 1e12}] [expr {[dict get $worst pclk] * 1e12}] $moved]
+    [expr {[dict get $worst ck_f] * 1e12}] [expr {[dict get $worst pclk] * 1e12}] $moved $flattened $deepened]
   estimate_parasitics -placement
 }
 
 # LATE PCLK REGISTERS
-# The pclk gates stay about 100 ps behind the 218 ungated pclk registers even after the move
-# above, since the gate and its subtree are deeper than the builder's register tree. pclk has no
-# insertion limit, so the register tree is moved down instead, onto the net of the gates' tree
-# whose arrival meets the mean of the gated registers.
+# The gated pclk branches stay 70 to 120 ps behind the 218 ungated pclk registers, since the
+# builder's tree of gates is deeper than its register tree. pclk has no insertion limit, so the
+# register tree is moved down instead, onto the net of the gates' tree whose arrival meets the
+# mean of the gated registers. Without this move pclk skew was 151 ps (trial t11).
 lassign [slow_latencies pclk] pclk_mean found
 set times {ungated {} gated {}}
 dict for {name time} $found {
@@ -322,90 +730,6 @@ foreach iterm $register_roots {
 }
 estimate_parasitics -placement
 
-# LATE ARMS OF CK_F
-# The builder centres the tree on the sinks, so the ends of the south arm (channels 0 and 3) come
-# 70 to 80 ps after the middle, and the PHY port registers there miss their 47 ps window. The
-# topmost subtree on each path that is over 20 ps late gets a buffer of its own, fed from an
-# earlier trunk net, in two passes. One new load per trunk keeps the other branches where they were.
-set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-
-proc subtree_late {net latencies mean} {
-  set times {}
-  foreach sink [sinks_below $net] {
-    set name [plain_name $sink]
-    if {[dict exists $latencies $name]} {
-      lappend times [dict get $latencies $name]
-    }
-  }
-  if {![llength $times]} {
-    return 0.0
-  }
-  expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}
-}
-
-set added 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-  lassign [slow_latencies ck_f] ck_f_mean latencies
-  set trunks {}
-  set arrivals [dict create $ck_f_net 0.0]
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL" || [tree_top $net] ne $ck_f_net} continue
-    set time [slow_arrival [get_pins [$inst getName]/Y] ck_f]
-    dict set arrivals $net $time
-    lassign [iterm_xy $output] x y
-    lappend trunks [list $net $time $x $y $inst]
-  }
-
-  set pending [list $ck_f_net]
-  set late_roots {}
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![string match clkbuf* [[$iterm getInst] getName]]} continue
-      set output [[$iterm getInst] findITerm Y]
-      set late [subtree_late [$output getNet] $latencies $ck_f_mean]
-      if {$late > 20e-12} {
-        lappend late_roots [list [$iterm getInst] $net $late]
-      } else {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-
-  foreach root $late_roots {
-    lassign $root inst parent late
-    set target [expr {[dict get $arrivals $parent] - $late - 15e-12}]
-    lassign [iterm_xy [$inst findITerm A]] x y
-    set best {}
-    foreach trunk $trunks {
-      lassign $trunk net time trunk_x trunk_y trunk_inst
-      if {$trunk_inst eq $inst || $time >= [dict get $arrivals $parent]} continue
-      if {$net ne $root_net && abs($trunk_x - $x) + abs($trunk_y - $y) > 80 * $unit} continue
-      if {![llength $best] || abs($time - $target) < [lindex $best 0]} {
-        set best [list [expr {abs($time - $target)}] $net $time]
-      }
-    }
-    if {![llength $best]} continue
-    set name "clkbuf_arm_$added"
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_arm_$added"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $net
-    [$buffer findITerm A] connect [lindex $best 1]
-    utl::info FLW 961 [format "pass $pass, %s: %.1f ps late below %s, fed from %s at %.1f ps" \
-      $name [expr {$late * 1e12}] [$inst getName] [[lindex $best 1] getName] [expr {[lindex $best 2] * 1e12}]]
-    incr added
-  }
-  estimate_parasitics -placement
-}
-
 # DIVIDER
 # The builder moves each test clock mux to the middle of its registers, 66 um from the divider for
 # ck_q, so the divider's output gate drives that wire. The synthesized BUFx4 (RVT) took 50 ps there
@@ -418,6 +742,79 @@ foreach half {h q} {
   $gate swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   $gate setDoNotTouch 1
 }
+estimate_parasitics -placement
+
+
+
+# Dead clock buffers
+proc remove_dead_buffers {block} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      set used 0
+      if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            set used 1
+          }
+        }
+        if {[llength [$output getBTerms]]} {
+          set used 1
+        }
+      }
+      if {$used} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Below each divided clock's mux, the builder chained two single-load buffers ahead of a third
+# level, and the mux (AO22x2) drove the wire to them with 94 ps of slew, 68 ps of its own delay
+# (release1's tree, SS). A BUFx16f beside the mux now drives the leaf buffers directly, which
+# takes about 60 ps off the divided trees. The other buffers between them go.
+set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+foreach {mux clock} {u_mux_h ck_h u_mux_q ck_q} {
+  set cell [$block findInst u_clock_reset.$mux.u_cell]
+  set output [[$cell findITerm Y] getNet]
+  set leaves {}
+  set nets [list $output]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      set below [[[$iterm getInst] findITerm Y] getNet]
+      if {[llength [register_loads $below]]} {
+        lappend leaves $iterm
+      } else {
+        lappend nets $below
+      }
+    }
+  }
+  lassign [iterm_xy [$cell findITerm Y]] x y
+  set buffer [odb::dbInst_create $block $master "clkbuf_front_$clock"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_front_$clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $net
+  foreach iterm $leaves {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::info FLW 989 "clkbuf_front_$clock beside $mux drives [llength $leaves] leaf buffers of $clock"
+}
+utl::info FLW 990 "[remove_dead_buffers $block] buffers of the divided trees removed"
 estimate_parasitics -placement
 
 # Each of the two clock-generating registers, h for ck_h and q for ck_q, gets a clock buffer of its
@@ -596,6 +993,8 @@ dict for {net times} $leaf_times {
   incr delayed
 }
 estimate_parasitics -placement
+
+check_enables $block $enables_before "tree edits"
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the registers' mean arrival, which exists only now.

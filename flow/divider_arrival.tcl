@@ -1,13 +1,14 @@
 # SLOW CORNER ONLY
 # With both corners loaded, a divided clock takes its latency up to the divider from the wrong
-# corner, so the tree stage measures ck_h and ck_q here, alone at SS, as sign-off does.
+# corner, so the tree stage measures ck_h and ck_q here, alone at SS, with the functional
+# constraints, as sign-off does.
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(WTE_DIVIDER_ODB)
 source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
-read_sdc $::env(WTE_FLOW_SDC)
+read_sdc $::env(WTE_ROOT)/constraints/wte_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
