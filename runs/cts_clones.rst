@@ -249,6 +249,67 @@ pin slew at TT on placement estimates is 47.9 ps (``update_vref[3]``) in t25, ag
 SRAM clock pins read 165 to 177 ps in both on these estimates; the global route's leaf repair
 handled them in release1.
 
+Late arms again (t27 to t30)
+----------------------------
+
+Three trials looked for the late ends of the south arm once more, after the branch moves (t27)
+or at the end of the stage (t28), and neither added an arm. A trace of the walk (t29) showed why:
+after the first pass, the whole subtree below the root's first buffer is 24 to 28 ps late, so
+the walk marks it as the late root, finds no net earlier than the root to feed it from, and never
+looks below it, where the subtrees of the two ends are 23 ps late (``clkbuf_3_0_0_ck_f_regs``,
+700 registers, and ``clkbuf_3_5_0_ck_f_regs``, 780 registers). t30 searched below a late subtree
+of the root net and added arms there, fed from the root net, but ck_f's skew went back to 113 ps
+and the ck_h pairs to 126 ps, since the divider had been aimed before those arms. The stage stays
+as in t26.
+
+Global route of the new tree (grt1)
+-----------------------------------
+
+Commit ea1c86f (t26's stage) was run through the global route with ``make grt THREADS=8`` in a
+fresh clone, started from release1's synthesis, floorplan and placement, which its content stamps
+accepted, so the flow reran from the tree on. The tree stage's four repair sessions and the
+global route's four ran to their end, and the global route stopped on no overflow. Its repair sessions
+ended at (worst slack, ps, estimates from the guides with the flow's 20 ps margins):
+
+.. list-table:: Global route, after repair
+   :header-rows: 1
+
+   * - figure
+     - release1
+     - grt1
+   * - func SS setup, hold
+     - +21.2, +31.6
+     - +20.4, +33.0
+   * - func FF setup, hold
+     - +330.1, +20.0
+     - +292.8, +20.0
+   * - shift SS setup, hold
+     - +1,671.1, +31.6
+     - +1,809.3, +33.0
+   * - shift FF hold
+     - +18.5
+     - +19.8
+   * - instances after repair
+     - 73,013
+     - 71,742
+
+Our clock report on grt1's ``5_1_grt.odb`` (placement estimates, clock wires as M5):
+
+::
+
+    SS  FAIL ck_f insertion: min 265 mean 311 max 361 ps, limit 350
+    SS  FAIL ck_f skew: 96 ps, limit 80
+    SS  FAIL pclk skew: 80 ps, limit 80
+    SS  PASS crossing pairs: worst 68, 66, 77 and 65 ps, limit 80
+    SS  clock_report: 13 passed, 3 failed
+    FF  FAIL ck_f skew: 89 ps, limit 80
+    FF  PASS pclk skew: 58 ps; crossing pairs worst 15, 9, 23 and 17 ps
+    FF  clock_report: 15 passed, 1 failed
+
+The worst register clock pin slew at TT on the same estimates is 47.9 ps (``update_vref[3]``)
+against 102.5 ps (``set_source[6]``) on release1's global route. The SRAM clock pins read 164 to
+177 ps on these estimates in both, and passed sign-off after routing in release1.
+
 What is left
 ------------
 
@@ -260,8 +321,7 @@ What is left
   and 3 late at 344 ps, the snapshot gate early at 271 ps), since no trunk within 80 um has the
   arrival they need.
 - pclk's skew at SS is 82 ps against 80.
-- Nothing here was routed. Setup and hold, the port window, slew and capacitance of the new tree
-  are not known beyond the tree stage, and the repair sessions after the tree were not run.
+- Nothing here was detail-routed. Sign-off's timing, port window, slew and capacitance of the new
+  tree are not known.
 
-Not run: the shift mode's clock report, the tree stage's repair sessions, and any global or
-detailed route of the new tree.
+Not run: the shift mode's clock report, the detailed route and sign-off of the new tree.

@@ -51,3 +51,5 @@ signoff5,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck
 vt6,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),threshold-swap ECO trial on route5 with clock-cell swaps (8b7fbae); signoff clocks and timing only,+9.2 (signoff func SS),0.0,+16.4 func SS; +10.9 func FF; +11.3 shift FF (signoff),0,not run,not measured,not measured,255.96,eco.rst
 leaf1,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),routed trial with wide clock leaves copied at the global route (a03afb8) on the release run's tree; threshold swaps; signoff clocks and timing only: clock slew 60.5 ps and port window 47.8 ps fail,+5.6 (signoff func SS),0.0,+9.6 func FF (signoff),0,0 (router),not measured,not measured,255.96,eco.rst
 release1,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),GDS and whole sign-off from a clean clone of 7100e72 (release 1.0): SIGNOFF OPEN (26 passed; open: clocks on clock pin slew); own clock report fails,+9.2 (signoff func SS),0.0,+16.4 func SS; +10.9 func FF; +11.3 shift FF (signoff),0,0 (router and signoff drc),9425,55.2,255.96,release1.rst
+t26,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),tree stage only on release1's placement (ea1c86f: gate clones and branch moves); our clock report on placement estimates: ck_f skew 99 ps and pclk 82 ps at SS; pairs inside 80 ps,not run,not run,not run,not run,not run,not measured,not measured,255.96,cts_clones.rst
+grt1,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),global route with repair of ea1c86f (gate clones) on release1's placement; clock report on estimates: ck_f skew 96/89 ps and pclk 80/58 ps at SS/FF; pairs inside 80 ps,+20.4 (flow func SS at global route),not measured,+33.0 func SS; +20.0 func FF; +19.8 shift FF (flow),0,not run,not measured,not measured,255.96,cts_clones.rst

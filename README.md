@@ -14,7 +14,7 @@ It ended `SIGNOFF OPEN wte (not signed off): 26 passed; open: clocks; not applic
 **The block is not signed off.** Setup and hold pass in func and shift at SS, TT and FF, and so does the port window; clock pin slew fails on one leaf at TT, and our clock report fails on ck_f insertion, skew within ck_f and pclk, and the crossing pairs.
 The commits up to d3ec4c3 change neither the design nor the flow's default settings. They add a formal check behind mutant 9, an own check that the macro enables are untimed in shift (run on release1's database afterwards), the spread repair for wide clock leaves (off by default, trial leaf1), records and documents.
 
-The later commits change the clock tree stage, so `make` no longer rebuilds release1's layout. Every clock gate is cloned into the leaves of its own branch, the branches are moved by arrival with a level removed or added where no trunk fits, the late arms of ck_f work again, and one BUFx16f beside each divided clock's mux drives its leaf buffers (`runs/cts_clones.rst`). The new tree has been built only at the tree stage, on release1's placement (trials t1 to t26, placement estimates). No layout has been routed with it yet, so every figure below is still release1's.
+The later commits change the clock tree stage, so `make` no longer rebuilds release1's layout. Every clock gate is cloned into the leaves of its own branch, the branches are moved by arrival with a level removed or added where no trunk fits, the late arms of ck_f work again, and one BUFx16f beside each divided clock's mux drives its leaf buffers (`runs/cts_clones.rst`). The new tree has been built on release1's placement at the tree stage (trials t1 to t30) and through the global route (run grt1), with placement estimates. No layout has been detail-routed with it yet, so every figure below is still release1's.
 
 ## Targets and results
 
@@ -67,7 +67,7 @@ Open:
 - Clock pin slew, 73.3 ps at TT against 60 ps on 9 pins, all on the leaf `clkbuf_4_1__f_u_sweep_sequencer.settings_clock`, whose registers lie spread over about 80 by 60 um. Three attempts missed it: moving leaf buffers to their registers at the global route (route4, 86.5 ps), threshold swaps, which cannot help a leaf that is already a BUFx16f SLVT (vt6), and copies of the leaf buffer at the far register groups (trial leaf1, routed after the release: 60.5 ps on 6 pins of a leaf whose registers lie within 40 um, but the ck_f port window then misses by 0.75 ps at SS, `runs/eco.rst`).
 - Clock leaves run on M2 and M3, at about twice the resistance that the tree is sized for, while the trunks run on M4 and M5 as the platform's settings ask for clock nets. The cause is in OpenROAD's global router: it gives the clock layer range only to clock nets that reach no register, and a net that drives register clock pins takes the signal layers (OpenROAD pull request "grt: layer restrictions"). The installed router still has that test (`isNonLeafClock`); its source was not read. Wider leaf wires by a non-default rule have not been tried.
 - Our clock report at SS: latest ck_f register 364 ps against 350 ps, skew within ck_f 104 ps and within pclk 110 ps, and the crossing pairs 89 to 111 ps, against 80 ps. At FF the skews are 87 and 92 ps and the pairs pass 80 ps but not the 20 ps aim. The gated branches of ck_f arrive up to 43 ps after the latest ungated register (321 ps), the latest below the APB response gate (364 ps), and ck_q's path through the divider is about 100 ps longer than ck_f's mean.
-- The new tree stage, on release1's placement with placement estimates (trial t25, not routed), brings the crossing pairs inside 80 ps (69, 67, 77 and 65 ps at SS) and the worst register clock pin slew at TT from 102.5 to 47.9 ps. It still misses ck_f's skew (99 ps at SS, 92 ps at FF) and latest register (361 ps) and pclk's skew at SS (82 ps; 62 ps at FF). The ungated ck_f registers alone span 78 ps, since the ends of the south arm come about 40 ps after its middle: the trunk along the L proposed in the record of route2's clock arrival by sink class (`runs/clock_classes.rst`) is not built yet. Leaf wires with the resistance that routing gives them are not tried either.
+- The new tree stage, run through the global route on release1's placement (run grt1, placement estimates, not detail-routed), brings the crossing pairs inside 80 ps (68, 66, 77 and 65 ps at SS) and the worst register clock pin slew at TT from 102.5 to 47.9 ps, with setup and hold at the global route as release1's (func SS +20.4 and +33.0 ps, FF hold +20.0 ps). It still misses ck_f's skew (96 ps at SS, 89 ps at FF) and latest register (361 ps), and pclk's skew sits at the 80 ps limit at SS (58 ps at FF). The ungated ck_f registers alone span 78 ps, since the ends of the south arm come about 40 ps after its middle: the trunk along the L proposed in the record of route2's clock arrival by sink class (`runs/clock_classes.rst`) is not built yet. Leaf wires with the resistance that routing gives them are not tried either.
 - The rerouting ECO (`flow/eco.tcl`, `flow/eco_route.tcl`) stays off: on route2 its detailed route found hundreds of thousands of violations (`runs/eco.rst`). Only threshold swaps run on the routed database.
 - Mutant 9 stays invisible only by a small margin: with 2 pclk edges while `rst_n` is low, it takes an APB core request raised during the reset. The specified 32 ck_f cycles of reset cover 3 edges of the 10 ns pclk with 0.11 ns to spare (`doc/verification.rst`).
 - The check behind mutant 23 found a weakness in the RTL, which is frozen and keeps it: if `rst_n` falls while pclk waits to take a STATUS round, one STATUS read can mix old and reset values (`doc/verification.rst`, the gaps of the timing exceptions).
