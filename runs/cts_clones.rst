@@ -1,4 +1,4 @@
-Clock gate clones and the divided front end: tree trials t1 to t18
+Clock gate clones and the divided front end: tree trials t1 to t31
 ===================================================================
 
 Release1 misses four items of our clock report at SS (ck_f insertion and skew, pclk skew, the
@@ -259,8 +259,11 @@ the walk marks it as the late root, finds no net earlier than the root to feed i
 looks below it, where the subtrees of the two ends are 23 ps late (``clkbuf_3_0_0_ck_f_regs``,
 700 registers, and ``clkbuf_3_5_0_ck_f_regs``, 780 registers). t30 searched below a late subtree
 of the root net and added arms there, fed from the root net, but ck_f's skew went back to 113 ps
-and the ck_h pairs to 126 ps, since the divider had been aimed before those arms. The stage stays
-as in t26.
+and the ck_h pairs to 126 ps, since the divider had been aimed before those arms. t31 searched
+below the root's late subtree in the first round only, ahead of the divider's aim: ck_f's skew fell
+to 88 ps at SS and 83 ps at FF (latest register 356 ps), but ck_h came out at 384 ps and the ck_h
+pairs at 101 and 99 ps, and the ck_f to ck_q pairs at 82 ps, which the divider's aim in its own
+session did not foresee. The stage stays as in t26.
 
 Global route of the new tree (grt1)
 -----------------------------------
