@@ -14,7 +14,7 @@ It ended `SIGNOFF OPEN wte (not signed off): 26 passed; open: clocks; not applic
 **The block is not signed off.** Setup and hold pass in func and shift at SS, TT and FF, and so does the port window; clock pin slew fails on one leaf at TT, and our clock report fails on ck_f insertion, skew within ck_f and pclk, and the crossing pairs.
 The commits up to d3ec4c3 change neither the design nor the flow's default settings. They add a formal check behind mutant 9, an own check that the macro enables are untimed in shift (run on release1's database afterwards), the spread repair for wide clock leaves (off by default, trial leaf1), records and documents.
 
-The later commits change the clock tree stage, so `make` no longer rebuilds release1's layout. Every clock gate is cloned into the leaves of its own branch, the branches are moved by arrival with a level removed or added where no trunk fits, the late arms of ck_f work again, and one BUFx16f beside each divided clock's mux drives its leaf buffers (`runs/cts_clones.rst`). The new tree has been built on release1's placement at the tree stage (trials t1 to t30) and through the global route (run grt1), with placement estimates. No layout has been detail-routed with it yet, so every figure below is still release1's.
+The later commits change the clock tree stage, so `make` no longer rebuilds release1's layout. Every clock gate is cloned into the leaves of its own branch, the branches are moved by arrival with a level removed or added where no trunk fits, the late arms of ck_f work again, and one BUFx16f beside each divided clock's mux drives its leaf buffers (`runs/cts_clones.rst`). The new tree has been built on release1's placement at the tree stage (trials t1 to t31) and through the global route (run grt1), with placement estimates. No layout has been detail-routed with it yet, so every figure below is still release1's.
 
 ## Targets and results
 
