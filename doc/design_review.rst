@@ -184,7 +184,7 @@ The reviewer found no blocker. A directed simulation of the accumulator, old aga
      - none
 
 Review of the clock gate clones
-------------------------------
+-------------------------------
 
 Before any layout with it, the tree stage's clock gate clones, the branch moves that follow them and the shorter front end of the divided trees were reviewed by a reviewer who had only the requirements, the plan and the change, after trial t14 (``runs/cts_clones.rst``).
 Nothing was run for the review.
