@@ -51,7 +51,7 @@ CTS_INPUTS       = $(RESULTS)/3_6_place_repair_timing.odb flow/layout.mk flow/rc
                    constraints/wte_shift.sdc
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/layout.mk
 
-.PHONY: FORCE synth floorplan place cts grt route finish eco views picture-routed ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
+.PHONY: FORCE eco-source eco-synth functional-eco functional-eco-route synth floorplan place cts grt route finish eco views picture-routed ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
 
 $(STAMPS)/synth.inputs: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS))
@@ -270,16 +270,26 @@ OWN_CHECKS = check-chains scan-shift clock-report-ss clock-report-ff slvt-share 
 
 .PHONY: signoff signoff-run $(OWN_CHECKS)
 
-signoff: $(STAMPS)/eco.done
+# The functional ECO is signed off after the frozen design, by signoff/wte_eco.toml and the same
+# own checks on the ECO's database and RTL copy.
+ECO_CHECKS = VARIANT=eco CHECKS=$(ROOT)/build/checks/eco SOURCE=build/eco/source SIGNOFF_CONFIG=wte_eco
+
+signoff: $(STAMPS)/eco.done $(WORK)/stamps/eco/functional.done
 	@failed=""; \
 	for check in signoff-run $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	for check in signoff-run $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO_CHECKS) $$check || failed="$$failed eco:$$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	echo "sign-off: signoff and every own check passed"
+	echo "sign-off: signoff and every own check passed, frozen design and ECO"
+
+SIGNOFF_CONFIG ?= wte
+SOURCE         ?= .
 
 signoff-run:
-	signoff run signoff/wte.toml --record --out build/signoff/wte
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --record --out build/signoff/$(SIGNOFF_CONFIG)
 
 check-chains:
 	openroad -python -exit -no_init scripts/check_chains.py $(FINAL_ODB) $(REPORTS)/scan_chains.rpt
@@ -298,7 +308,7 @@ utilization:
 	openroad -python -exit -no_init scripts/utilization.py $(FINAL_ODB)
 
 reset-xcheck:
-	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
+	FLOW_HOME=$(FLOW_HOME) SOURCE=$(SOURCE) scripts/reset_xcheck.sh
 
 # The SRAM inputs are false in shift because scan_en holds every macro enable low; on the routed
 # database no path may reach an enable there, and the check must fail with scan_en left free.
@@ -306,6 +316,66 @@ sram-shift-timing:
 	ODB=$(FINAL_ODB) SDC=constraints/wte_shift.sdc OUT=$(CHECKS)/sram_shift_timing FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads $(THREADS) scripts/sram_shift_timing.tcl
 	WORK=$(CHECKS)/sram_shift_timing_fault FLOW_HOME=$(FLOW_HOME) tests/cases/sram_shift_timing_fault.sh $(FINAL_ODB)
+
+# FUNCTIONAL ECO
+# The ECO keeps the frozen RTL, bench and scripts, so that make still rebuilds the routed database
+# above. eco/*.patch is applied to a copy of rtl/, tb/ and design.json, whose file names are then
+# moved to the copy, and the copy is synthesized as the variant eco.
+ECO_SOURCE  := $(ROOT)/build/eco/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL      = $(addprefix build/eco/source/,$(RTL))
+
+$(WORK)/stamps/eco/source.inputs: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v tb/models/*.v)) design.json > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: eco source"; fi
+
+$(ECO_SOURCE)/design.json: $(WORK)/stamps/eco/source.inputs
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb design.json $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	sed -i 's,"\(rtl\|tb\)/,"build/eco/source/\1/,' $@
+
+eco-source: $(ECO_SOURCE)/design.json
+
+eco-synth: $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory VARIANT=eco RTL="$(ECO_RTL)" synth
+
+# The ECO works on the frozen routed database. flow/eco_registers.py finds the registers whose
+# next state differs, flow/eco_cones.py copies their fan-in cones from the ECO's netlist, and
+# flow/eco_functional.tcl makes the edit, places the new cells, and reroutes the nets whose pins
+# changed. The final report and the GDS then follow as in the frozen flow.
+FROZEN_RESULTS := $(WORK)/results/asap7/wte/base
+ECO_RESULTS    := $(WORK)/results/asap7/wte/eco
+ECO_LIBERTY     = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)) \
+                  $(foreach m,fakeram7_64x256 fakeram_256x128 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+FUNCTIONAL_ECO_INPUTS = $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/1_synth_plain.odb $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil \
+                        flow/eco_registers.py flow/eco_cones.py flow/eco_functional.tcl flow/eco_nets.tcl flow/supplies.tcl \
+                        flow/layout.mk flow/corners.tcl flow/rc.tcl flow/repair_constraints.tcl constraints/wte_flow.sdc
+
+$(WORK)/stamps/eco/functional.inputs: FORCE
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory $(STAMPS)/eco.done
+	$(call hash_inputs,$(FUNCTIONAL_ECO_INPUTS))
+
+$(WORK)/stamps/eco/functional.done: $(WORK)/stamps/eco/functional.inputs
+	python3 flow/eco_registers.py rtl build/eco/source/rtl $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	  $(ECO_RESULTS)/6_0_changed_registers.txt --liberty $(ECO_LIBERTY)
+	openroad -python -exit -no_init flow/eco_cones.py $(ECO_RESULTS)/1_synth_plain.odb $(FROZEN_RESULTS)/6_final.odb \
+	  $(ECO_RESULTS)/6_0_changed_registers.txt $(ECO_RESULTS)/6_0_functional_eco_edits.tcl
+	cp $(FROZEN_RESULTS)/6_1_fill.sdc $(FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(MAKE) --no-print-directory VARIANT=eco functional-eco-route
+	touch $@
+
+functional-eco-route:
+	$(HOLD) $(ROUTER) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_functional_eco \
+	  WTE_ECO_IN=$(FROZEN_RESULTS)/6_final.odb WTE_ECO_EDITS=$(RESULTS)/6_0_functional_eco_edits.tcl \
+	  WTE_ECO_OUT=$(RESULTS)/6_1_fill.odb
+	grep -q "FLW-1009" $(LOGS)/6_0_functional_eco.log
+	$(HOLD) $(ORFS_LAYOUT) do-6_report do-gds $(FINAL_HOOK)
+
+functional-eco: $(WORK)/stamps/eco/functional.done
 
 # CI
 # scripts/ci.sh runs the model, signoff's function checks, the flow through global placement,

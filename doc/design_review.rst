@@ -265,6 +265,49 @@ It found two blockers, C1 and C2, which are fixed.
      - Not changed, and not checked.
      - none
 
+Functional ECO of release 1.2
+-----------------------------
+
+The STATUS fix for release 1.2 (``eco/status_snapshot_reset.patch``) was reviewed before it was built, by one reviewer who had no part in it and worked from the requirements, the plan, the interface specification's reset section and the patch.
+E0 is the fault that the ECO fixes. E1 to E4 come from that review, which checked its cases in a small model of the register file of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E0
+     - ``rst_n`` falls while pclk waits to take a STATUS round. ``rst_f`` clears ``snapshot_request_f``, ck_f captures a new snapshot in the second reset cycle, and pclk may take it in the same cycle, so one read can mix old and reset values. The rounds then stop, and STATUS keeps the old value for the whole reset.
+     - serious
+     - ``snapshot_request_f`` loses its reset and follows the inverted acknowledge, so no round is withdrawn and the rounds run on through ``rst_n``.
+     - ``scripts/mutant_reset_snapshot.sh`` (ECO proven with ``rst_n`` free, release 1.1 gives a counterexample); bench ``test=reset_status`` (fails on release 1.1)
+   * - E1
+     - Power-up with both resets low, ``rst_n`` released first. ``apb_presetn`` holds the acknowledge low, so the rounds stay stopped and ``snapshot_f`` keeps its power-up value. In the review's model, the first access after the release of ``apb_presetn`` read STATUS 0x00005a07 and a ``PAT_DATA`` write after it was refused. Release 1.1 returns 0 there.
+     - serious
+     - A rule instead of a change: ``apb_presetn`` must be released no later than ``rst_n`` whenever both are low (interface specification, section Both resets). An alternative without the acknowledge's reset and with ``rst_f`` parking the request passed the stability proof, but STATUS kept its old value through the reset at 12 of 24 falls of ``test=reset_status``. A valid flag that holds APB accesses until a fresh round was left out, because it changes the access timing after ``apb_presetn``.
+     - none: the rule is not simulated on the design
+   * - E2
+     - ``apb_presetn`` low around an ``rst_n`` pulse during a sweep: after the release of ``apb_presetn`` the first reads show the sweep as running and the locks as set, and a ``PAT_DATA`` write is refused.
+     - minor
+     - The same rule as E1.
+     - none
+   * - E3
+     - Power-up with ``rst_n`` alone, ``apb_presetn`` never low: the request stays unknown in a four-state simulation, since only ``apb_presetn`` makes the acknowledge known. Silicon starts the rounds from any state.
+     - note
+     - Both resets are asserted at power-up, as the integration notes ask.
+     - ``scripts/reset_xcheck.sh`` on the ECO's RTL, with both resets
+   * - E4
+     - The plan says that control registers reset synchronously, and ``snapshot_request_f`` no longer does.
+     - note
+     - The plan's reset section names the exception and its reason.
+     - none
+
+The review found no fault in the original case after the fix, in ``apb_presetn`` alone, in the CMD write that waits for a fresh snapshot, in test mode and scan, or in the crossing's structure. It asked for the FF hold of the new path from the acknowledge synchronizer to be checked on the routed database.
+
 Found sound
 -----------
 

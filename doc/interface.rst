@@ -432,6 +432,7 @@ Reset of ``rst_n`` alone
 - ``cmd_clk`` and ``sb_clk`` keep running for 16 to 20 ck_f cycles after the fall of ``rst_n``, so that their registers are cleared on their own clock, and then stop low. At power-up, with ``rst_n`` low from the start, they are unknown for at most 24 ck_f cycles and then low. They stop and restart on ck_f edges and never give a pulse shorter than one ck_f period. After the release of ``rst_n``, the first rising edge of both comes on the same ck_f edge.
 - At power-up, with ``rst_n`` low from the start, ``phy_wvalid``, ``cmd_valid`` and ``sb_valid`` are low from no later than 24 ck_f cycles on.
 - ``phy_edc`` is ignored. Both SRAM contents are kept. Locks are cleared.
+- ``STATUS`` and ``LOCK_OFFSET`` follow the reset. A read whose setup phase comes 9 or more pclk edges after the fall of ``rst_n`` returns 0 in both, and so does every read after the release until a command is accepted. An earlier read returns either the value from before the fall or 0, whole in every bit, and after a read of 0 the old value never returns. Release 1.1 keeps the old value through the reset and can mix old and reset values in one read near the fall. Release 1.2 meets the rule.
 - The pclk side refuses core register accesses (``apb_pslverr``, no effect) from no later than 3 pclk edges after the fall of ``rst_n`` until 3 or 4 pclk edges after its release, and completes an access that was waiting on the core in that window with ``apb_pslverr``. After the window, core accesses work from the first pclk cycle. A request raised before or during the reset never takes effect after it. An access whose request reached ck_f before the fall of ``rst_n`` may have taken effect there, and it still completes with ``apb_pslverr`` because its answer is lost in the reset.
 - The pclk registers keep their values.
 
@@ -441,6 +442,13 @@ Reset of ``apb_presetn`` alone
 - The pclk registers return to their reset values, ``irq`` falls, and a waiting APB access is abandoned. Whether an abandoned ``CMD`` write takes effect is not defined, so software reads ``STATUS`` after such a reset. An abandoned ``PAT_DATA`` or ``MAP_DATA`` write writes its whole SRAM word or nothing.
 - A running command continues with the settings that it took at its start.
 - An access in the first cycle after release is served normally.
+
+Both resets
+~~~~~~~~~~~
+
+In release 1.2, ``apb_presetn`` stops the ck_f status rounds until its release, so a change that ``rst_n`` makes while ``apb_presetn`` is low reaches ``STATUS`` and ``LOCK_OFFSET`` only a few pclk cycles after the release of ``apb_presetn``.
+Until then both show the state from before, and a ``PAT_DATA`` or ``MAP_DATA`` access can be refused as if a command were still running.
+To avoid this, ``apb_presetn`` must be released no later than ``rst_n`` whenever both are low together, at power-up included.
 
 Test mode
 ~~~~~~~~~

@@ -544,6 +544,7 @@ Reset sequence
 
 ``rst_n`` resets the ck_f, ck_h and ck_q domains and ``apb_presetn`` resets the pclk domain.
 Datapath registers have no reset, and control registers reset synchronously, so that every register can become a scan flop.
+From release 1.2 the STATUS snapshot request (``snapshot_request_f``) is an exception: it has no reset and follows the inverted acknowledge, because a reset in mid-round would withdraw a snapshot that pclk may be taking. The acknowledge keeps its ``apb_presetn`` reset, which starts the handshake.
 
 Each reset reaches each domain that it resets through a synchronizer of that domain's clock.
 Where the asynchronous assertion could meet a running clock, one more flop of that clock follows the synchronizer, so the logic sees assertion and release on its own edges.

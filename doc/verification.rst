@@ -147,7 +147,7 @@ It gave ``SAT proof finished - no model found: SUCCESS`` for all 26 enables.
 Two gaps remain:
 
 - The SRAM proof runs on the RTL only. The equivalence check compares the netlist with ``scan_en`` held at 0, so nothing yet shows that the netlist keeps the gating.
-- The pclk crossings rest on the data of each qualified bus staying still while the other side takes it. Sign-off's crossing check does not judge data stability, and no assertion holds it in simulation. For the STATUS snapshot, ``scripts/mutant_reset_snapshot.sh`` proves it with ``rst_n`` held high. With ``rst_f`` free the same check fails for the original RTL: if ``rst_n`` falls while pclk waits to take a round, ``rst_f`` clears the request, and ck_f captures a new snapshot in the second reset cycle, in the step in which pclk takes it. One STATUS read near an ``rst_n`` assertion can then mix old and reset values. This was found with free status inputs and was not simulated on the whole design; the RTL is frozen and keeps it.
+- The pclk crossings rest on the data of each qualified bus staying still while the other side takes it. Sign-off's crossing check does not judge data stability, and no assertion holds it in simulation. For the STATUS snapshot, ``scripts/mutant_reset_snapshot.sh`` proves it with ``rst_n`` held high. With ``rst_n`` free the same check fails for the release 1.1 RTL (counterexample at step 19): if ``rst_n`` falls while pclk waits to take a round, ``rst_f`` clears the request, and ck_f captures a new snapshot in the second reset cycle, in the step in which pclk takes it. One STATUS read near an ``rst_n`` assertion can then mix old and reset values. Release 1.1 keeps this fault. The functional ECO of release 1.2 removes it (section Functional ECO below).
 
 Sign-off function checks
 ------------------------
@@ -377,6 +377,42 @@ Scan chain check
 ``scripts/check_chains.py`` traces the 16 chains in a database against the stitch report and checks their balance, coverage, synchronizer order, chain ends, the flops kept off the chains, and that ``scan_en`` reaches every SE pin through buffers alone.
 The shift constraints rest on that last check, because they make the D pins of the registers behind the test clock muxes false in shift.
 On the placed database of place12 it passed all 11 checks, and with ``tests/cases/chain_faults.py`` applied it failed 8 of them, the scan enable check included.
+
+Functional ECO
+--------------
+
+Release 1.2 changes one register of the frozen RTL by a patch (``eco/status_snapshot_reset.patch``), which make applies to a copy of ``rtl/``, ``tb/`` and ``design.json`` under ``build/eco/source``.
+``snapshot_request_f`` loses its ``rst_f`` reset and takes the inverted synchronized acknowledge in every ck_f cycle, so an ``rst_n`` assertion no longer withdraws a STATUS round and the rounds run on through the reset.
+The same patch adds the bench run ``test=reset_status``.
+``signoff/wte_eco.toml`` signs the copy off with the same limits.
+
+``test=reset_status`` runs a search and a sweep, reads STATUS and LOCK_OFFSET, and then lets ``rst_n`` fall at 24 phases, ``(2k+1)/48`` of a pclk period after a pclk edge, moved by 0 to 5 pclk edges against the reads.
+Each reset lasts 20 pclk edges.
+STATUS and LOCK_OFFSET are read back to back through the reset and six times after it, and every read must return the value from before the fall or 0, whole, with no old value after a 0, and 0 from the ninth pclk edge after the fall and after the release.
+Every round runs a new search with other locks, so a value left from the round before shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - result of ``test=reset_status``
+   * - ECO (run eco_function)
+     - passes at all 24 phases. The old value is read up to the sixth pclk edge after the fall, and 0 from the fifth to the eighth, two snapshot rounds of three edges. The rule of 9 edges leaves one edge a round for a synchronizer that resolves a cycle late.
+   * - release 1.1 (``tests/cases/status_reset_fault.sh``)
+     - fails at 21 of 24 phases: ``LOCK_OFFSET reads the old value 000fe22a 9 pclk edges after the fall of rst_n, expected 0 from edge 9``. The rounds stop in the reset and the old value stays until after the release. At the 3 other phases the request was withdrawn, pclk took a second snapshot, and it held the reset values. Every other run passes.
+
+The run's check that a read is whole cannot fail in a zero-delay simulation, so the mixed read itself is shown only by the stability proof.
+``scripts/mutant_reset_snapshot.sh`` proves with ``rst_n`` and ``apb_presetn`` free that pclk never takes a snapshot that changed in the ck_f period before its edge, for the ECO and for the ECO with mutant 23, and ``tests/cases/mutant_reset_fault.sh`` gives the counterexample at step 19 for release 1.1 with ``rst_n`` free.
+The proof starts with the handshake at rest and does not check that a snapshot is fresh, which ``test=reset_status`` does at the ports.
+
+On the ECO's copy, ``signoff run signoff/wte_eco.toml --only design,bench,coverage,mutants`` (run eco_function) passes: 10 runs, 6.9 s of simulation together, and the mutant draw with the same four survivors as release 1.1 (9, 23, 101 and 106).
+The arguments for mutants 101 and 106 do not touch the changed register, and mutant 23's proof was rerun on the ECO with ``rst_n`` free. Mutant 9's checks (``scripts/mutant_reset_sync_equiv.sh``) were not rerun on the ECO. ``scripts/reset_xcheck.sh`` passes on the copy.
+
+Not covered for the ECO:
+
+- Power-up with ``rst_n`` released before ``apb_presetn``, and ``apb_presetn`` low around an ``rst_n`` pulse. The review's model shows stale STATUS and a refused ``PAT_DATA`` write for a few pclk cycles after the release of ``apb_presetn`` (design review E1 and E2). The interface specification forbids that order, and no bench run drives it.
+- ``test=reset_status`` runs at pclk 10 ns only, and the ck_f phase at the fall is not controlled.
 
 Not covered
 -----------

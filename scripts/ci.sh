@@ -32,6 +32,12 @@ signoff_function() {
     verdict build/ci/function.log
 }
 
+signoff_eco_function() {
+    make -s eco-source || return 1
+    signoff run signoff/wte_eco.toml --only "$CI_ECO_FUNCTION_CHECKS" --out build/ci/eco_function | tee build/ci/eco_function.log
+    verdict build/ci/eco_function.log
+}
+
 signoff_early() {
     signoff run signoff/wte.toml --early "$(make -s print-placed-odb)" --out build/ci/early | tee build/ci/early.log
     verdict build/ci/early.log
@@ -39,9 +45,12 @@ signoff_early() {
 
 mkdir -p build/ci
 CI_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
+CI_ECO_FUNCTION_CHECKS=${CI_ECO_FUNCTION_CHECKS:-design,bench,coverage,mutants}
 
 step "reference model" python3 -m unittest discover -s model
 step "signoff $CI_FUNCTION_CHECKS" signoff_function
+step "ECO signoff $CI_ECO_FUNCTION_CHECKS" signoff_eco_function
+step "ECO STATUS reset run, bad input" tests/cases/status_reset_fault.sh
 step "flow through global placement" make ci-flow
 step "signoff early" signoff_early
 step "floorplan and scan targets" make check-floorplan
@@ -53,8 +62,8 @@ step "mutant 106 equivalence" scripts/mutant_prdata_equiv.sh
 step "mutant 106 equivalence, bad inputs" tests/cases/mutant_prdata_fault.sh
 step "mutant 101 equivalence" scripts/mutant_bank_equiv.sh
 step "mutant 101 equivalence, bad inputs" tests/cases/mutant_bank_fault.sh
-step "mutant 23 snapshot stability" scripts/mutant_reset_snapshot.sh
-step "mutant 23 snapshot stability, bad inputs" tests/cases/mutant_reset_fault.sh
+step "snapshot stability, mutant 23 and ECO" scripts/mutant_reset_snapshot.sh
+step "snapshot stability, bad inputs" tests/cases/mutant_reset_fault.sh
 step "mutant 9 early release" scripts/mutant_reset_sync_equiv.sh
 step "mutant 9 early release, bad inputs" tests/cases/mutant_reset_sync_fault.sh
 

@@ -6,18 +6,19 @@ mkdir -p "$out"
 status=0
 
 # Proves with ABC's pdr that pclk never takes a status snapshot that changed in the ck_f period
-# before its edge. rst_n is held high and apb_presetn is free, and pclk edges are at least 4
-# ck_f edges apart.
+# before its edge. apb_presetn is free, rst_n is held high or free as the third argument says,
+# and pclk edges are at least 4 ck_f edges apart.
 check() {
     local label=$1
     local regs=$2
+    local reset=$3
     local work=$out/$label
     rm -rf "$work"
     mkdir -p "$work"
 
     yosys -q -l "$work/build.log" -p "
 read_verilog -formal tests/cases/initial_step.v tests/cases/bank_clock_ratio.v tests/cases/mutant_reset_stability.v
-read_slang --compat vcs --top mutant_reset_snapshot_view $regs rtl/wte_clock_gate.v rtl/wte_sync.v tests/cases/icg_model.v tests/cases/mutant_reset_snapshot_view.sv
+read_slang --compat vcs --top mutant_reset_snapshot_view -G RESET_FREE=$([ "$reset" = free ] && echo 1 || echo 0) $regs rtl/wte_clock_gate.v rtl/wte_sync.v tests/cases/icg_model.v tests/cases/mutant_reset_snapshot_view.sv
 hierarchy -top mutant_reset_snapshot_view
 proc
 flatten
@@ -35,29 +36,31 @@ aigmap
 opt_clean
 dffunmap
 write_aiger -zinit -ywmap $work/view.ywmap.json $work/view.aig
-" > "$work/build.out" 2>&1 || { echo "FAIL $label snapshot stability: build failed, see $work/build.log"; status=1; return; }
+" > "$work/build.out" 2>&1 || { echo "FAIL $label snapshot stability, rst_n $reset: build failed, see $work/build.log"; status=1; return; }
 
     timeout 600 yosys-abc -c "read_aiger $work/view.aig; fold; strash; pdr -T 500; write_cex -a $work/counterexample.aiw" > "$work/pdr.log" 2>&1
     if grep -q "Property proved" "$work/pdr.log"; then
-        echo "PASS $label snapshot stability: proven by pdr"
+        echo "PASS $label snapshot stability, rst_n $reset: proven by pdr"
         return
     fi
     frame=$(grep -o 'was asserted in frame [0-9]*' "$work/pdr.log" | tr -dc '0-9')
     if [ -z "$frame" ]; then
-        echo "FAIL $label snapshot stability: pdr did not finish, see $work/pdr.log"
+        echo "FAIL $label snapshot stability, rst_n $reset: pdr did not finish, see $work/pdr.log"
         status=1
         return
     fi
     yosys-witness aiw2yw "$work/counterexample.aiw" "$work/view.ywmap.json" "$work/counterexample.yw" > "$work/witness.log" 2>&1
     yosys -q -p "read_rtlil $work/view.il; sim -r $work/counterexample.yw -vcd $work/counterexample.vcd" > "$work/replay.log" 2>&1
-    echo "FAIL $label snapshot stability: counterexample at step $((frame + 1)), see $work/counterexample.vcd"
+    echo "FAIL $label snapshot stability, rst_n $reset: counterexample at step $((frame + 1)), see $work/counterexample.vcd"
     status=1
 }
 
-# An edited copy of wte_apb_regs.v may be given. Otherwise the original and mutant 23, whose
-# snapshot_acknowledge_p resets to 1, are checked.
+# An edited copy of wte_apb_regs.v may be given, with RESET=free for rst_n free. Otherwise the
+# original and mutant 23, whose snapshot_acknowledge_p resets to 1, are checked with rst_n held,
+# and the ECO's copy (make eco-source) and its mutant 23 with rst_n free. The original fails with rst_n free, which
+# is its bad input in tests/cases/mutant_reset_fault.sh.
 if [ $# -gt 0 ]; then
-    check "$(basename "$1" .v)" "$1"
+    check "$(basename "$1" .v)" "$1" "${RESET:-held}"
     exit $status
 fi
 
@@ -68,6 +71,20 @@ if cmp -s rtl/wte_apb_regs.v "$mutant"; then
     exit 1
 fi
 
-check original rtl/wte_apb_regs.v
-check acknowledge_mutant "$mutant"
+check original rtl/wte_apb_regs.v held
+check acknowledge_mutant "$mutant" held
+eco=build/eco/source/rtl/wte_apb_regs.v
+if [ -f "$eco" ]; then
+    check eco "$eco" free
+    sed 's/            snapshot_acknowledge_p <= 1'"'"'b0;/            snapshot_acknowledge_p <= 1'"'"'b1;/' "$eco" > "$out/wte_apb_regs_eco_23.v"
+    if cmp -s "$eco" "$out/wte_apb_regs_eco_23.v"; then
+        echo "FAIL eco acknowledge mutant snapshot stability: the mutation did not apply"
+        status=1
+    else
+        check eco_acknowledge_mutant "$out/wte_apb_regs_eco_23.v" free
+    fi
+else
+    echo "FAIL eco snapshot stability, rst_n free: $eco is missing, run make eco-source"
+    status=1
+fi
 exit $status

@@ -1,5 +1,7 @@
 // APB register file with a check that every status snapshot taken by pclk was still for one ck_f period.
-module mutant_reset_snapshot_view (
+module mutant_reset_snapshot_view #(
+    parameter RESET_FREE = 0              // rst_f driven by the free input, else held at 0
+) (
     // PCLK DOMAIN
     input          ck_p,
     input          rst_p,
@@ -12,6 +14,7 @@ module mutant_reset_snapshot_view (
 
     // CK_F DOMAIN
     input          ck_f,
+    input          rst_f,
     input          status_busy,
     input  [2:0]   status_command,
     input          status_sweep_completed,
@@ -23,7 +26,6 @@ module mutant_reset_snapshot_view (
 );
 
     // REGISTER FILE
-    // rst_n stays high, so rst_f is 0. The mutant under test changes only what apb_presetn does.
     wte_apb_regs u_regs (
         .ck_p                   (ck_p),
         .rst_p                  (rst_p),
@@ -50,7 +52,7 @@ module mutant_reset_snapshot_view (
         .cfg_pat_last           (),
         .cfg_nominal            (),
         .ck_f                   (ck_f),
-        .rst_f                  (1'b0),
+        .rst_f                  (RESET_FREE ? rst_f : 1'b0),
         .core_request           (),
         .core_request_kind      (),
         .core_request_write     (),
