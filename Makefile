@@ -365,7 +365,7 @@ $(WORK)/stamps/eco/functional.done: $(WORK)/stamps/eco/functional.inputs
 	openroad -python -exit -no_init flow/eco_cones.py $(ECO_RESULTS)/1_synth_plain.odb $(FROZEN_RESULTS)/6_final.odb \
 	  $(ECO_RESULTS)/6_0_changed_registers.txt $(ECO_RESULTS)/6_0_functional_eco_edits.tcl
 	cp $(FROZEN_RESULTS)/6_1_fill.sdc $(FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/
-	$(MAKE) --no-print-directory VARIANT=eco functional-eco-route
+	$(MAKE) --no-print-directory VARIANT=eco RTL="$(ECO_RTL)" functional-eco-route
 	touch $@
 
 functional-eco-route:
