@@ -272,7 +272,8 @@ OWN_CHECKS = check-chains scan-shift clock-report-ss clock-report-ff slvt-share 
 
 # The functional ECO is signed off after the frozen design, by signoff/wte_eco.toml and the same
 # own checks on the ECO's database and RTL copy.
-ECO_CHECKS = VARIANT=eco CHECKS=$(ROOT)/build/checks/eco SOURCE=build/eco/source SIGNOFF_CONFIG=wte_eco
+ECO_CHECKS = VARIANT=eco CHECKS=$(ROOT)/build/checks/eco SOURCE=build/eco/source SIGNOFF_CONFIG=wte_eco \
+             CHAIN_REPORT=$(WORK)/reports/asap7/wte/base/scan_chains.rpt
 
 signoff: $(STAMPS)/eco.done $(WORK)/stamps/eco/functional.done
 	@failed=""; \
@@ -287,15 +288,16 @@ signoff: $(STAMPS)/eco.done $(WORK)/stamps/eco/functional.done
 
 SIGNOFF_CONFIG ?= wte
 SOURCE         ?= .
+CHAIN_REPORT   ?= $(REPORTS)/scan_chains.rpt
 
 signoff-run:
 	signoff run signoff/$(SIGNOFF_CONFIG).toml --record --out build/signoff/$(SIGNOFF_CONFIG)
 
 check-chains:
-	openroad -python -exit -no_init scripts/check_chains.py $(FINAL_ODB) $(REPORTS)/scan_chains.rpt
+	openroad -python -exit -no_init scripts/check_chains.py $(FINAL_ODB) $(CHAIN_REPORT)
 
 scan-shift:
-	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(FINAL_ODB) $(REPORTS)/scan_chains.rpt
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(FINAL_ODB) $(CHAIN_REPORT)
 
 clock-report-ss clock-report-ff: clock-report-%:
 	ODB=$(FINAL_ODB) SDC=constraints/wte_func.sdc CORNER=$* FLOW_HOME=$(FLOW_HOME) \

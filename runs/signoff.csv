@@ -14,3 +14,18 @@ wte,setup_slack_ns,0.005319
 wte,synth_cells,51346
 wte,timed_endpoints,42035
 wte,wire_length_um,608062
+wte-eco,bench_cycles,5079
+wte-eco,bench_sweep_bursts_per_cycle,8
+wte-eco,cell_area_um2,9194.35
+wte-eco,core_area_um2,64414.4
+wte-eco,die_area_um2,65515.5
+wte-eco,excepted_endpoints,8873
+wte-eco,exceptions,15
+wte-eco,hold_slack_ns,0.010835
+wte-eco,max_delays_ns,0.941
+wte-eco,period_ns,0.941
+wte-eco,power_mw,78.1837
+wte-eco,setup_slack_ns,0.004735
+wte-eco,synth_cells,50125
+wte-eco,timed_endpoints,42035
+wte-eco,wire_length_um,608069

@@ -20,14 +20,14 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$frozen/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO changes one register's data input on the routed database"
+except = ["_79031_"]
+reason = "_79031_ is the AND gate of snapshot_request_f's old reset and toggle logic, left without a load by the ECO and removed"
 
 # ECO SIZE
 # snapshot_request_f takes its data straight from the acknowledge synchronizer's output, so the
-# ECO adds no cell. The old data cone (the reset and toggle gates of that register alone) may go.
-# Rerouted are the acknowledge output net, which gains the load, and the nets around the removed
-# gates, at most ten.
+# ECO adds and moves no cell and removes the one gate that fed that register alone. Its edit
+# rewires two nets: the acknowledge output, which gains the load, and the removed gate's input.
+# Ten rerouted nets leave room for the router's repairs next to them.
 [[goal]]
 figure = "cells_added"
 max = 0

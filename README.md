@@ -16,6 +16,17 @@ The best routed database is rel11's. Every figure below is rel11's unless the ta
 
 The commits after ec91d84 leave the default flow as it was. They add a ck_f trunk along the L as an option (`WTE_CK_F_TRUNK=1`, off; trials t32 to t44 in `runs/cts_trunk.rst`, tree stage only, placement estimates: ck_f skew 84 and 75 ps at SS and FF, not routed), `scripts/rc_compare.tcl`, and records.
 
+## Release 1.2: functional ECO for the STATUS read at an rst_n assertion (not signed off)
+
+In release 1.1, an `rst_n` assertion while pclk waits to take a STATUS round clears the snapshot request, so ck_f may capture a new snapshot while pclk takes it, and one STATUS read can mix old and reset values. The rounds then stop, and STATUS keeps its old value through the reset.
+The ECO fixes this on the routed database, with the frozen RTL and scripts left as they are. `eco/status_snapshot_reset.patch` removes the reset of `snapshot_request_f`, which then follows the inverted acknowledge, and adds the bench run `test=reset_status`. `make functional-eco` synthesizes the patched copy, finds the changed register, copies its cone into the routed database (here no cell: the data pin moves to the synchronizer's output, and one AND gate goes), and reroutes the changed nets in an incremental route.
+The pins, outline, placement and clock tree stay as they were, and STATUS now reads 0 from the ninth pclk edge after the fall of `rst_n`. In release 1.2, `apb_presetn` must be released no later than `rst_n` when both are low (interface specification, section Both resets).
+
+- Proof: `scripts/mutant_reset_snapshot.sh` proves the ECO's snapshot stable with `rst_n` and `apb_presetn` free; release 1.1 gives a counterexample at step 19.
+- Bench: `test=reset_status` passes on the ECO at 24 phases and fails on release 1.1 at 21 of them (`tests/cases/status_reset_fault.sh`).
+- Run eco1 (`runs/eco1.rst`) on the rebuilt rel11 database: 0 cells added, 1 removed, 2 nets rewired, 25 min of detailed route. `signoff run signoff/wte_eco.toml` ended `SIGNOFF OPEN wte-eco (not signed off): 28 passed; open: goals`, where the open goal is 129 nets rerouted against 10. The router rerouted clock nets across the die that a new router session flags in the frozen route. The frozen-layout check passes. Worst slack: func setup +4.7 ps at SS, hold +10.8 ps at FF.
+- **Release 1.2 is not signed off**: our clock report fails as in 1.1 (ck_f 371 ps, skew 117 ps at SS), and the release run of 1.2 in a fresh clone has not been made.
+
 ## Targets and results
 
 Every figure names the run that made it and the commit of the sources it ran on; the runs are recorded in `runs/`.
@@ -57,7 +68,7 @@ Closed:
 - The ECO on the routed database swaps cells between their RVT, LVT and SLVT twins, which share every routing-layer shape, so it needs no new route (`flow/eco_vt.tcl`, `runs/eco.rst`). Each swap is kept only if the path gains and the other kind of slack, in both modes, keeps its margin. It also moves the clock gates above late ck_f port registers to faster twins: in release1 the settings gate went from RVT to SLVT and the APB response gate to LVT.
 - The eye-map access checker (`scripts/map_check.sh`) binds an assertion that at most one map access is outstanding into the error accumulator and counts it on all nine bench runs (192 checks in the workload); it fails on its bad inputs.
 - Every surviving mutant has a formal check. Mutants 106 and 101 are proven invisible at the ports by induction (`scripts/mutant_prdata_equiv.sh`, `scripts/mutant_bank_equiv.sh`; the second assumes pclk edges at least 4 ck_f edges apart), mutant 23's reset round is proven as stable as the original's (`scripts/mutant_reset_snapshot.sh`), and mutant 9's early reset release is proven to show only in the timing of the status rounds (`scripts/mutant_reset_sync_equiv.sh`). Each check fails on edits that a port shows.
-- `.ci/run` from a fresh clone of fb008f1 with an empty HOME and `THREADS=8` ended "17 passed, 0 failed" after 1,460 s (24 min), on 2026-12-22. The earlier run, from eaed69c with `THREADS=4` beside release1's release run, ended the same after 2,776 s.
+- `.ci/run` from a fresh clone of 26cac8a with an empty HOME and `THREADS=6`, beside the ECO's detailed route, ended "19 passed, 0 failed" after 1,385 s (23 min), on 2026-12-22, with the ECO's function checks (113 s) and its bad input (26 s). The run before, from fb008f1 with `THREADS=8`, ended "17 passed, 0 failed" after 1,460 s.
 - Every chain starts and ends on a ck_f register, so no scan port meets a pclk, ck_h or ck_q register, and the crossings pass without an entry for chain ends.
 - Slew and capacitance, crossings, equivalence, the gate-level bench on the final netlist (18 of 18), IR drop and the mutant draw pass in release1 and in rel11. The equivalence check against the RTL passes without a full proof, because the prover left 7 of its 32,384 compare points undecided. These rest on 64 random runs of 20,000 cycles and not on a proof. They are bits of `u_crc8.partial`, the first CRC-8 stage, three in `g_channel[1]` and two each in `g_channel[2]` and `g_channel[3]`, and are listed in Warmouth-WTE verification, section Equivalence.
 - Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF and both modes' SDC, each Liberty held to the block's own timing.
@@ -68,9 +79,9 @@ Open:
 - Clock leaves run on M2 and M3, at about twice the resistance that the tree is sized for, while the trunks run on M4 and M5 as the platform's settings ask for clock nets. The cause is in OpenROAD's global router: it gives the clock layer range only to clock nets that reach no register, and a net that drives register clock pins takes the signal layers (OpenROAD pull request "grt: layer restrictions"). The installed router still has that test (`isNonLeafClock`); its source was not read. Wider leaf wires by a non-default rule have not been tried. On rel11's global route, `scripts/rc_compare.tcl` puts the ck_f arrivals 13.4 ps later on average than the placement estimate the tree is built with, and up to 49.2 ps later at the settings gate's registers (`runs/release11.rst`), so estimate and route do not agree within a few ps.
 - Our clock report in rel11: at SS the latest ck_f register at 370 ps against 350 ps, skew within ck_f 116 ps and within pclk 84 ps against 80 ps; at FF ck_f skew 106 ps. The crossing pairs pass 80 ps (at most 74 ps at SS) but miss the 20 ps aim. On placement estimates the same tree has ck_f skew 99 ps at SS; routing adds the rest on long leaves. Separate leaves for the crossing partners (`insert_buffer -load_pins`) were not tried.
 - The ck_f trunk along the L (`WTE_CK_F_TRUNK=1`, off by default) was tried at the tree stage only (trials t32 to t44, `runs/cts_trunk.rst`): best t43, ck_f 268 to 352 ps with skew 84 ps at SS and 75 ps at FF, pclk 46 and 37 ps, pairs at most 55 ps, on placement estimates. It still misses ck_f at SS by 2 ps of insertion and 4 ps of skew before routing adds its leaf delay, so it was not routed.
-- The rerouting ECO (`flow/eco.tcl`, `flow/eco_route.tcl`) stays off: on route2 its detailed route found hundreds of thousands of violations (`runs/eco.rst`). Only threshold swaps run on the routed database.
+- The timing ECO's rerouting sessions (`flow/eco.tcl`, `flow/eco_route.tcl`) stay off: on route2 their whole-die reroute found hundreds of thousands of violations (`runs/eco.rst`). The functional ECO's stage (`flow/eco_functional.tcl`) routes incrementally instead and ended with 0 violations in eco1, but its router still rerouted 129 nets where the edit needed 2.
 - Mutant 9 stays invisible only by a small margin: with 2 pclk edges while `rst_n` is low, it takes an APB core request raised during the reset. The specified 32 ck_f cycles of reset cover 3 edges of the 10 ns pclk with 0.11 ns to spare (`doc/verification.rst`).
-- The check behind mutant 23 found a weakness in the RTL, which is frozen and keeps it: if `rst_n` falls while pclk waits to take a STATUS round, one STATUS read can mix old and reset values (`doc/verification.rst`, the gaps of the timing exceptions).
+- The check behind mutant 23 found a weakness in the release 1.1 RTL, which is frozen and keeps it: if `rst_n` falls while pclk waits to take a STATUS round, one STATUS read can mix old and reset values (`doc/verification.rst`, the gaps of the timing exceptions). The functional ECO of release 1.2 fixes it. Its review (`doc/design_review.rst`, E1 and E2) found that with the ECO a change made by `rst_n` while `apb_presetn` is low shows only a few pclk cycles after `apb_presetn` rises, and a `PAT_DATA` or `MAP_DATA` access can be refused in that time. This is left as a reset-order rule, and no bench run drives that order.
 - `signoff run signoff/wte.toml --release` was not run for 1.0 or 1.1, since neither is signed off. `make views` was not run on rel11. The threshold-swap-only ECO stands; `flow/cts_done.tcl` still stacks the mending sections of earlier trees (early branches, late arms, late pclk registers) and has not been reduced to the plan's structure.
 
 ## Building and testing
@@ -79,10 +90,11 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the reference model's tests, `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its own checks, `signoff run --early` on the placed database, the floorplan and scan check, the proof that `scan_en` holds every SRAM enable low, the eye-map access checker on every bench run, and the checks behind mutants 106, 101, 23 and 9, each of the last six with its bad inputs, and ends with a pass/fail count.
+It runs the reference model's tests, `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants`, the same function checks of the ECO's copy (`signoff/wte_eco.toml`) and the ECO's bench on the release 1.1 RTL as a bad input, the flow through global placement with its own checks, `signoff run --early` on the placed database, the floorplan and scan check, the proof that `scan_en` holds every SRAM enable low, the eye-map access checker on every bench run, and the checks behind mutants 106, 101, 23 and 9, each of the last six with its bad inputs, and ends with a pass/fail count.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` (final report and GDS, after the threshold-swap ECO of `VT_RUNS` and the rerouting ECO when `ECO_RUNS` names its sessions), `make eco`, `make views`, `make signoff`, `make report`, `make picture`, `make picture-routed`, `make check-floorplan`, `make test-checks` and `make count-cells OFFSETS=N`.
-`make signoff` builds the level to GDS where needed, then runs `signoff run signoff/wte.toml --record --out build/signoff/wte` and every own check (chains, shift simulation, clock report at SS and FF, SLVT share, utilization, four-state reset run, macro enables untimed in shift), and fails if any of them fails.
+`make signoff` builds the level to GDS where needed, applies the functional ECO (`make functional-eco`), then runs `signoff run signoff/wte.toml --record --out build/signoff/wte` and every own check (chains, shift simulation, clock report at SS and FF, SLVT share, utilization, four-state reset run, macro enables untimed in shift), then the same for the ECO with `signoff/wte_eco.toml`, and fails if any of them fails.
+`make eco-source` makes the ECO's patched copy of `rtl/`, `tb/` and `design.json` under `build/eco/source`, and `make eco-synth` synthesizes it.
 Each flow stage reruns when the content of its inputs changes.
 
 Tools: the installed `signoff` command, which is the project's sign-off and is not part of this repository; OpenROAD flow scripts with the ASAP7 platform (`$FLOW_HOME`); Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout; Python 3 and GNU make.
@@ -97,7 +109,8 @@ Tools: the installed `signoff` command, which is the project's sign-off and is n
 | `constraints/` | SDC for `func`, `shift` and the flow |
 | `flow/` | ORFS configuration and our own Tcl by stage |
 | `scripts/` | own checks: floorplan and scan targets, chains, shift simulation, clock report, SLVT share, feed points, utilization, eye-map access checker, SRAM and mutant proofs |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configurations of the frozen design and the ECO, and the specification's limits |
+| `eco/` | the functional ECO's patch to the RTL and the bench |
 | `doc/` | plan, interface specification, review table |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that each own check must fail on |
