@@ -42,9 +42,11 @@ two DEFs finds 143 nets whose wiring changed). The detailed router, started on t
 database, found 206 violations in its first pass and rerouted the nets around them, most of them
 the nets below the clock root buffers (``clknet_0_*``) all over the die, far from the edit. The
 frozen layout's own route had ended with 0 violations, and sign-off's routing and DRC checks pass
-on it, so these are violations that only a new router session sees. A run of the router's first
-pass on the frozen database alone was started to confirm this; its result is in the section
-below. The goal of at most 10 rerouted nets is missed and listed in ``signoff/pending``. Holding
+on it, so these are violations that only a new router session sees. To confirm it, run drtprobe
+started the router on the frozen database alone, with no edit and the same settings at 8
+threads: its first pass also ended with 173 violations, and it was stopped in its second pass.
+The cause in the frozen route was not found (the threshold swaps after the route and the fillers
+are candidates, and neither was tested). The goal of at most 10 rerouted nets is missed and listed in ``signoff/pending``. Holding
 every other wire (special nets in a DEF session, then splicing the changed nets back) was not
 tried.
 
