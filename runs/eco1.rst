@@ -107,5 +107,5 @@ Verdicts
   run on the ECO's RTL, and the SRAM enables in shift pass. The clock report fails as the frozen
   one does (above).
 
-Neither level is signed off, so no ``--release`` run was made. The release run of 1.2 (``make
-signoff`` in a fresh clone) has not been run.
+Neither level is signed off, so no ``--release`` run was made. The release run of 1.2 is rel12
+(``runs/release12.rst``).

@@ -56,3 +56,4 @@ grt1,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),
 rel11,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),GDS and whole sign-off from a clean clone of ec91d84 (candidate 1.1): SIGNOFF FAIL on a stale pending row alone (SIGNOFF PASS on the same database without it); own clock report fails (ck_f 370 ps and skew 116/106 ps; pclk 84 ps at SS),+5.3 (signoff func SS),0.0,+23.1 func SS; +10.8 func FF; +10.8 shift FF (signoff),0,0 (router and signoff drc),9431,55.2,255.96,release11.rst
 t43,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),tree stage only on rel11 placement with WTE_CK_F_TRUNK=1 (ck_f trunk); clock report on placement estimates: ck_f 268-352 ps skew 84/75 ps and pclk 46/37 ps at SS/FF; pairs inside 80 ps,not run,not run,not run,not run,not run,not measured,not measured,255.96,cts_trunk.rst
 eco1,wte COMPARE_OFFSETS 24 with the functional ECO of 1.2 (snapshot_request_f without rst_f),functional ECO on the rebuilt rel11 database and whole sign-off of signoff/wte_eco.toml: SIGNOFF OPEN (28 passed; open: goals on nets_rerouted 129 against 10); frozen check passes; own clock report fails as the frozen one,+4.7 (signoff func SS),0.0,+23.4 func SS; +10.8 func FF; +10.8 shift FF (signoff),0,0 (router and signoff drc),9430,55.2,255.96,eco1.rst
+rel12,wte COMPARE_OFFSETS 24 with the functional ECO of 1.2,GDS and whole sign-off of both levels from a clean clone of be059be (candidate 1.2): frozen SIGNOFF PASS; ECO SIGNOFF OPEN on nets_rerouted 129 against 10; own clock report fails for both,+4.7 (signoff func SS; ECO),0.0,+23.4 func SS; +10.8 func FF; +10.8 shift FF (signoff; ECO),0,0 (router and signoff drc),9430,55.2,255.96,release12.rst

@@ -25,7 +25,8 @@ The pins, outline, placement and clock tree stay as they were, and STATUS now re
 - Proof: `scripts/mutant_reset_snapshot.sh` proves the ECO's snapshot stable with `rst_n` and `apb_presetn` free; release 1.1 gives a counterexample at step 19.
 - Bench: `test=reset_status` passes on the ECO at 24 phases and fails on release 1.1 at 21 of them (`tests/cases/status_reset_fault.sh`).
 - Run eco1 (`runs/eco1.rst`) on the rebuilt rel11 database: 0 cells added, 1 removed, 2 nets rewired, 25 min of detailed route. `signoff run signoff/wte_eco.toml` ended `SIGNOFF OPEN wte-eco (not signed off): 28 passed; open: goals`, where the open goal is 129 nets rerouted against 10. The router rerouted clock nets across the die that a new router session flags in the frozen route. The frozen-layout check passes. Worst slack: func setup +4.7 ps at SS, hold +10.8 ps at FF.
-- **Release 1.2 is not signed off**: our clock report fails as in 1.1 (ck_f 371 ps, skew 117 ps at SS), and the release run of 1.2 in a fresh clone has not been made.
+- Release run rel12 (`runs/release12.rst`): `make signoff THREADS=8` in a fresh clone of be059be with `build/` empty, 2 h 37 min, rebuilt release 1.1's database, applied the ECO and signed off both: `SIGNOFF PASS wte: 27 passed` and `SIGNOFF OPEN wte-eco (not signed off): 27 passed; open: goals`, with every figure equal to eco1's.
+- **Release 1.2 is not signed off**: the ECO's sign-off is open on the rerouted nets, and our clock report fails for both levels as in 1.1 (ECO: ck_f 371 ps, skew 117 ps at SS). No `--release` run was made and no tag 1.2 exists.
 
 ## Targets and results
 
