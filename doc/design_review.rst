@@ -288,13 +288,13 @@ E0 is the fault that the ECO fixes. E1 to E4 come from that review, which checke
    * - E1
      - Power-up with both resets low, ``rst_n`` released first. ``apb_presetn`` holds the acknowledge low, so the rounds stay stopped and ``snapshot_f`` keeps its power-up value. In the review's model, the first access after the release of ``apb_presetn`` read STATUS 0x00005a07 and a ``PAT_DATA`` write after it was refused. Release 1.1 returns 0 there.
      - serious
-     - A rule instead of a change: ``apb_presetn`` must be released no later than ``rst_n`` whenever both are low (interface specification, section Both resets). An alternative without the acknowledge's reset and with ``rst_f`` parking the request passed the stability proof, but STATUS kept its old value through the reset at 12 of 24 falls of ``test=reset_status``. A valid flag that holds APB accesses until a fresh round was left out, because it changes the access timing after ``apb_presetn``.
-     - Bench ``test=reset_both_core_first`` releases ``rst_n`` 0 to 15 pclk edges before ``apb_presetn`` in mid-sweep and passes on the ECO. Stale reads and refused core accesses were seen up to the 6th pclk edge after the release of ``apb_presetn``, against the 7 of the interface specification. It fails with two more flops on the STATUS request (``tests/cases/status_sync_fault.sh``). Bench ``test=reset_both_apb_first`` takes the rule's order and fails on the ECO at release gaps of 1 and 2 pclk edges, where a STATUS read after the release of ``rst_n`` returns the state from before, so the rule does not cover a gap under 7 edges (listed in ``signoff/pending``). Power-up in either order is not simulated.
+     - No change in the RTL. The interface specification (section Both resets) states the outcome, which is the same in either order: STATUS and LOCK_OFFSET can show the state from before the reset, and PAT_DATA and MAP_DATA accesses can be refused, up to the 7th pclk edge after the release of ``apb_presetn``. The first answer was a rule that ``apb_presetn`` be released no later than ``rst_n``, and ``test=reset_both_apb_first`` showed it insufficient at release gaps of 1 and 2 pclk edges, so it was dropped. No fix within the ECO's goals exists. Any fix must bring a fresh snapshot to the pclk side before the release of ``apb_presetn``, clear ``status_p``, or hold reads until a fresh round. Keeping the rounds running through ``apb_presetn`` takes the last reset out of the handshake, which then stays unknown in a four-state simulation, and a reset only while both resets are low needs a new gate and still stops the rounds with a stale snapshot. Resetting the acknowledge with the core refusal flag in place of ``rst_p`` needs no cell, but it stops the rounds in ``rst_n`` alone, and ``test=reset_status`` then fails as on release 1.1. A reset of ``status_p`` adds a gate to each of its 42 bits. An alternative without the acknowledge's reset and with ``rst_f`` parking the request passed the stability proof, but STATUS kept its old value through the reset at 12 of 24 falls of ``test=reset_status``. A valid flag that holds APB accesses until a fresh round was left out, because it changes the access timing after ``apb_presetn``.
+     - Bench ``test=reset_both_core_first`` releases ``rst_n`` 0 to 15 pclk edges before ``apb_presetn`` in mid-sweep and passes on the ECO. Stale reads and refused core accesses were seen up to the 6th pclk edge after the release of ``apb_presetn``, against the 7 of the interface specification. It fails with two more flops on the STATUS request (``tests/cases/status_sync_fault.sh``). Bench ``test=reset_both_apb_first`` releases ``apb_presetn`` first and passes on the ECO, with stale reads after the release of ``rst_n`` at gaps of 1 and 2 pclk edges and none after the 6th edge after the release of ``apb_presetn``. It fails with the acknowledge also held low by the core refusal flag (``tests/cases/status_hold_fault.sh``). Power-up in either order is not simulated.
    * - E2
      - ``apb_presetn`` low around an ``rst_n`` pulse during a sweep: after the release of ``apb_presetn`` the first reads show the sweep as running and the locks as set, and a ``PAT_DATA`` write is refused.
      - minor
-     - The same rule as E1.
-     - Bench ``test=reset_both_core_first`` (passes) and ``test=reset_both_apb_first`` (fails at release gaps of 1 and 2 pclk edges), both with ``apb_presetn`` falling up to two pclk edges before ``rst_n`` during a sweep, as under E1.
+     - The same stated outcome as E1.
+     - Bench ``test=reset_both_core_first`` and ``test=reset_both_apb_first`` (both pass), both with ``apb_presetn`` falling up to two pclk edges before ``rst_n`` during a sweep, as under E1.
    * - E3
      - Power-up with ``rst_n`` alone, ``apb_presetn`` never low: the request stays unknown in a four-state simulation, since only ``apb_presetn`` makes the acknowledge known. Silicon starts the rounds from any state.
      - note

@@ -442,19 +442,22 @@ Reset of ``apb_presetn`` alone
 - The pclk registers return to their reset values, ``irq`` falls, and a waiting APB access is abandoned. Whether an abandoned ``CMD`` write takes effect is not defined, so software reads ``STATUS`` after such a reset. An abandoned ``PAT_DATA`` or ``MAP_DATA`` write writes its whole SRAM word or nothing.
 - A running command continues with the settings that it took at its start.
 - An access in the first cycle after release is served normally.
+- The status rounds stop until the release. A ``STATUS`` or ``LOCK_OFFSET`` read set up on one of the first 7 pclk edges after it can return the state from the fall of ``apb_presetn``, whole in every bit, and from the 8th edge on both show the current state.
 
 Both resets
 ~~~~~~~~~~~
 
-In release 1.2, ``apb_presetn`` stops the ck_f status rounds until its release, so a change that ``rst_n`` makes while ``apb_presetn`` is low reaches ``STATUS`` and ``LOCK_OFFSET`` only after the release of ``apb_presetn``.
-To avoid this, ``apb_presetn`` must be released no later than ``rst_n`` whenever both are low together, at power-up included.
+While ``apb_presetn`` is low, the pclk side holds the snapshot acknowledge low. The ck_f side then takes no new snapshot, and the pclk side keeps reloading the last one, so a change that ``rst_n`` makes in that time reaches ``STATUS`` and ``LOCK_OFFSET`` only with the first status round after the release of ``apb_presetn``.
+That round is raised on the third pclk edge after the release and reaches the registers on the sixth, whichever reset is released first.
+The order of release is free, and no order avoids stale reads. Release 1.2 at first required ``apb_presetn`` to be released no later than ``rst_n``, which does not avoid them when ``rst_n`` follows within 6 pclk edges.
 
-If ``rst_n`` is released first, the ports show the following after the release of ``apb_presetn``:
+After both resets, in either order and at power-up, the ports show the following, with pclk edges counted from the release of ``apb_presetn``:
 
-- A ``STATUS`` or ``LOCK_OFFSET`` read whose setup phase comes on one of the first 7 pclk edges can return the state from before the reset (at power-up, any value). Each read returns either that state or the current one, whole in every bit, and after a read of the current state the old one never returns.
-- A ``PAT_DATA`` access or a ``MAP_DATA`` write set up on those edges can be refused, as if the command from before the reset were still running. A refused access has no effect.
-- From the 8th pclk edge on, both registers show the current state, which is 0 until a command is accepted, and core accesses are served normally.
+- A ``STATUS`` or ``LOCK_OFFSET`` read whose setup phase comes on one of the first 7 edges can return the state from before the reset (at power-up, any value), also when it comes after the release of ``rst_n``. Each read returns either that state or the current one, whole in every bit, and after a read of the current state the old one never returns.
+- A ``PAT_DATA`` access or a ``MAP_DATA`` write set up on those edges can be refused, as if the command from before the reset were still running. A refused access has no effect. The refusal window of ``rst_n`` alone also applies, up to 4 pclk edges after the release of ``rst_n``.
+- From the 8th edge on, both registers show the current state, which is 0 until a command is accepted, and core accesses outside the refusal window of ``rst_n`` are served normally.
 
+Software that needs the state after the reset reads ``STATUS`` from the 8th pclk edge after the release of ``apb_presetn`` on.
 The 7 edges are the 2 edges of the ``apb_presetn`` synchronizer, 4 edges for the first status round after it to reach the pclk side, and one edge for a synchronizer that resolves late.
 
 Test mode

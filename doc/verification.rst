@@ -412,8 +412,12 @@ Both stay low for 8 pclk edges, and trial ``t`` then releases them ``t`` pclk ed
 From the first pclk cycle after each release, accesses run back to back in a fixed rotation: STATUS and LOCK_OFFSET reads, a PAT_DATA read, a MAP_DATA write and a SEARCH_THRESHOLD write.
 The rotation starts at another access in each trial, and odd trials skip one edge after the first access, so that setup phases fall on odd and even edges.
 
-- ``test=reset_both_apb_first`` releases ``apb_presetn`` first, as the interface specification asks. Between the releases a read returns the state from before or 0, and 0 from the 8th pclk edge after the release of ``apb_presetn``. After the release of ``rst_n`` every read must return 0, and a core access may be refused only in the first 4 pclk edges.
-- ``test=reset_both_core_first`` releases ``rst_n`` first and checks the outcome that the specification gives for that order. Reads may return the state from before, and PAT_DATA and MAP_DATA accesses may be refused, up to the 7th pclk edge after the release of ``apb_presetn`` and not after it.
+Both runs check the outcome that the interface specification gives for both resets, which is the same in either order.
+A STATUS or LOCK_OFFSET read returns the state from before the reset or 0 up to the 7th pclk edge after the release of ``apb_presetn``, and 0 from the 8th.
+A PAT_DATA or MAP_DATA access may be refused up to that edge, while ``rst_n`` is low, or in the first 4 pclk edges after its release, and at no other time.
+
+- ``test=reset_both_apb_first`` releases ``apb_presetn`` first, so in the trials with gaps under 7 pclk edges the stale window reaches past the release of ``rst_n``.
+- ``test=reset_both_core_first`` releases ``rst_n`` first, so the refusal window of ``rst_n`` can end before ``apb_presetn`` is released.
 
 Both runs check that a read is whole and that the old value never follows a read of 0, that an accepted PAT_DATA read returns the stored word, and at the end of each trial that PAT_INDEX, MAP_INDEX, SEARCH_THRESHOLD and LATENCY hold what the accesses left.
 
@@ -425,25 +429,26 @@ Both runs check that a read is whole and that the old value never follows a read
      - ECO
      - bad input
    * - ``test=reset_both_apb_first``
-     - fails at release gaps of 1 and 2 pclk edges: ``STATUS read set up 6 pclk edges after the release of apb_presetn, 5 after the release of rst_n returned the old value 00035507, expected 0``. The other 14 trials pass. Listed in ``signoff/pending``.
-     - release 1.1 (``tests/cases/status_reset_fault.sh``) fails at gaps of 2, 4 and 6 pclk edges: ``STATUS read set up 3 pclk edges after the release of apb_presetn, 1 after the release of rst_n returned the old value 00045507``
+     - passes. Stale reads were seen up to the 6th pclk edge after the release of ``apb_presetn``, against 7, and at gaps of 1 and 2 pclk edges also after the release of ``rst_n``.
+     - the acknowledge also held low by the core refusal flag (``tests/cases/status_hold_fault.sh``) fails it: ``MAP_DATA write set up 8 pclk edges after the release of apb_presetn, 7 after the release of rst_n was refused``. Its 26 other failed checks include stale STATUS and LOCK_OFFSET reads up to 21 pclk edges after the release of ``apb_presetn`` (7 after that of ``rst_n``). Release 1.1 passes the run, with stale reads up to the 7th edge.
    * - ``test=reset_both_core_first``
      - passes. Stale reads and refused core accesses were seen up to the 6th pclk edge after the release of ``apb_presetn``, against 7.
      - two more pclk flops on the STATUS request (``tests/cases/status_sync_fault.sh``) fail it: ``LOCK_OFFSET read set up 8 pclk edges after the release of apb_presetn, 13 after the release of rst_n returned the old value 00057a68, expected 0``. Release 1.1 passes it.
 
-The miss in ``test=reset_both_apb_first`` is in the rule, not in the bench.
-The status rounds restart only on the release of ``apb_presetn`` and need 6 pclk edges, so a read soon after the release of ``rst_n`` still shows the state from before when ``rst_n`` follows within 6 pclk edges.
-A gap of at least 7 pclk edges would cover it, and the trials with gaps of 7 to 15 edges pass.
-Neither the rule nor the RTL has been changed.
+Until this version, ``test=reset_both_apb_first`` held that every read after the release of ``rst_n`` returns 0, as the rule of release 1.2 implied, and it failed on the ECO at gaps of 1 and 2 pclk edges: ``STATUS read set up 6 pclk edges after the release of apb_presetn, 5 after the release of rst_n returned the old value 00035507, expected 0``.
+The status rounds restart only on the release of ``apb_presetn``, so the rule was wrong and not the RTL. The specification now states the outcome for both orders, and the run checks it.
+Two more pclk flops on the STATUS request, which stretch the window to 8 edges, are not caught by this run, because none of its STATUS or LOCK_OFFSET reads then falls on the 8th edge with a stale snapshot. ``test=reset_both_core_first`` catches them.
 
 On the ECO's copy, ``signoff run signoff/wte_eco.toml --only design,bench,coverage,mutants`` (run eco_function) passes: 10 runs, 6.9 s of simulation together, and the mutant draw with the same four survivors as release 1.1 (9, 23, 101 and 106).
 The arguments for mutants 101 and 106 do not touch the changed register, and mutant 23's proof was rerun on the ECO with ``rst_n`` free. Mutant 9's checks (``scripts/mutant_reset_sync_equiv.sh``) were not rerun on the ECO. ``scripts/reset_xcheck.sh`` passes on the copy.
+With the corrected runs, the same command passes again on the ECO's copy: 12 runs, 10.5 s of simulation together, lines 99.0% and branches 97.8%, and the mutant draw at 28 of 30 and 18 of 20 in control, with the same four survivors. Every run also passes on the ECO's synthesized netlist from all four starts. The final netlist was not simulated again.
 
 Not covered for the ECO:
 
 - Power-up with both resets low, in either order (design review E1). The two runs above start from mid-sweep.
 - ``test=reset_status`` and the two runs above run at pclk 10 ns only, and the ck_f phase at the resets is not controlled.
-- Coverage and mutants on the ECO. Both stop at their first step while ``test=reset_both_apb_first`` fails, because they need every run to pass, and both are listed in ``signoff/pending`` with it.
+- The stale window after ``apb_presetn`` alone (interface specification, section Reset of ``apb_presetn`` alone). ``test=reset_apb`` keeps the sweep running through the reset, so no run reads a state that changed while ``apb_presetn`` was low.
+- A CMD write that completes in the stale window after both resets, whose answer could meet a stale answer count. The runs above make no CMD write.
 
 Not covered
 -----------

@@ -48,7 +48,7 @@
    // MIRROR UPDATES
    function automatic void mirror_write(input bit [11:0] address, input bit [31:0] data);
      int slice;
-@@ -1615,6 +1625,444 @@ module wte_tb;
+@@ -1615,6 +1625,442 @@ module wte_tb;
      end
    endtask
  
@@ -208,12 +208,11 @@
 +
 +  // BOTH RESETS
 +  localparam int ACCESS_KINDS  = 6;
-+  // Reads set up on the first six pclk edges after the release of apb_presetn were seen stale. The
-+  // limit allows one edge more for a reset synchronizer that resolves late.
++  // Reads set up on the first six pclk edges after the release of apb_presetn were seen stale in
++  // either order of release. The limit allows one edge more for a reset synchronizer that resolves late.
 +  localparam int STALE_EDGES   = 7;
 +  localparam int REFUSAL_EDGES = 4;              // rst_n refusal window after its release
 +
-+  bit          both_core_first;
 +  longint      both_apb_edge;                   // pclk edge before the release of apb_presetn
 +  longint      both_core_edge;                  // pclk edge before the release of rst_n, 0 while low
 +  bit [31:0]   both_old [2];                    // STATUS and LOCK_OFFSET before the falls
@@ -268,7 +267,7 @@
 +    note_check();
 +
 +    // Core accesses
-+    may_refuse = core_edges <= REFUSAL_EDGES || (both_core_first && apb_edges <= STALE_EDGES);
++    may_refuse = core_edges <= REFUSAL_EDGES || apb_edges <= STALE_EDGES;
 +    if (address == ADDR_PAT_DATA || address == ADDR_MAP_DATA) begin
 +      if (error) begin
 +        if (!may_refuse)
@@ -299,7 +298,7 @@
 +
 +    // STATUS and LOCK_OFFSET, whole old value or 0
 +    view = address == ADDR_LOCK_OFFSET;
-+    must_be_zero = apb_edges > STALE_EDGES || (!both_core_first && core_edges != 0);
++    must_be_zero = apb_edges > STALE_EDGES;
 +    if (data == 0) begin
 +      both_zero_seen[view] = 1;
 +    end else if (data != both_old[view]) begin
@@ -346,7 +345,6 @@
 +    string     first_name;
 +    string     second_name;
 +
-+    both_core_first = core_first;
 +    first_name = core_first ? "rst_n" : "apb_presetn";
 +    second_name = core_first ? "apb_presetn" : "rst_n";
 +    common_setup(16, 8);
@@ -493,7 +491,7 @@
    task automatic test_reset_apb();
      int        offsets [4] = '{5, 14, 20, 31};
      int        locked [4] = '{1, 1, 1, 1};
-@@ -2205,10 +2653,11 @@ module wte_tb;
+@@ -2205,10 +2651,11 @@ module wte_tb;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      case (test_name)
@@ -509,7 +507,7 @@
      endcase
      #(limit_us * 1us);
      fail($sformatf("watchdog: run still going after %0d us", limit_us));
-@@ -2275,16 +2724,19 @@ module wte_tb;
+@@ -2275,16 +2722,19 @@ module wte_tb;
        test_name = "workload";
  
      case (test_name)

@@ -51,7 +51,8 @@ step "reference model" python3 -m unittest discover -s model
 step "signoff $CI_FUNCTION_CHECKS" signoff_function
 step "ECO signoff $CI_ECO_FUNCTION_CHECKS" signoff_eco_function
 step "ECO STATUS reset run, bad input" tests/cases/status_reset_fault.sh
-step "ECO both-reset run, bad input" tests/cases/status_sync_fault.sh
+step "ECO both-reset run, core first, bad input" tests/cases/status_sync_fault.sh
+step "ECO both-reset run, apb first, bad input" tests/cases/status_hold_fault.sh
 step "flow through global placement" make ci-flow
 step "signoff early" signoff_early
 step "floorplan and scan targets" make check-floorplan

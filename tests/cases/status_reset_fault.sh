@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# The ECO's bench on the release 1.1 RTL: reset_status and reset_both_apb_first must fail and every
-# other run must pass.
+# The ECO's bench on the release 1.1 RTL: reset_status must fail and every other run must pass.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 source=build/eco/source
@@ -27,12 +26,12 @@ except (OSError, KeyError, ValueError) as error:
     sys.exit(f"FAIL frozen_rtl: no bench items in {sys.argv[1]} ({error})")
 runs = {item["name"]: item for item in items if item["name"].startswith("run/")}
 failed = sorted(name for name, item in runs.items() if item["status"] != "pass")
-expected = ["run/test=reset_both_apb_first", "run/test=reset_status"]
+expected = ["run/test=reset_status"]
 for name in expected:
     if name not in runs:
         sys.exit(f"FAIL frozen_rtl: no {name} run")
 if failed != expected:
-    sys.exit(f"FAIL frozen_rtl: expected reset_status and reset_both_apb_first to fail, failed: {', '.join(failed) or 'none'}")
+    sys.exit(f"FAIL frozen_rtl: expected only reset_status to fail, failed: {', '.join(failed) or 'none'}")
 for name in expected:
     print(f"PASS frozen_rtl: {runs[name]['text'].split(', after:')[0]}")
 PYTHON
