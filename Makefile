@@ -162,9 +162,13 @@ endef
 # both loaded at FF alone, the shift paths' hold, and func once more for the setup that the hold
 # buffers took. Wires are estimated from the guides here, so setup and hold get 20 ps of margin,
 # which is about what route2's hold moved from the tree's repair to sign-off (25 to 35 ps at SS).
-# The spread repair, copies of wide clock leaves, is left out: in trial leaf1 it brought clock slew
-# to 60.5 ps but moved a port register 0.75 ps out of its window.
-GRT_RUNS     ?= func:slow,fast:leaves,trunks,skew,ports,design,setup,hold func:fast:divided shift:slow,fast:hold func:slow,fast:setup,hold
+# Copies of wide clock leaves come last in the first session. In trial leaf1 they moved a port
+# register 0.75 ps out of its window, where r13b's port repair left 14 ps to spare at SS, and
+# without them r13b saw up to 67.2 ps of clock slew at TT on three wide leaves. The third session
+# repairs slew again with a wider margin, on the nets of the first session's hold buffers, and
+# comes ahead of shift's hold, since its buffers take hold delay off scan paths too.
+GRT_RUNS     ?= func:slow,fast:leaves,trunks,skew,ports,design,setup,hold,spread func:fast:divided \
+                func:slow,fast:slew,setup,hold shift:slow,fast:hold func:slow,fast:setup,hold
 ROUTE_INPUTS += flow/eco.tcl flow/repair_constraints.tcl flow/corners.tcl flow/rc.tcl \
                 constraints/wte_flow.sdc constraints/wte_func.sdc constraints/wte_shift.sdc
 

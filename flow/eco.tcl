@@ -73,8 +73,11 @@ proc clock_groups {items unit limit} {
 # which span 40 um, and its far clock pins saw 106 ps of slew at TT against 60. Each leaf buffer
 # whose clock pins see more than 50 ps here and that stands 4 to 15 um off their centre moves
 # there. Longer moves put the leaf's wire onto the net above it: route4 moved four leaf buffers of
-# u_sweep_sequencer.settings_clock 54 to 65 um, after which one of their clock pins saw 86.5 ps at
-# TT and another arrived 64 ps late at a scan port, where route3, with no move, passed both.
+# u_sweep_sequencer.settings_clock, whose registers lie scattered, 54 to 65 um, after which one of
+# their clock pins saw 86.5 ps at TT and another arrived 64 ps late at a scan port. A leaf whose
+# registers span at most 40 um moves however far it stands. On r13b the builder left
+# clkbuf_4_11_0_tapnet_6_regs 65 um from its 14 registers, which lie within 8 by 11 um, and they
+# saw up to 73.8 ps at TT. The loads of a leaf here may be clock gates.
 set moved {}
 if {"leaves" in $repairs} {
   set unit [$block getDbUnitsPerMicron]
@@ -112,7 +115,11 @@ if {"leaves" in $repairs} {
     set sum_y [tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]]
     lassign [$driver getAvgXY] found x y
     set offset [expr {(abs($sum_x / $count - $x) + abs($sum_y / $count - $y)) / double($unit)}]
-    if {$offset <= 4.0 || $offset > 15.0} continue
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($unit)}]
+    if {$offset <= 4.0 || ($offset > 15.0 && $span > 40.0)} continue
     set master [$buffer getMaster]
     $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
     lappend moved $buffer
@@ -451,6 +458,15 @@ if {"ports" in $repairs} {
 if {"design" in $repairs} {
   repair_design -slew_margin 20 -cap_margin 10 -verbose
 }
+
+# SLEW AFTER HOLD
+# Hold buffers come after the first session's slew repair. On r13b, hold12873 (HB4xp67) drove a
+# load 42 um away, and its net read 252 ps at SS here but 337.7 ps against 320 once routed. A
+# margin of 30% takes in the 39 drivers that read over 224 ps here. The buffers take hold delay
+# off those paths, so the session's hold repair must follow.
+if {"slew" in $repairs} {
+  repair_design -slew_margin 30 -cap_margin 10 -verbose
+}
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin $::env(WTE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 }
@@ -467,6 +483,7 @@ if {"hold" in $repairs || "divided" in $repairs} {
 # group but the one nearest the leaf buffer gets a copy of that buffer at its centre, on the same
 # parent net, so that no register gains a buffer level. The copies are made in odb, which the
 # estimator does not follow until the global route is ended, so this comes after every other repair.
+# A net that feeds clock gates is left as it is, because copies would undo the early-leaf delay.
 if {"spread" in $repairs} {
   set unit [$block getDbUnitsPerMicron]
   set spread 0
@@ -480,7 +497,8 @@ if {"spread" in $repairs} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"
+                && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
         lassign [$iterm getAvgXY] found x y
         lappend items [list $x $y $iterm]
       } elseif {![string match clkload* [[$iterm getInst] getName]]} {
@@ -581,15 +599,20 @@ foreach inst [$block getInsts] {
 if {"leaves" in $repairs} {
   set over 0
   set worst 0
+  set gates 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
     set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gates [expr {max($gates, $slew)}]
+      continue
+    }
     set worst [expr {max($worst, $slew)}]
     if {$slew > 50.0} {
       incr over
     }
   }
-  utl::info FLW 985 "clock leaves after: worst clock pin slew [format %.1f $worst] ps, $over clock pins over 50 ps"
+  utl::info FLW 985 "clock leaves after: worst clock pin slew [format %.1f $worst] ps, $over clock pins over 50 ps, clock gates [format %.1f $gates] ps"
 }
 foreach corner $corners {
   utl::info FLW 976 "$stage $mode $corner after: setup [format %.1f [sta::worst_slack -corner $corner -max]] hold [format %.1f [sta::worst_slack -corner $corner -min]]"
