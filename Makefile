@@ -192,13 +192,14 @@ route: $(STAMPS)/route.done
 # cells between their RVT, LVT and SLVT twins, which changes no wire (flow/eco_vt.tcl), one mode a
 # session, written mode:corners:repairs like the repair sessions: shift's slack first, so that
 # func's swaps keep shift's hold; the clock cells above late ck_f port registers at TT, which is
-# loaded alone, and then at SS and FF with func's setup and hold; shift's hold with func's slack
+# loaded alone, and then at SS and FF with the clock cells above the earliest ck_f registers
+# (skew) and func's setup and hold; shift's hold with func's slack
 # as guard; and the figures of SS and FF together, of FF alone, where the divided clocks' hold is
 # timed, and of TT. The kit has no density fill, so 6_1_fill.odb is the routed database after the ECO, and
 # the final report and the GDS are made from it.
 FINAL_HOOK  = PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_prepare.tcl
 ECO_RUNS   ?=
-VT_RUNS    ?= shift:slow,fast:check func:typical:clocks func:slow,fast:clocks,setup,hold shift:slow,fast:hold \
+VT_RUNS    ?= shift:slow,fast:check func:typical:clocks func:slow,fast:clocks,skew,setup,hold shift:slow,fast:hold \
               func:slow,fast:check func:fast:check func:typical:check
 ECO_INPUTS  = $(RESULTS)/5_route.odb flow/layout.mk flow/eco.tcl flow/eco_nets.tcl flow/eco_route.tcl \
               flow/eco_vt.tcl flow/eco_extract.tcl flow/repair_constraints.tcl flow/corners.tcl flow/rc.tcl constraints/wte_flow.sdc \

@@ -10,6 +10,7 @@
 #   hold:  a cell on a path that misses hold by less than WTE_ECO_HOLD_MARGIN moves to a slower
 #          twin, if every path through it keeps WTE_ECO_SETUP_MARGIN of setup at SS.
 #   clocks: the clock cells above a late port register move to a faster twin (below).
+#   skew:  the clock cells above the earliest ck_f registers move to a slower twin (below).
 #   check: no swap, only the figures.
 # Each swap is timed again at once and undone if the path did not gain or a guard broke.
 #
@@ -404,6 +405,194 @@ if {$mode eq "func"} {
     if {!$gained} break
   }
   utl::info FLW 947 "vt port window [join $corners +] after: worst [format %.1f $worst] ps at $where, $over over [format %.1f $::window_target] ps"
+}
+
+# SKEW WITHIN CK_F
+# The specification holds ck_f's register clock pins within 80 ps of each other at every corner.
+# The tree is aimed at the global route, and routing then moves some branches: on r13b the
+# settings gate's clones and the middle band of the die came about 20 ps earlier than the global
+# route had shown, and ck_f's skew went from 77 to 86 ps at SS (runs/tree13.rst). Every clock
+# buffer and clock gate of the tree is SLVT, so a swap here can only delay: a clock cell above the
+# earliest registers moves to its LVT, then its RVT twin, which changes no wire. The cells are
+# tried from the register up, for the earliest registers in turn, leaving out the cells that
+# clock a quarter of ck_f's registers or more. A swap stays if the registers' spread beyond
+# WTE_ECO_SKEW_WINDOW falls, the latest register comes no later at any loaded corner, setup and
+# hold keep their margins at each loaded corner (or get no worse where they already miss), the
+# port window gets no worse past its target, and the registers below keep the other mode's
+# slack, as for the port window's swaps above. Trial p1 on rel13's routed database at SS and FF:
+# 12 swaps, all on the settings gate's clones and one of its leaf buffers, took ck_f's skew at SS
+# from 86 to 76 ps in scripts/clock_report.tcl, with setup and hold unchanged. The measure here
+# leaves out the clock report's late derate, so it reads 79.2 and 69.9 ps for the same trees.
+proc divider_registers {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_divider_* [$inst getName]]} continue
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+      foreach load [[$term getNet] getITerms] {
+        dict set found [[$load getInst] getName] 1
+      }
+    }
+  }
+  return $found
+}
+
+# ck_f's register clock pins as {instance {corner ps}}: no macros, clock gates or divider registers
+proc skew_arrivals {} {
+  lassign [::clock_arrival::measure ck_f] name pins means
+  set found [dict create]
+  dict for {pin times} $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"
+        || [dict exists $::skew_dividers [$inst getName]]} continue
+    dict for {corner time} $times {
+      dict set found [$inst getName] $corner [expr {$time * 1e12}]
+    }
+  }
+  return $found
+}
+
+# {corner {earliest latest excess}} and the total excess over the window
+proc skew_spread {arrivals} {
+  set spread [dict create]
+  set total 0.0
+  foreach corner $::corners {
+    set low 1e9
+    set high -1e9
+    dict for {name times} $arrivals {
+      set time [dict get $times $corner]
+      set low [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+    }
+    set excess [expr {max(0.0, $high - $low - $::skew_window)}]
+    dict set spread $corner [list $low $high $excess]
+    set total [expr {$total + $excess}]
+  }
+  return [list $spread $total]
+}
+
+proc spread_text {spread} {
+  set parts {}
+  dict for {corner figures} $spread {
+    lassign $figures low high
+    lappend parts [format "%s %.1f to %.1f (%.1f)" $corner $low $high [expr {$high - $low}]]
+  }
+  return [join $parts ", "]
+}
+
+if {$mode eq "func" && "skew" in $repairs} {
+  set ::skew_window $::env(WTE_ECO_SKEW_WINDOW)
+  set ::skew_dividers [divider_registers]
+  set arrivals [skew_arrivals]
+  set registers [dict size $arrivals]
+  lassign [skew_spread $arrivals] spread total
+  utl::info FLW 948 "vt ck_f skew [join $corners +] before: $registers registers, [spread_text $spread], [format %.1f $total] ps over the $::skew_window ps window"
+  set guards [dict create]
+  foreach corner $corners {
+    foreach kind {max min} {
+      dict set guards $kind $corner [worst_value $kind $corner]
+    }
+  }
+  lassign [port_window] window_worst
+  set tried {}
+  set skew_swaps 0
+  for {set pass 1} {$pass <= 200 && $total > 0.0} {incr pass} {
+    # the corner furthest over the window, and its registers from the earliest on
+    set worst_corner ""
+    set most -1.0
+    dict for {corner figures} $spread {
+      if {[lindex $figures 2] > $most} {
+        set most [lindex $figures 2]
+        set worst_corner $corner
+      }
+    }
+    lassign [dict get $spread $worst_corner] low high
+    set early {}
+    dict for {name times} $arrivals {
+      if {[dict get $times $worst_corner] < $high - $::skew_window} {
+        lappend early [list $name [dict get $times $worst_corner]]
+      }
+    }
+    set kept 0
+    set leaves {}
+    foreach entry [lsort -real -index 1 $early] {
+      set inst [$block findInst [lindex $entry 0]]
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$leaf in $leaves} continue
+      lappend leaves $leaf
+      if {[llength $leaves] > 20} break
+      foreach cell [clock_cells_above $inst] {
+        set old [[$cell getMaster] getName]
+        set new [twin $old -1]
+        set key "[$cell getName] $new"
+        if {$new eq "" || $key in $tried} continue
+        set below [clocked_below $cell]
+        if {[llength $below] * 4 >= $registers} continue
+        lappend tried $key
+        swap $cell $new
+        set now_arrivals [skew_arrivals]
+        lassign [skew_spread $now_arrivals] now_spread now_total
+        set broken ""
+        foreach corner $corners {
+          if {[lindex [dict get $now_spread $corner] 1] > [lindex [dict get $spread $corner] 1] + 0.2} {
+            set broken "latest at $corner [format %.1f [lindex [dict get $now_spread $corner] 1]]"
+          }
+        }
+        if {$broken eq "" && $now_total < $total - 0.2} {
+          set moved 0.0
+          foreach register $below {
+            set name [$register getName]
+            if {![dict exists $arrivals $name]} continue
+            foreach corner $corners {
+              set moved [expr {max($moved, abs([dict get $now_arrivals $name $corner] - [dict get $arrivals $name $corner]))}]
+            }
+          }
+          foreach corner $corners {
+            foreach kind {max min} margin [list $setup_margin $hold_margin] {
+              set slack [worst_value $kind $corner]
+              if {$slack < min($margin, [dict get $guards $kind $corner])} {
+                set broken "$kind $corner [format %.1f $slack]"
+              }
+            }
+          }
+          lassign [port_window] now_window
+          if {$now_window > max($::window_target, $window_worst) + 0.2} {
+            set broken "port window [format %.1f $now_window]"
+          }
+          foreach register $below {
+            set name [$register getName]
+            if {[dict exists $::other_slack $name]} {
+              lassign [dict get $::other_slack $name] min max
+              if {$min < $hold_margin + $moved + 2.0 || $max < $setup_margin + $moved + 2.0} {
+                set broken "$other at $name ($min, $max) against a clock move of [format %.1f $moved]"
+              }
+            }
+          }
+        } elseif {$broken eq ""} {
+          set broken "excess [format %.1f $total] -> [format %.1f $now_total]"
+        }
+        if {$broken ne ""} {
+          swap $cell $old
+          incr undone
+          lappend ::log "[$cell getName] $old -> $new undone: $broken"
+          continue
+        }
+        incr swapped
+        incr skew_swaps
+        lappend ::log "[$cell getName] $old -> $new: ck_f [spread_text $now_spread], [llength $below] registers below, clock moved up to [format %.1f $moved] ps"
+        set arrivals $now_arrivals
+        set spread $now_spread
+        set total $now_total
+        set window_worst [expr {max($window_worst, $now_window)}]
+        set kept 1
+        break
+      }
+      if {$kept} break
+    }
+    if {!$kept} break
+  }
+  utl::info FLW 949 "vt ck_f skew [join $corners +] after: $skew_swaps swaps, [spread_text $spread], [format %.1f $total] ps over the $::skew_window ps window"
 }
 
 # SETUP
