@@ -356,7 +356,8 @@ eco-synth: $(ECO_SOURCE)/design.json
 # By default the changed nets are routed in a scratch session that holds every other wire
 # (flow/eco_held_route.tcl), and flow/eco_splice.py splices their wiring into the patched DEF,
 # which flow/eco_held_load.tcl loads as the routed database. A held net that the load's check
-# finds too close to the new wires is released to the router in the next round, at most three.
+# finds too close to the new wires, or that stands in a violation that the held route could not
+# clear, is released to the router in the next round, at most five (rel13 needed a third).
 # WTE_ECO_ROUTE = whole runs the detailed router on the whole database instead, which also rips
 # up the clock nets whose pin vias a new router session reads without their taper (runs eco1,
 # eco2a and eco2b).
@@ -397,9 +398,10 @@ else
 	  WTE_ECO_HELD=$(ECO_HELD)
 	grep -q "FLW-1012" $(LOGS)/6_0_functional_eco.log
 	rm -f $(ECO_HELD).release $(RESULTS)/6_1_fill.odb
-	for round in 1 2 3; do \
+	for round in 1 2 3 4 5; do \
 	  $(HOLD) $(ROUTER) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=6_0_held_route_$$round \
 	    WTE_ECO_HELD=$(ECO_HELD); \
+	  if grep -q "FLW-1037" $(LOGS)/6_0_held_route_$$round.log; then continue; fi; \
 	  grep -q "FLW-1026" $(LOGS)/6_0_held_route_$$round.log || exit 1; \
 	  python3 flow/eco_splice.py $(ECO_HELD).def $(ECO_HELD).routed.def $(ECO_HELD).nets $(ECO_HELD).spliced.def || exit 1; \
 	  $(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_load.tcl RUN_LOG_NAME_STEM=6_0_held_load_$$round \

@@ -126,13 +126,56 @@ source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_held_route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+
+# VIOLATIONS LEFT
+# A violation that the router cannot clear lies against a held net, which it may not move (rel13,
+# second round: a released net against the held net _35602_ on M2, four markers). Each held net in
+# a violation left is released for the next round, and this round writes no wiring. A violation
+# between nets that the router could move, or against a shape that is not a signal net, stops the
+# ECO.
 if {$violations > 0} {
-  utl::error FLW 1027 "held route: $violations violations left"
-}
-foreach net $routed {
-  if {[$net getWire] eq "NULL"} {
-    utl::error FLW 1025 "held route: [$net getName] has no wire"
+  set release [lmap net $released {$net getName}]
+  set added {}
+  set in [open $::env(REPORTS_DIR)/6_0_held_route_drc.rpt]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^\s*srcs: (.*)} $line -> sources]} continue
+    set found 0
+    foreach source $sources {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        # The router writes bus bits unescaped, and odb keeps them escaped
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {![string match net:* $source] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        utl::error FLW 1038 "held route: a violation left against $source, which cannot be released"
+      }
+      if {[$net isSpecial] && [$net getName] ni $release} {
+        lappend release [$net getName]
+        lappend added [$net getName]
+      }
+      if {[$net isSpecial]} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      utl::error FLW 1027 "held route: $violations violations left, one between nets that the router could move: $sources"
+    }
   }
+  close $in
+  if {[llength $added] == 0} {
+    utl::error FLW 1027 "held route: $violations violations left and no held net in them"
+  }
+  set out [open $::env(WTE_ECO_HELD).release w]
+  puts $out [join $release \n]
+  close $out
+  utl::warn FLW 1037 "held route: $violations violations left, [llength $added] held nets released for the next round: [join $added {, }]"
+} else {
+  foreach net $routed {
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 1025 "held route: [$net getName] has no wire"
+    }
+  }
+  write_def $::env(WTE_ECO_HELD).routed.def
+  utl::info FLW 1026 "held route done in [expr {[clock seconds] - $start_time}] s: [llength $routed] nets routed, [llength $released] released, $held held"
 }
-write_def $::env(WTE_ECO_HELD).routed.def
-utl::info FLW 1026 "held route done in [expr {[clock seconds] - $start_time}] s: [llength $routed] nets routed, [llength $released] released, $held held"
