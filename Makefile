@@ -280,14 +280,20 @@ OWN_CHECKS = check-chains scan-shift clock-report-ss clock-report-ff slvt-share 
 ECO_CHECKS = VARIANT=eco CHECKS=$(ROOT)/build/checks/eco SOURCE=build/eco/source SIGNOFF_CONFIG=wte_eco \
              CHAIN_REPORT=$(WORK)/reports/asap7/wte/base/scan_chains.rpt
 
-signoff: $(STAMPS)/eco.done $(WORK)/stamps/eco/functional.done
+# The frozen design is signed off first, so that a functional ECO that cannot be built still
+# leaves the frozen design's verdict (rel13 stopped in the ECO's held route before any sign-off).
+signoff: $(STAMPS)/eco.done
 	@failed=""; \
 	for check in signoff-run $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for check in signoff-run $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $(ECO_CHECKS) $$check || failed="$$failed eco:$$check"; \
-	done; \
+	if $(MAKE) --no-print-directory functional-eco; then \
+	  for check in signoff-run $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $(ECO_CHECKS) $$check || failed="$$failed eco:$$check"; \
+	  done; \
+	else \
+	  failed="$$failed eco:functional-eco"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off: signoff and every own check passed, frozen design and ECO"
 
@@ -368,7 +374,7 @@ ECO_LIBERTY     = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7
 FUNCTIONAL_ECO_INPUTS = $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/1_synth_plain.odb $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil \
                         flow/eco_registers.py flow/eco_cones.py flow/eco_functional.tcl flow/eco_nets.tcl flow/supplies.tcl \
                         flow/layout.mk flow/corners.tcl flow/rc.tcl flow/repair_constraints.tcl constraints/wte_flow.sdc \
-                        flow/eco_held_route.tcl flow/eco_splice.py flow/eco_held_load.tcl
+                        flow/eco_held_route.tcl flow/eco_splice.py flow/eco_held_load.tcl flow/eco_held_baseline.tcl
 WTE_ECO_ROUTE ?= held
 ECO_HELD       = $(RESULTS)/6_0_functional_eco_held
 
@@ -405,7 +411,7 @@ else
 	  grep -q "FLW-1026" $(LOGS)/6_0_held_route_$$round.log || exit 1; \
 	  python3 flow/eco_splice.py $(ECO_HELD).def $(ECO_HELD).routed.def $(ECO_HELD).nets $(ECO_HELD).spliced.def || exit 1; \
 	  $(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_load.tcl RUN_LOG_NAME_STEM=6_0_held_load_$$round \
-	    WTE_ECO_HELD=$(ECO_HELD) WTE_ECO_OUT=$(RESULTS)/6_1_fill.odb; \
+	    WTE_ECO_HELD=$(ECO_HELD) WTE_ECO_OUT=$(RESULTS)/6_1_fill.odb WTE_ECO_FROZEN=$(FROZEN_RESULTS)/6_final.odb; \
 	  if grep -q "FLW-1032" $(LOGS)/6_0_held_load_$$round.log; then exit 0; fi; \
 	  grep -q "FLW-1034" $(LOGS)/6_0_held_load_$$round.log || exit 1; \
 	done; exit 1

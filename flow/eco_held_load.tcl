@@ -48,7 +48,13 @@ if {![design_is_routed]} {
 # SPACING TO THE HELD WIRES
 # The router sees held wires as fixed shapes and misses corner spacing between them and its own
 # wires, so every rule is checked again here with all nets regular. A held net in a violation
-# is released for the next round.
+# is released for the next round. The checker also flags shapes that the frozen route already
+# had and that sign-off's DRC passes: on rel13's database, corner spacing between net7661 and
+# net9416 far from the ECO's nets, and markers at the pin vias that the router gives a routed net
+# in the same place as before. Counting those released 14 nets in five rounds on trial p2, each
+# round's released nets bringing their own old markers into the checked box. A marker that the
+# same check finds in the same box of the frozen database (flow/eco_held_baseline.tcl), with the
+# same type, layer, box and nets, is left out.
 proc read_names {file} {
   if {![file exists $file]} {
     return {}
@@ -80,12 +86,42 @@ set region [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mat
 set report $::env(REPORTS_DIR)/6_0_held_route_check.rpt
 drt::check_drc -box $region -output_file $report -marker_name held
 
+# {type layer box sources} of every marker in a checker's report
+proc read_markers {file} {
+  set markers {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*violation type: (.*)} $line -> type]} continue
+    if {[regexp {^\s*srcs: (.*)} $line -> sources]} continue
+    if {[regexp {^\s*bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+      lappend markers [list $type $layer $box [lsort $sources]]
+    }
+  }
+  close $in
+  return $markers
+}
+set baseline_report $::env(REPORTS_DIR)/6_0_held_route_baseline.rpt
+file delete $baseline_report
+set ::env(WTE_BASELINE_BOX) $region
+set ::env(WTE_BASELINE_OUT) $baseline_report
+exec {*}$::env(OPENROAD_CMD) $::env(WTE_ROOT)/flow/eco_held_baseline.tcl >@ stdout 2>@ stderr
+if {![file exists $baseline_report]} {
+  utl::error FLW 1040 "held route: the frozen database's check wrote no report"
+}
+set baseline [dict create]
+foreach marker [read_markers $baseline_report] {
+  dict set baseline $marker 1
+}
+set known 0
+
 set violations 0
 set release [read_names $::env(WTE_ECO_HELD).release]
-set in [open $report]
-while {[gets $in line] >= 0} {
-  if {[regexp {^\s*violation type: (.*)} $line -> type]} continue
-  if {![regexp {^\s*srcs: (.*)} $line -> sources]} continue
+foreach marker [read_markers $report] {
+  lassign $marker type layer box sources
+  if {[dict exists $baseline $marker]} {
+    incr known
+    continue
+  }
   set own {}
   set others {}
   foreach source $sources {
@@ -116,7 +152,7 @@ while {[gets $in line] >= 0} {
     }
   }
 }
-close $in
+utl::info FLW 1041 "held route: $known markers in the checked box are the frozen database's own"
 
 if {$violations > 0} {
   set out [open $::env(WTE_ECO_HELD).release w]

@@ -108,7 +108,7 @@ The test command, which `.ci/run` calls, is
 It runs the reference model's tests, `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants`, the same function checks of the ECO's copy (`signoff/wte_eco.toml`) and the ECO's bench on the release 1.1 RTL as a bad input, the flow through global placement with its own checks, `signoff run --early` on the placed database, the floorplan and scan check, the proof that `scan_en` holds every SRAM enable low, the eye-map access checker on every bench run, and the checks behind mutants 106, 101, 23 and 9, each of the last six with its bad inputs, and ends with a pass/fail count.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` (final report and GDS, after the threshold-swap ECO of `VT_RUNS` and the rerouting ECO when `ECO_RUNS` names its sessions), `make eco`, `make views`, `make signoff`, `make report`, `make picture`, `make picture-routed`, `make picture-clock`, `make check-floorplan`, `make test-checks` and `make count-cells OFFSETS=N`.
-`make signoff` builds the level to GDS where needed, applies the functional ECO (`make functional-eco`), then runs `signoff run signoff/wte.toml --record --out build/signoff/wte` and every own check (chains, shift simulation, clock report at SS and FF, SLVT share, utilization, four-state reset run, macro enables untimed in shift), then the same for the ECO with `signoff/wte_eco.toml`, and fails if any of them fails.
+`make signoff` builds the level to GDS where needed, runs `signoff run signoff/wte.toml --record --out build/signoff/wte` and every own check (chains, shift simulation, clock report at SS and FF, SLVT share, utilization, four-state reset run, macro enables untimed in shift), then applies the functional ECO (`make functional-eco`) and runs the same for the ECO with `signoff/wte_eco.toml`, and fails if any of them fails or the ECO cannot be built.
 `make eco-source` makes the ECO's patched copy of `rtl/`, `tb/` and `design.json` under `build/eco/source`, and `make eco-synth` synthesizes it.
 Each flow stage reruns when the content of its inputs changes.
 
