@@ -1,19 +1,19 @@
 name,figure,value
 wte,bench_cycles,5079
 wte,bench_sweep_bursts_per_cycle,8
-wte,cell_area_um2,8992.38
+wte,cell_area_um2,9015.25
 wte,core_area_um2,64414.4
 wte,die_area_um2,65515.5
 wte,excepted_endpoints,8873
 wte,exceptions,15
-wte,hold_slack_ns,0.011334
+wte,hold_slack_ns,0.012854
 wte,max_delays_ns,0.941
 wte,period_ns,0.941
-wte,power_mw,77.5393
-wte,setup_slack_ns,0.006121
+wte,power_mw,77.6625
+wte,setup_slack_ns,0.007395
 wte,synth_cells,51346
 wte,timed_endpoints,42035
-wte,wire_length_um,603540
+wte,wire_length_um,603616
 wte-eco,bench_cycles,5079
 wte-eco,bench_sweep_bursts_per_cycle,8
 wte-eco,cell_area_um2,8992.29

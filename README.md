@@ -12,7 +12,7 @@ The block is one flat level, `wte`, in ASAP7 at 1.0625 GHz, with ck_h and ck_q d
 The release run of 1.1, rel11 (`runs/release11.rst`), ran `make signoff` in a fresh clone of commit ec91d84 with `build/` empty and rebuilt the level from RTL to GDS in 2 h 26 min on 8 threads, with the gate-clone clock tree (`runs/cts_clones.rst`).
 It ended `SIGNOFF FAIL wte (not signed off): 26 passed; failed: clocks`, where the one failing item was a stale pending row: clock pin slew, open in release1, passes at 54.15 ps against 60 ps. With the row removed, `signoff run` on the same database ended `SIGNOFF PASS wte: 28 passed`.
 **Release 1.1 is not signed off**, because our own clock report fails: ck_f's latest register at 370 ps against 350 ps and its skew at 116 ps (SS) and 106 ps (FF) against 80 ps, and pclk's skew at 84 ps at SS. No `--release` run was made and no tag 1.1 exists. Release 1.0 (commit 7100e72, run release1, `runs/release1.rst`) also ended not signed off.
-The best routed database is rel11's. Every figure below is rel11's unless the table names another run.
+The best routed database is now rel13's (section Release 1.3 candidate).
 
 
 ## Release 1.2: functional ECO for the STATUS read at an rst_n assertion (not signed off)
@@ -29,49 +29,51 @@ The pins, outline, placement and clock tree stay as they were, and STATUS now re
 - **Release 1.2 is not signed off**: the ECO's sign-off passed with the held route (eco2b, `SIGNOFF PASS wte-eco: 30 passed`) before the patch gained the reset-order runs below, but our clock report fails for both levels as in 1.1 (eco1's ECO: ck_f 371 ps, skew 117 ps at SS), and our own checks and a release run have not been repeated on eco2b. No `--release` run was made and no tag 1.2 exists.
 - The patch also carries `test=reset_both_core_first` and `test=reset_both_apb_first`, which release the two resets 0 to 15 pclk edges apart in each order, and both pass. The apb-first run was first written to a rule that releasing `apb_presetn` no later than `rst_n` avoids stale reads, and it failed at gaps of 1 and 2 pclk edges, because the status rounds restart only on the release of `apb_presetn`. The rule was dropped, and the specification now gives the same outcome for both orders. The RTL is unchanged. On the ECO's copy, coverage (lines 99.0%, branches 97.8%) and the mutant draw (28 of 30, 18 of 20 in control, the same four survivors) pass.
 
-## Work toward release 1.3 (not signed off)
+## Release 1.3 candidate (not signed off)
 
-The ck_f trunk along the L is now the only ck_f tree, and the tree stage is one short file per step under `flow/cts/` (1,186 lines, against 1,404 in the two files and the divider session of 1.1; record "The tree stage in one file per step", whose comparisons show the rewrite and the removal of the default tree leave the tree stage's database byte for byte as before).
-Trees are now judged on the global route's parasitics (`scripts/clock_report.tcl` reads them by default on a globally routed database), and the first repair session on the global route delays ck_f leaves whose earliest register lies more than 70 ps before the latest (`flow/eco.tcl`, repair `skew`).
-A rule of double width on the M2 and M3 leaf wires was tried at the global route and removed, since 36 nm lies outside the kit's width table for those layers.
-Run r13b (`runs/tree13.rst`) routed this tree in the checkout with `make signoff THREADS=8`; it is not a release run.
+The ck_f trunk along the L is the only ck_f tree, and the tree stage is one short file per step under `flow/cts/` (1,186 lines in 16 files, against 1,404 in the two files and the divider session of 1.1; record "The tree stage in one file per step").
+Trees are judged on the global route's parasitics, and the repair sessions on the global route move leaf buffers to their registers, delay early leaves, copy wide leaves and repair slew after the hold buffers (`flow/eco.tcl`; trial t1 in `runs/release13.rst`).
+A rule of double width on the M2 and M3 leaf wires was tried at the global route and removed, since 36 nm lies outside the kit's width table for those layers (`runs/tree13.rst`).
 
-![r13b's ck_f tree, trunk red, branches blue, leaf nets green](doc/images/wte_clock.png)
+The release run rel13 (`runs/release13.rst`) ran `make signoff THREADS=8` in a fresh clone of 183ccb0 with `build/` empty. It rebuilt the level to GDS and stopped in the functional ECO's held route, before any sign-off; the frozen design's sign-off and own checks then ran in the same clone on the same database.
 
-- Our clock report, SS: ck_f 264 to 350 ps (the latest register just over 350 ps), **skew 86 ps** (rel11 116 ps), pclk skew 46 ps (rel11 84 ps), crossing pairs at most 66 ps. FF passes every line (ck_f skew 69 ps).
-- Sign-off: `SIGNOFF FAIL wte (not signed off): 26 passed; failed: clocks, electrical`. Clock pin slew is 73.8 ps at TT on 29 of 9,550 pins (rel11 54.15 ps), and 4 signal pins reach 337.7 ps at SS against 320 ps. Setup and hold pass in both modes at SS, TT and FF (func setup +6.1 ps at SS, hold +11.3 ps at FF), and so do the port windows, DRC, LVS, IR drop and utilization (54.8%). Both misses stand in `signoff/pending`.
-- The ECO of 1.2 on r13b's database, with the held route: 0 cells added, 0 moved, 3 nets rerouted, frozen check passing; `SIGNOFF FAIL wte-eco (not signed off): 23 passed`, on the frozen database's two slew misses and on `test=reset_both_apb_first` at RTL and gate level. That run now checks the corrected outcome and passes on the ECO's RTL and on its synthesized netlist from all four starts. The final netlist's run has not been repeated.
-- **1.3 is not signed off.** No release run in a fresh clone, no `make views` and no `--release` run were made.
+![rel13's ck_f tree, trunk red, branches blue, leaf nets green](doc/images/wte_clock.png)
+
+- Frozen design, rel13: `SIGNOFF PASS wte: 27 passed` (with `--record`; 28 passed without it). Setup and hold pass in both modes at SS, TT and FF (func setup +7.4 ps at SS, hold +12.9 ps at FF), clock pin slew is 41.0 ps at TT (r13b 73.8 ps), signal slew 292.5 ps at SS (r13b 337.7 ps), the func port window 33.5, 25.7 and 23.6 ps at SS, TT and FF, IR drop 2.66%, utilization 54.8%, SLVT share 9.7%.
+- Our clock report, rel13, SS: ck_f 265 to 351 ps, mean 315 ps, **latest 351 ps** against 350 and **skew 86 ps** against 80 (rel11 370 and 116 ps); pclk skew 51 ps; crossing pairs at most 63 ps. FF passes every line (ck_f skew 71 ps).
+- Trial p2 (commit 2ed1100, from rel13's routed database): a skew repair in the threshold-swap ECO moved 12 clock cells above the earliest ck_f registers to slower twins. ck_f's skew at SS fell to 76 ps and passes; the latest register stays at 351 ps, since every clock cell of the tree is already SLVT. `SIGNOFF PASS wte: 27 passed`, and every own check passes but that one line.
+- The functional ECO was not built on 1.3's database. Its held route routes the 2 changed nets, but the router does not check corner spacing against held wires, and releasing the held nets that the load's check finds too close grew to 14 nets in five rounds in p2. The ECO's sign-off (`signoff/wte_eco.toml`) was therefore not run on 1.3; its last run is r13b-eco's (`runs/tree13.rst`).
+- **1.3 is not signed off**: the clock report's ck_f insertion misses by about 1 ps at SS, and the ECO level has no database. No `make views` and no `--release` run were made, and no tag 1.3 exists.
 
 ## Targets and results
 
 Every figure names the run that made it and the commit of the sources it ran on; the runs are recorded in `runs/`.
 Figures that rest on the SRAMs' typical-only views are estimates.
 RTL freeze is at commit dbb915e: from there on an RTL change needs a reason from a report, a review or a failing test. The last change (eye-map pair word registers and SRAM enables held off in shift) answered route2's setup and hold reports.
-Unless the table says otherwise, a figure comes from rel11 on commit ec91d84 (`runs/release11.rst`).
+Unless the table says otherwise, a figure comes from the frozen design of rel13 on commit 183ccb0 (`runs/release13.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained write rate | 8 bursts per ck_f cycle | 8.000 over 5,079 sweep cycles | bench `test=workload` in rel11 |
+| sustained write rate | 8 bursts per ck_f cycle | 8.000 over 5,079 sweep cycles | bench `test=workload` in rel13 |
 | size at first synthesis | about 50,000 instances | 50,027 (46,405 without buffers and ties) at `COMPARE_OFFSETS` 24 | `runs/synth_cell_counts.rst` (ed2e613) |
-| size of the frozen RTL at synthesis | about 50,000 instances | 51,346 cells, 47,546 logic cells | rel11 (size check) |
-| instances after the tree and the global route's repair | counted beside synthesis | 61,251 after the tree, 67,273 after its repair, 71,742 after the global route's repair, 63,633 cells in the final database | rel11 |
-| utilization over the L | 52% starting | 52.2% placed (place14), 55.2% routed | rel11 |
-| die | L in a square of side S | S = 255.96 um, L of 49,137 um2 (bounding box 65,516 um2, inside the outline goal of 64,650 to 65,910 um2) | rel11 |
-| SLVT share | at most 35% of cells | 9.4% | rel11 |
-| setup, func, SS, TT, FF, 5% OCV | slack at least 0 | +5.3 ps (estimate, at an SRAM pin), +240.3 ps, +324.7 ps | rel11 |
-| hold, func, SS, TT, FF | slack at least 0 | +23.1 ps, +23.4 ps, +10.8 ps | rel11 |
-| setup, shift, SS, TT, FF | slack at least 0 | +1,774.5 ps, +2,079.8 ps, +2,245.4 ps | rel11 |
-| hold, shift, SS, TT, FF | slack at least 0 | +34.3 ps, +23.4 ps, +10.8 ps | rel11 |
-| ck_f insertion, SS | at most 350 ps | mean 301 ps, **latest register 370 ps** (release1: 364 ps) | rel11, `scripts/clock_report.tcl` |
-| ck_h and ck_q insertion, SS | at most 420 ps | 337 ps and 348 ps | rel11, `scripts/clock_report.tcl` |
-| skew within ck_f, SS | at most 80 ps | **116 ps** (**106 ps** at FF); pclk **84 ps** (64 ps at FF) | rel11, `scripts/clock_report.tcl` |
-| skew between ck_f and ck_h, ck_q crossing registers, SS | at most 80 ps, aim 20 ps | 74 ps and 73 ps (68 and 51 ps the other way), aim missed; at FF at most 19 ps | rel11, `scripts/clock_report.tcl` |
-| clock pin slew | at most 60 ps at TT | 54.15 ps, 0 of 9,550 pins over (release1: 73.3 ps) | rel11 |
-| port registers around the mean arrival | within 47 ps (func), 250 ps (shift) | both pass; func ck_f 38.5, 40.6 and 42.0 ps at SS, TT and FF, 0 of 1,118 over (release1: 46.4 ps at SS) | rel11 |
-| slew and capacitance | at most 320 ps, 23.04 fF | both pass (304 ps at SS, 15.56 fF) | rel11 |
-| static IR drop per rail | at most 3% | 2.67% on VDD, 2.27% on VSS at 78.2 mW (estimate) | rel11 |
-| global route overflow, DRC, LVS | none | 0 overflow, 0 router violations, DRC, routing rules and LVS pass | rel11 |
+| size of the frozen RTL at synthesis | about 50,000 instances | 51,346 cells, 47,546 logic cells | rel13 (size check) |
+| instances after the tree and the global route's repair | counted beside synthesis | 61,225 after the tree, 69,998 after the global route's repair, 61,889 cells in the final database (rel11: 61,251, 71,742 and 63,633) | rel13 |
+| utilization over the L | 52% starting | 52.2% placed (place14), 54.8% routed | rel13 |
+| die | L in a square of side S | S = 255.96 um, L of 49,137 um2 (bounding box 65,516 um2, inside the outline goal of 64,650 to 65,910 um2) | rel13 |
+| SLVT share | at most 35% of cells | 9.7% | rel13 |
+| setup, func, SS, TT, FF, 5% OCV | slack at least 0 | +7.4 ps (estimate, at an SRAM pin), +213.8 ps, +289.9 ps | rel13 |
+| hold, func, SS, TT, FF | slack at least 0 | +27.1 ps, +22.8 ps, +12.9 ps | rel13 |
+| setup, shift, SS, TT, FF | slack at least 0 | +1,156.7 ps, +1,704.7 ps, +2,008.5 ps | rel13 |
+| hold, shift, SS, TT, FF | slack at least 0 | +39.2 ps, +23.2 ps, +12.9 ps | rel13 |
+| ck_f insertion, SS | at most 350 ps | mean 315 ps, **latest register 351 ps** (rel11: 370 ps; also 351 ps in trial p2) | rel13, `scripts/clock_report.tcl` |
+| ck_h and ck_q insertion, SS | at most 420 ps | 355 ps and 349 ps | rel13, `scripts/clock_report.tcl` |
+| skew within ck_f, SS | at most 80 ps | **86 ps** (71 ps at FF); pclk 51 ps (38 ps at FF); trial p2 76 ps at SS (rel11: 116, 106 and 84 ps) | rel13, `scripts/clock_report.tcl` |
+| skew between ck_f and ck_h, ck_q crossing registers, SS | at most 80 ps, aim 20 ps | 63 ps and 48 ps (56 and 23 ps the other way), aim missed; at FF at most 36 ps | rel13, `scripts/clock_report.tcl` |
+| clock pin slew | at most 60 ps at TT | 41.0 ps, 0 of 9,550 pins over (rel11: 54.15 ps) | rel13 |
+| port registers around the mean arrival | within 47 ps (func), 250 ps (shift) | both pass; func ck_f 33.5, 25.7 and 23.6 ps at SS, TT and FF, 0 of 1,118 over; shift ck_f 148.9, 118.2 and 100.9 ps | rel13 |
+| slew and capacitance | at most 320 ps, 23.04 fF | both pass (292.5 ps at SS, 13.47 fF) | rel13 |
+| static IR drop per rail | at most 3% | 2.66% on VDD, 2.25% on VSS at 77.7 mW (estimate) | rel13 |
+| global route overflow, DRC, LVS | none | 0 overflow, 0 router violations, DRC, routing rules and LVS pass | rel13 |
 | EDC arrival to pass/fail | at most 6 ck_f cycles | 3 cycles (E0 to E2), by construction | `doc/plan.rst` (ed2e613) |
 
 ## Status
@@ -91,13 +93,13 @@ Closed:
 
 Open:
 
-- Clock pin slew passes in rel11 (54.15 ps at TT against 60 ps) and fails in r13b (73.8 ps at 29 pins). The worst is on a leaf of the trunk's west-arm tap whose buffer stands about 60 um from its 14 registers, beyond the 15 um that the global route's leaf repair moves a buffer; the other 28 pins were not read.
-- Clock leaves run on M2 and M3, because OpenROAD's global router gives the clock layer range only to clock nets that reach no register (`isNonLeafClock`). The placement estimate times them with the kit's signal wire, and most of the difference between estimate and global route is wire capacitance (plan, clock tree section). On r13b's global route, `scripts/rc_compare.tcl` puts ck_f 6.2 ps later than the estimate on average at SS and at most 29.5 ps (rel11: 13.4 and 49.2 ps), against the aims of 5 and 15 ps. A double-width leaf rule is not allowed by the kit's width table.
-- Our clock report in r13b misses ck_f at SS: skew 86 ps against 80 ps and the latest register just over 350 ps. The global route read 77 ps there, and routing made the middle band of the die and the settings gate's clones about 20 ps earlier against the south strip. Not yet tried: the early-leaf repair on the extracted routed database, with the held route for the new buffers' nets.
-- The timing ECO's rerouting sessions (`flow/eco.tcl`, `flow/eco_route.tcl`) stay off: on route2 their whole-die reroute found hundreds of thousands of violations (`runs/eco.rst`). The functional ECO's stage holds every wire that its edit does not touch (`runs/eco2.rst`). Its whole-database route (`WTE_ECO_ROUTE=whole`, run eco1) rerouted 129 nets where the edit needed 2.
+- Our clock report misses ck_f's insertion at SS in rel13 and in trial p2: the latest register at 351 ps against 350 ps, the write data port registers below the `g_channel[0]` write lane gate in the south-west tile, whose clones see the clock 7 to 42 ps later than the other write lanes' clones. Every clock buffer and gate is SLVT, so the threshold-swap ECO cannot make them earlier. ck_f's skew misses at SS in rel13 (86 ps) and passes in trial p2 (76 ps), whose flow is not yet in a release run.
+- Clock leaves run on M2 and M3, because OpenROAD's global router gives the clock layer range only to clock nets that reach no register (`isNonLeafClock`). The placement estimate times them with the kit's signal wire, and most of the difference between estimate and global route is wire capacitance (plan, clock tree section). On rel13's global route, `scripts/rc_compare.tcl` puts ck_f 6.2 ps later than the estimate on average at SS and at most 29.5 ps (rel11: 13.4 and 49.2 ps), against the aims of 5 and 15 ps. A double-width leaf rule is not allowed by the kit's width table.
+- The functional ECO's held route does not converge on rel13's database (`runs/release13.rst`, section "The functional ECO's held route"). The router does not check corner spacing against the held special wires, and the nets that the load's check releases meet the next held nets when they are rerouted: 14 nets released in five rounds in trial p2, markers left. Not tried: routing the changed nets with the held nets kept regular and fixed, or rewiring only the branch of `net10271` that led to the removed gate.
+- The timing ECO's rerouting sessions (`flow/eco.tcl`, `flow/eco_route.tcl`) stay off: on route2 their whole-die reroute found hundreds of thousands of violations (`runs/eco.rst`). The functional ECO's whole-database route (`WTE_ECO_ROUTE=whole`, run eco1) rerouted 129 nets where the edit needed 2.
 - Mutant 9 stays invisible only by a small margin: with 2 pclk edges while `rst_n` is low, it takes an APB core request raised during the reset. The specified 32 ck_f cycles of reset cover 3 edges of the 10 ns pclk with 0.11 ns to spare (`doc/verification.rst`).
 - The check behind mutant 23 found a weakness in the release 1.1 RTL, which is frozen and keeps it: if `rst_n` falls while pclk waits to take a STATUS round, one STATUS read can mix old and reset values (`doc/verification.rst`, the gaps of the timing exceptions). The functional ECO of release 1.2 fixes it. Its review (`doc/design_review.rst`, E1 and E2) found that with the ECO a change made by `rst_n` while `apb_presetn` is low shows only a few pclk cycles after `apb_presetn` rises, and a `PAT_DATA` or `MAP_DATA` access can be refused in that time. This is left as a reset-order rule, and no bench run drives that order.
-- `signoff run signoff/wte.toml --release` was not run for 1.0, 1.1 or 1.2, since none is signed off. `make views` was not run on rel11 or r13b. The threshold-swap-only ECO stands. Four signal pins of r13b over the slew limit at SS have no repair, since no repair runs after the detailed route.
+- `signoff run signoff/wte.toml --release` was not run for 1.0, 1.1, 1.2 or 1.3, since none is signed off. `make views` was not run on rel11, r13b or rel13. The ECO on the routed database changes thresholds only.
 
 ## Building and testing
 
