@@ -1,5 +1,5 @@
-Release run: rel13 (candidate for 1.3), with trials t1 and p2
-=============================================================
+Release runs rel13 and rel13b (candidates for 1.3), with trials t1 and p2
+=========================================================================
 
 Run rel13 is ``make signoff THREADS=8`` in a fresh clone of commit 183ccb0, with ``build/``
 empty, started at 06:16:44 UTC on 2026-12-23. It rebuilt the level from the RTL to GDS with the
@@ -64,7 +64,8 @@ skew is 76 ps.
 
 ECO: not built in either run, so not signed off (section "The functional ECO's held route").
 
-**Release 1.3 is not signed off**: our own clock report fails, and the ECO level was not built.
+**Release 1.3 is not signed off**: our own clock report fails, and the ECO level was not built,
+in rel13 and in rel13b (below).
 ``signoff run --release`` was not run, ``make views`` was not run, and no tag 1.3 exists.
 
 Clock report
@@ -278,6 +279,33 @@ rounds 14 nets were released with markers left, so the ECO stopped again. Commit
 out the markers that the same check finds in the same box of the frozen database (63 in the
 first round's box): it changed nothing in p2, since every marker that had released a net was
 new. Each released net, rerouted, meets the next held net at a corner.
+Release run rel13b
+------------------
+
+Run rel13b is ``make signoff THREADS=8`` in a fresh clone of commit e660ad7, whose flow is the
+checkout's, with ``build/`` empty, from 09:18:02 to 11:32:34 UTC (2 h 14 min). It carries the
+skew repair (2ed1100), the release of held nets that the held route leaves in violations
+(5d09702), the baseline of the load's check and the frozen sign-off ahead of the ECO (e660ad7).
+Every stage up to the detailed route gave rel13's results, and the threshold-swap ECO made the 12
+swaps of p2.
+
+- Frozen design: ``SIGNOFF PASS wte: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+  levels, faults, record`` (``--record``; ``runs/signoff.csv`` holds its ``wte`` rows). Setup
+  +7.4 ps at SS, hold +12.9 ps at FF, clock pin slew 41.0 ps at TT, func port window 33.4 ps at
+  SS, as in p2.
+- Own checks: ``sign-off failed: clock-report-ss eco:functional-eco``. The clock report at SS
+  fails on ck_f's latest register alone (276 to 351 ps, mean 315 ps, skew 76 ps); at FF every
+  line passes (ck_f 183 to 254 ps, skew 71 ps; pclk 38 ps). Chains, shift simulation, SLVT share,
+  utilization, the reset run and the SRAM enables in shift pass.
+- Functional ECO: five rounds, 13 nets released, markers left after the fifth; not built, so its
+  sign-off did not run.
+
+A further attempt on p2's database, not landed, turned each marker away from the routed nets'
+pins into a keep-out box for the next round instead of releasing the held net. Boxes grown by
+two tracks at first shorted with ``net10271``'s own pin access (FLW-1038); kept 0.3 um from its
+pins, only 1 of 5 first-round markers became a box, and the fifth round stopped with 7
+violations between nets that the router could move.
+
 Trial t1: slew repairs on the global route
 ------------------------------------------
 

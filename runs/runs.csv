@@ -70,3 +70,4 @@ r13b-eco,wte COMPARE_OFFSETS 24 with the functional ECO of 1.2,held-route ECO on
 t1,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),global route and its repair sessions on r13b's tree (leaf moves however far within a 40 um span; wide leaves copied; slew repair after the hold buffers); 0 register clock pins over 60 ps at TT (worst 41.6 ps); clock report unchanged (SS ck_f skew 77 ps),+20.0 (flow SDC SS; global route),not measured,+20.0 FF (flow SDC; global route),0,not run,not measured,not measured,255.96,release13.rst
 rel13,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),release run of 183ccb0 in a fresh clone: GDS; make signoff stopped in the functional ECO's held route; frozen sign-off and own checks run after it in the clone: SIGNOFF PASS (27 passed with --record); own clock report fails at SS (ck_f latest 351 ps; skew 86 ps),+7.4 (signoff func SS),0.0,+27.1 func SS; +12.9 func FF; +12.9 shift FF (signoff),0,0 (router and signoff drc),9251,54.8,255.96,release13.rst
 p2,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),rel13's routed database with the skew repair of 2ed1100 in the threshold-swap ECO (12 swaps): SIGNOFF PASS (27 passed with --record); own clock report fails at SS on ck_f's latest register alone (351 ps; skew 76 ps); functional ECO's held route not converged,+7.4 (signoff func SS),0.0,+27.1 func SS; +12.9 func FF; +12.9 shift FF (signoff),0,0 (router and signoff drc),9251,54.8,255.96,release13.rst
+rel13b,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),release run of e660ad7 in a fresh clone: GDS and frozen sign-off SIGNOFF PASS (27 passed with --record); own clock report fails at SS on ck_f's latest register alone (351 ps; skew 76 ps); functional ECO's held route not converged in five rounds,+7.4 (signoff func SS),0.0,+27.1 func SS; +12.9 func FF; +12.9 shift FF (signoff),0,0 (router and signoff drc),9251,54.8,255.96,release13.rst

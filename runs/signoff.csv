@@ -9,7 +9,7 @@ wte,exceptions,15
 wte,hold_slack_ns,0.012854
 wte,max_delays_ns,0.941
 wte,period_ns,0.941
-wte,power_mw,77.6625
+wte,power_mw,77.6553
 wte,setup_slack_ns,0.007395
 wte,synth_cells,51346
 wte,timed_endpoints,42035

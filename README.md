@@ -36,12 +36,13 @@ Trees are judged on the global route's parasitics, and the repair sessions on th
 A rule of double width on the M2 and M3 leaf wires was tried at the global route and removed, since 36 nm lies outside the kit's width table for those layers (`runs/tree13.rst`).
 
 The release run rel13 (`runs/release13.rst`) ran `make signoff THREADS=8` in a fresh clone of 183ccb0 with `build/` empty. It rebuilt the level to GDS and stopped in the functional ECO's held route, before any sign-off; the frozen design's sign-off and own checks then ran in the same clone on the same database.
+The release run rel13b ran the same in a fresh clone of e660ad7, the checkout's flow, from 09:18 to 11:33 UTC on 2026-12-23: `SIGNOFF PASS wte: 27 passed` for the frozen design, our clock report failing at SS on ck_f's latest register alone (351 ps against 350; skew 76 ps), and the functional ECO not built (`sign-off failed: clock-report-ss eco:functional-eco`).
 
 ![rel13's ck_f tree, trunk red, branches blue, leaf nets green](doc/images/wte_clock.png)
 
 - Frozen design, rel13: `SIGNOFF PASS wte: 27 passed` (with `--record`; 28 passed without it). Setup and hold pass in both modes at SS, TT and FF (func setup +7.4 ps at SS, hold +12.9 ps at FF), clock pin slew is 41.0 ps at TT (r13b 73.8 ps), signal slew 292.5 ps at SS (r13b 337.7 ps), the func port window 33.5, 25.7 and 23.6 ps at SS, TT and FF, IR drop 2.66%, utilization 54.8%, SLVT share 9.7%.
 - Our clock report, rel13, SS: ck_f 265 to 351 ps, mean 315 ps, **latest 351 ps** against 350 and **skew 86 ps** against 80 (rel11 370 and 116 ps); pclk skew 51 ps; crossing pairs at most 63 ps. FF passes every line (ck_f skew 71 ps).
-- Trial p2 (commit 2ed1100, from rel13's routed database): a skew repair in the threshold-swap ECO moved 12 clock cells above the earliest ck_f registers to slower twins. ck_f's skew at SS fell to 76 ps and passes; the latest register stays at 351 ps, since every clock cell of the tree is already SLVT. `SIGNOFF PASS wte: 27 passed`, and every own check passes but that one line.
+- Trial p2 (commit 2ed1100, from rel13's routed database) and rel13b: a skew repair in the threshold-swap ECO moved 12 clock cells above the earliest ck_f registers to slower twins. ck_f's skew at SS fell to 76 ps and passes; the latest register stays at 351 ps, since every clock cell of the tree is already SLVT. `SIGNOFF PASS wte: 27 passed`, and every own check passes but that one line.
 - The functional ECO was not built on 1.3's database. Its held route routes the 2 changed nets, but the router does not check corner spacing against held wires, and releasing the held nets that the load's check finds too close grew to 14 nets in five rounds in p2. The ECO's sign-off (`signoff/wte_eco.toml`) was therefore not run on 1.3; its last run is r13b-eco's (`runs/tree13.rst`).
 - **1.3 is not signed off**: the clock report's ck_f insertion misses by about 1 ps at SS, and the ECO level has no database. No `make views` and no `--release` run were made, and no tag 1.3 exists.
 
@@ -65,9 +66,9 @@ Unless the table says otherwise, a figure comes from the frozen design of rel13 
 | hold, func, SS, TT, FF | slack at least 0 | +27.1 ps, +22.8 ps, +12.9 ps | rel13 |
 | setup, shift, SS, TT, FF | slack at least 0 | +1,156.7 ps, +1,704.7 ps, +2,008.5 ps | rel13 |
 | hold, shift, SS, TT, FF | slack at least 0 | +39.2 ps, +23.2 ps, +12.9 ps | rel13 |
-| ck_f insertion, SS | at most 350 ps | mean 315 ps, **latest register 351 ps** (rel11: 370 ps; also 351 ps in trial p2) | rel13, `scripts/clock_report.tcl` |
+| ck_f insertion, SS | at most 350 ps | mean 315 ps, **latest register 351 ps** (rel11: 370 ps; also 351 ps in rel13b) | rel13, `scripts/clock_report.tcl` |
 | ck_h and ck_q insertion, SS | at most 420 ps | 355 ps and 349 ps | rel13, `scripts/clock_report.tcl` |
-| skew within ck_f, SS | at most 80 ps | **86 ps** (71 ps at FF); pclk 51 ps (38 ps at FF); trial p2 76 ps at SS (rel11: 116, 106 and 84 ps) | rel13, `scripts/clock_report.tcl` |
+| skew within ck_f, SS | at most 80 ps | **86 ps** (71 ps at FF); pclk 51 ps (38 ps at FF); 76 ps at SS in rel13b (rel11: 116, 106 and 84 ps) | rel13, `scripts/clock_report.tcl` |
 | skew between ck_f and ck_h, ck_q crossing registers, SS | at most 80 ps, aim 20 ps | 63 ps and 48 ps (56 and 23 ps the other way), aim missed; at FF at most 36 ps | rel13, `scripts/clock_report.tcl` |
 | clock pin slew | at most 60 ps at TT | 41.0 ps, 0 of 9,550 pins over (rel11: 54.15 ps) | rel13 |
 | port registers around the mean arrival | within 47 ps (func), 250 ps (shift) | both pass; func ck_f 33.5, 25.7 and 23.6 ps at SS, TT and FF, 0 of 1,118 over; shift ck_f 148.9, 118.2 and 100.9 ps | rel13 |
@@ -86,16 +87,16 @@ Closed:
 - The ECO on the routed database swaps cells between their RVT, LVT and SLVT twins, which share every routing-layer shape, so it needs no new route (`flow/eco_vt.tcl`, `runs/eco.rst`). Each swap is kept only if the path gains and the other kind of slack, in both modes, keeps its margin. It also moves the clock gates above late ck_f port registers to faster twins: in release1 the settings gate went from RVT to SLVT and the APB response gate to LVT.
 - The eye-map access checker (`scripts/map_check.sh`) binds an assertion that at most one map access is outstanding into the error accumulator and counts it on all nine bench runs (192 checks in the workload); it fails on its bad inputs.
 - Every surviving mutant has a formal check. Mutants 106 and 101 are proven invisible at the ports by induction (`scripts/mutant_prdata_equiv.sh`, `scripts/mutant_bank_equiv.sh`; the second assumes pclk edges at least 4 ck_f edges apart), mutant 23's reset round is proven as stable as the original's (`scripts/mutant_reset_snapshot.sh`), and mutant 9's early reset release is proven to show only in the timing of the status rounds (`scripts/mutant_reset_sync_equiv.sh`). Each check fails on edits that a port shows.
-- `.ci/run` from a fresh clone of a5ad547 with an empty HOME and `THREADS=6` ended "20 passed, 0 failed" after 1,580 s (26 min) on 2026-12-23, with the ECO's function checks open on `test=reset_both_apb_first` as listed (CI accepts an open verdict) and both ECO bad inputs failing as they should. The run before, from 26cac8a, ended "19 passed, 0 failed" after 1,385 s.
+- `.ci/run` from a fresh clone of 183ccb0 with an empty HOME and `THREADS=6` ended "21 passed, 0 failed" after 1,838 s (31 min) on 2026-12-23, beside release run rel13 on the same machine; the commits after it change the routed-database ECO, `make signoff` and records, none of which CI runs. The run before, from a5ad547, ended "20 passed, 0 failed" after 1,580 s.
 - Every chain starts and ends on a ck_f register, so no scan port meets a pclk, ck_h or ck_q register, and the crossings pass without an entry for chain ends.
 - Slew and capacitance, crossings, equivalence, the gate-level bench on the final netlist (18 of 18), IR drop and the mutant draw pass in release1 and in rel11. The equivalence check against the RTL passes without a full proof, because the prover left 7 of its 32,384 compare points undecided. These rest on 64 random runs of 20,000 cycles and not on a proof. They are bits of `u_crc8.partial`, the first CRC-8 stage, three in `g_channel[1]` and two each in `g_channel[2]` and `g_channel[3]`, and are listed in Warmouth-WTE verification, section Equivalence.
 - Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF and both modes' SDC, each Liberty held to the block's own timing.
 
 Open:
 
-- Our clock report misses ck_f's insertion at SS in rel13 and in trial p2: the latest register at 351 ps against 350 ps, the write data port registers below the `g_channel[0]` write lane gate in the south-west tile, whose clones see the clock 7 to 42 ps later than the other write lanes' clones. Every clock buffer and gate is SLVT, so the threshold-swap ECO cannot make them earlier. ck_f's skew misses at SS in rel13 (86 ps) and passes in trial p2 (76 ps), whose flow is not yet in a release run.
+- Our clock report misses ck_f's insertion at SS in rel13 and in trial p2: the latest register at 351 ps against 350 ps, the write data port registers below the `g_channel[0]` write lane gate in the south-west tile, whose clones see the clock 7 to 42 ps later than the other write lanes' clones. Every clock buffer and gate is SLVT, so the threshold-swap ECO cannot make them earlier. ck_f's skew misses at SS in rel13 (86 ps) and passes in p2 and in the release run rel13b (76 ps).
 - Clock leaves run on M2 and M3, because OpenROAD's global router gives the clock layer range only to clock nets that reach no register (`isNonLeafClock`). The placement estimate times them with the kit's signal wire, and most of the difference between estimate and global route is wire capacitance (plan, clock tree section). On rel13's global route, `scripts/rc_compare.tcl` puts ck_f 6.2 ps later than the estimate on average at SS and at most 29.5 ps (rel11: 13.4 and 49.2 ps), against the aims of 5 and 15 ps. A double-width leaf rule is not allowed by the kit's width table.
-- The functional ECO's held route does not converge on rel13's database (`runs/release13.rst`, section "The functional ECO's held route"). The router does not check corner spacing against the held special wires, and the nets that the load's check releases meet the next held nets when they are rerouted: 14 nets released in five rounds in trial p2, markers left. Not tried: routing the changed nets with the held nets kept regular and fixed, or rewiring only the branch of `net10271` that led to the removed gate.
+- The functional ECO's held route does not converge on rel13's database (`runs/release13.rst`, section "The functional ECO's held route"). The router does not check corner spacing against the held special wires, and the nets that the load's check releases meet the next held nets when they are rerouted: 14 nets released in five rounds in trial p2 and 13 in rel13b, markers left; keep-out boxes in place of releases also stopped after five rounds. Not tried: routing the changed nets with the held nets kept regular and fixed, or rewiring only the branch of `net10271` that led to the removed gate.
 - The timing ECO's rerouting sessions (`flow/eco.tcl`, `flow/eco_route.tcl`) stay off: on route2 their whole-die reroute found hundreds of thousands of violations (`runs/eco.rst`). The functional ECO's whole-database route (`WTE_ECO_ROUTE=whole`, run eco1) rerouted 129 nets where the edit needed 2.
 - Mutant 9 stays invisible only by a small margin: with 2 pclk edges while `rst_n` is low, it takes an APB core request raised during the reset. The specified 32 ck_f cycles of reset cover 3 edges of the 10 ns pclk with 0.11 ns to spare (`doc/verification.rst`).
 - The check behind mutant 23 found a weakness in the release 1.1 RTL, which is frozen and keeps it: if `rst_n` falls while pclk waits to take a STATUS round, one STATUS read can mix old and reset values (`doc/verification.rst`, the gaps of the timing exceptions). The functional ECO of release 1.2 fixes it. Its review (`doc/design_review.rst`, E1 and E2) found that with the ECO a change made by `rst_n` while `apb_presetn` is low shows only a few pclk cycles after `apb_presetn` rises, and a `PAT_DATA` or `MAP_DATA` access can be refused in that time. This is left as a reset-order rule, and no bench run drives that order.
