@@ -19,7 +19,7 @@ foreach clock {ck_f ck_h ck_q pclk} {
 detailed_placement
 check_placement -verbose
 source $::env(WTE_ROOT)/flow/supplies.tcl
-estimate_parasitics -placement
+source $cts_dir/tap_trim.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns
