@@ -358,7 +358,9 @@ eco-synth: $(ECO_SOURCE)/design.json
 # The ECO works on the frozen routed database. flow/eco_registers.py finds the registers whose
 # next state differs, flow/eco_cones.py copies their fan-in cones from the ECO's netlist, and
 # flow/eco_functional.tcl makes the edit, places the new cells, and reroutes the nets whose pins
-# changed. The final report and the GDS then follow as in the frozen flow.
+# changed. A net that only lost loads keeps its wires instead, and flow/eco_trim.tcl cuts the
+# branches that led to them and checks that the rest reaches every pin with nothing left dangling.
+# The final report and the GDS then follow as in the frozen flow.
 # By default the changed nets are routed in a scratch session that holds every other wire
 # (flow/eco_held_route.tcl), and flow/eco_splice.py splices their wiring into the patched DEF,
 # which flow/eco_held_load.tcl loads as the routed database. A held net that the load's check
@@ -374,7 +376,8 @@ ECO_LIBERTY     = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7
 FUNCTIONAL_ECO_INPUTS = $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/1_synth_plain.odb $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil \
                         flow/eco_registers.py flow/eco_cones.py flow/eco_functional.tcl flow/eco_nets.tcl flow/supplies.tcl \
                         flow/layout.mk flow/corners.tcl flow/rc.tcl flow/repair_constraints.tcl constraints/wte_flow.sdc \
-                        flow/eco_held_route.tcl flow/eco_splice.py flow/eco_held_load.tcl flow/eco_held_baseline.tcl
+                        flow/eco_held_route.tcl flow/eco_splice.py flow/eco_held_load.tcl flow/eco_held_baseline.tcl \
+                        flow/eco_trim.tcl
 WTE_ECO_ROUTE ?= held
 ECO_HELD       = $(RESULTS)/6_0_functional_eco_held
 

@@ -176,19 +176,69 @@ if {[llength $added] > 0} {
 source $::env(WTE_ROOT)/flow/supplies.tcl
 
 # CHANGED NETS
-# Every net whose pins changed loses its wires, and the incremental global route gives it guides.
+# A net that only lost loads, with its driver and every other pin where they were, keeps its wires
+# less the branches that led to those loads (flow/eco_trim.tcl). Rerouting it whole met the held
+# wires at corners that the router does not check (rel13). Every other net whose pins changed loses
+# its wires, and the incremental global route gives it guides.
+source $::env(WTE_ROOT)/flow/eco_trim.tcl
 set rerouted {}
+set trimmed [dict create]
 foreach net [signal_nets $block] {
   set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+  set signature [net_signature $net]
+  if {[dict exists $signatures $name]} {
+    set old [dict get $signatures $name]
+    if {$old eq $signature} continue
+    set driven [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driven 1 }
+    }
+    set lost_only [expr {$driven && [llength $signature] < [llength $old] && [$net getWire] ne "NULL"}]
+    foreach pin $signature {
+      if {$pin ni $old} { set lost_only 0 }
+    }
+    if {$lost_only && ![wire_joins_pins $net]} {
+      set lost_only 0
+      utl::warn FLW 1046 "ECO: $name only lost loads, but its wire joined pins through one of them, so it is rerouted"
+    }
+    if {$lost_only} {
+      dict set trimmed $name [wire_pieces $net]
+      continue
+    }
+  }
   lappend rerouted $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 1007 "ECO: [llength $added] cells added, [llength $removed] removed, [llength $rerouted] nets to reroute: [join $rerouted {, }]"
+utl::info FLW 1007 "ECO: [llength $added] cells added, [llength $removed] removed, [llength $rerouted] nets to reroute:\
+  [join $rerouted {, }], [dict size $trimmed] to trim: [join [dict keys $trimmed] {, }]"
 global_route -end_incremental
+
+# TRIMMED NETS
+# The incremental global route drops the wire of every net whose pins changed, so each net to trim
+# gets the wire read above back before it is trimmed.
+dict for {name pieces} $trimmed {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    odb::dbWire_create $net
+  }
+  write_wire $net $pieces [lrepeat [llength $pieces] 1] {}
+  set shapes [lmap piece $pieces {list [dict get $piece kind] [dict get $piece shapes]}]
+  if {[lmap piece [wire_pieces $net] {list [dict get $piece kind] [dict get $piece shapes]}] ne $shapes} {
+    utl::error FLW 1047 "ECO: the wire of $name written back differs from the one read"
+  }
+  lassign [trim_wire $net] segments vias patches shortened length
+  utl::info FLW 1042 "ECO: $name keeps its wires, [expr {$segments + $vias + $patches}] pieces removed\
+    ($segments segments, $vias vias, $patches patches), [format %.3f [expr {double($length) / $unit}]] um\
+    of wire removed, $shortened segments shortened"
+  set faults [wire_faults $net]
+  if {[llength $faults] > 0} {
+    utl::error FLW 1043 "ECO: the trimmed wire of $name is wrong:\n  [join $faults "\n  "]"
+  }
+  utl::info FLW 1044 "ECO: $name reaches its [llength [net_terminals $net]] pins with no dangling piece"
+}
 
 # TIMING OF THE CHANGED REGISTERS
 # On wires estimated from the guides; sign-off times the routed database.
