@@ -4,7 +4,8 @@
 # estimate, and tap 0's delay chain had also been left 11 ps past the latest tap, so the write
 # data registers under the g_channel[0] write lane gate reached 351 ps at SS. The tree is
 # therefore routed globally here, and a tap whose registers' mean comes over 10 ps after the mean
-# of every ck_f register loses the last delay buffer ahead of it, once a round.
+# of every ck_f register loses the last delay buffer ahead of it, once a round. Branches that the
+# branch moves hung on that buffer's net move up with the tap.
 # The tree stage's environment holds no routing layers, so the platform's global route settings
 # (flow/config.mk, fastroute.tcl) are repeated here.
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -13,6 +14,7 @@ set_routing_layers -signal M2-M7
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
+set sinks_before [llength [sinks_below $ck_f_net]]
 set trimmed 0
 for {set round 1} {$round <= 3} {incr round} {
   lassign [slow_latencies ck_f] mean latencies
@@ -34,17 +36,29 @@ for {set round 1} {$round <= 3} {incr round} {
     set name [$delay getName]
     set input [[$delay findITerm A] getNet]
     set output [[$delay findITerm Y] getNet]
-    [$tap findITerm A] disconnect
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
     odb::dbInst_destroy $delay
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
     odb::dbNet_destroy $output
-    [$tap findITerm A] connect $input
-    utl::info FLW 903 "tap trim, round $round: $name taken out ahead of [$tap getName]"
+    utl::info FLW 903 "tap trim, round $round: $name taken out ahead of [$tap getName] and [expr {[llength $loads] - 1}] other loads"
     incr trimmed
   }
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
-utl::info FLW 904 "tap trim: $trimmed delay buffers taken out"
+set sinks_after [llength [sinks_below $ck_f_net]]
+if {$sinks_after != $sinks_before} {
+  utl::error FLW 905 "tap trim: $sinks_after clock pins below ck_f, $sinks_before before"
+}
+utl::info FLW 904 "tap trim: $trimmed delay buffers taken out, $sinks_after clock pins below ck_f as before"
 
 # The later steps and the repair sessions read placement estimates, and the global route stage
 # routes again from scratch.
