@@ -1,30 +1,22 @@
 #!/usr/bin/env bash
-# Runs the CI steps in order, keeps going after a failure, and ends with a pass/fail count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+# CORES
+# signoff and the simulators size their worker pools from the CPUs that they may run on, so the
+# whole run is pinned to CI_CORES of them. The flow is the longest chain and takes all of them
+# as THREADS. The other steps run beside it, at most CI_LANES at once and at nice 10, so that
+# they take what the flow leaves idle.
+CI_CORES=${CI_CORES:-6}
+CI_LANES=${CI_LANES:-4}
+if [ "${CI_PINNED:-}" != "$CI_CORES" ]; then
+    cpus=$(python3 -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:int(sys.argv[1])])))' "$CI_CORES")
+    CI_PINNED=$CI_CORES exec taskset -c "$cpus" scripts/ci.sh "$@"
+fi
 
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - start)) s)"
-    fi
-}
-
+# STEP COMMANDS
 verdict() {
-    local log=$1
-    tail -n 1 "$log" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+    tail -n 1 "$1" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
 signoff_function() {
@@ -32,8 +24,10 @@ signoff_function() {
     verdict build/ci/function.log
 }
 
+# The ECO's copy is made once, before the lanes start, and this step reports that make.
 signoff_eco_function() {
-    make -s eco-source || return 1
+    cat build/ci/eco_source.log
+    [ "$eco_source" -eq 0 ] || return 1
     signoff run signoff/wte_eco.toml --only "$CI_ECO_FUNCTION_CHECKS" --out build/ci/eco_function | tee build/ci/eco_function.log
     verdict build/ci/eco_function.log
 }
@@ -43,35 +37,120 @@ signoff_early() {
     verdict build/ci/early.log
 }
 
-mkdir -p build/ci
 CI_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 CI_ECO_FUNCTION_CHECKS=${CI_ECO_FUNCTION_CHECKS:-design,bench,coverage,mutants}
 
-step "reference model" python3 -m unittest discover -s model
-step "signoff $CI_FUNCTION_CHECKS" signoff_function
-step "ECO signoff $CI_ECO_FUNCTION_CHECKS" signoff_eco_function
-step "ECO STATUS reset run, bad input" tests/cases/status_reset_fault.sh
-step "ECO both-reset run, core first, bad input" tests/cases/status_sync_fault.sh
-step "ECO both-reset run, apb first, bad input" tests/cases/status_hold_fault.sh
-step "flow through global placement" make ci-flow
-step "signoff early" signoff_early
-step "floorplan and scan targets" make check-floorplan
-step "SRAM enables in shift" scripts/sram_shift_proof.sh
-step "SRAM enables in shift, bad inputs" tests/cases/sram_shift_fault.sh
-step "eye-map access checker" scripts/map_check.sh
-step "eye-map access checker, bad inputs" tests/cases/map_outstanding_fault.sh
-step "mutant 106 equivalence" scripts/mutant_prdata_equiv.sh
-step "mutant 106 equivalence, bad inputs" tests/cases/mutant_prdata_fault.sh
-step "mutant 101 equivalence" scripts/mutant_bank_equiv.sh
-step "mutant 101 equivalence, bad inputs" tests/cases/mutant_bank_fault.sh
-step "snapshot stability, mutant 23 and ECO" scripts/mutant_reset_snapshot.sh
-step "snapshot stability, bad inputs" tests/cases/mutant_reset_fault.sh
-step "mutant 9 early release" scripts/mutant_reset_sync_equiv.sh
-step "mutant 9 early release, bad inputs" tests/cases/mutant_reset_sync_fault.sh
+# STEPS
+# In the order of the report, each with the name of its log and its command
+names=()
+logs=()
+commands=()
+step() {
+    names+=("$1")
+    logs+=("$2")
+    shift 2
+    commands+=("$*")
+}
+
+step "reference model" model python3 -m unittest discover -s model
+step "signoff $CI_FUNCTION_CHECKS" function signoff_function
+step "ECO signoff $CI_ECO_FUNCTION_CHECKS" eco_function signoff_eco_function
+step "ECO STATUS reset run, bad input" status_reset_fault tests/cases/status_reset_fault.sh
+step "ECO both-reset run, core first, bad input" status_sync_fault tests/cases/status_sync_fault.sh
+step "ECO both-reset run, apb first, bad input" status_hold_fault tests/cases/status_hold_fault.sh
+step "flow through global placement" flow make ci-flow THREADS="$CI_CORES"
+step "signoff early" early signoff_early
+step "floorplan and scan targets" floorplan make check-floorplan
+step "SRAM enables in shift" sram_shift scripts/sram_shift_proof.sh
+step "SRAM enables in shift, bad inputs" sram_shift_fault tests/cases/sram_shift_fault.sh
+step "eye-map access checker" map_check scripts/map_check.sh
+step "eye-map access checker, bad inputs" map_fault tests/cases/map_outstanding_fault.sh
+step "mutant 106 equivalence" prdata_equiv scripts/mutant_prdata_equiv.sh
+step "mutant 106 equivalence, bad inputs" prdata_fault tests/cases/mutant_prdata_fault.sh
+step "mutant 101 equivalence" bank_equiv scripts/mutant_bank_equiv.sh
+step "mutant 101 equivalence, bad inputs" bank_fault tests/cases/mutant_bank_fault.sh
+step "snapshot stability, mutant 23 and ECO" snapshot scripts/mutant_reset_snapshot.sh
+step "snapshot stability, bad inputs" snapshot_fault tests/cases/mutant_reset_fault.sh
+step "mutant 9 early release" reset_sync_equiv scripts/mutant_reset_sync_equiv.sh
+step "mutant 9 early release, bad inputs" reset_sync_fault tests/cases/mutant_reset_sync_fault.sh
+
+# LANES
+# The flow lane runs the three steps that read or write build/flow, one after the other. The
+# pool starts the longest steps first. Its steps write folders of their own, and those that read
+# build/eco/source never meet a make that rewrites it.
+flow_lane=(flow early floorplan)
+pool_lane=(function eco_function reset_sync_fault prdata_fault bank_equiv bank_fault status_sync_fault
+           status_hold_fault status_reset_fault map_fault map_check reset_sync_equiv prdata_equiv
+           snapshot sram_shift_fault snapshot_fault sram_shift model)
+
+steps=build/ci/steps
+rm -rf "$steps"
+mkdir -p "$steps"
+
+run() {
+    local index
+    for index in "${!logs[@]}"; do
+        [ "${logs[$index]}" = "$1" ] && break
+    done
+    local start=$SECONDS
+    ${commands[$index]} > "$steps/$1.log" 2>&1
+    echo "$? $((SECONDS - start)) $SECONDS" > "$steps/$1.result"
+}
+
+pool() {
+    renice -n 10 -p "$BASHPID" > /dev/null
+    local log
+    for log in "$@"; do
+        while [ "$(jobs -rp | wc -l)" -ge "$CI_LANES" ]; do
+            wait -n
+        done
+        run "$log" &
+    done
+    wait
+}
+
+make -s eco-source > build/ci/eco_source.log 2>&1
+eco_source=$?
+
+(for log in "${flow_lane[@]}"; do run "$log"; done) &
+flow_pid=$!
+pool "${pool_lane[@]}" &
+pool_pid=$!
+
+# REPORT
+# A step whose lane ended without its result fails.
+passed=0
+failed=0
+failures=()
+for index in "${!names[@]}"; do
+    name=${names[$index]}
+    result=$steps/${logs[$index]}.result
+    while [ ! -f "$result" ] && { kill -0 "$flow_pid" || kill -0 "$pool_pid"; } 2>/dev/null; do
+        sleep 2
+    done
+    echo "=== $name"
+    cat "$steps/${logs[$index]}.log" 2>/dev/null
+    if [ -f "$result" ]; then
+        read -r status seconds finish < "$result"
+        timing="$seconds s, done at $finish s"
+    else
+        status=missing
+        timing="no result"
+    fi
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($timing)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($timing)"
+    fi
+done
+wait
 
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
