@@ -377,7 +377,7 @@ FUNCTIONAL_ECO_INPUTS = $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/1_synth_pla
                         flow/eco_registers.py flow/eco_cones.py flow/eco_functional.tcl flow/eco_nets.tcl flow/supplies.tcl \
                         flow/layout.mk flow/corners.tcl flow/rc.tcl flow/repair_constraints.tcl constraints/wte_flow.sdc \
                         flow/eco_held_route.tcl flow/eco_splice.py flow/eco_held_load.tcl flow/eco_held_baseline.tcl \
-                        flow/eco_trim.tcl
+                        flow/eco_trim.tcl tests/cases/eco_trim_fault.sh tests/cases/eco_trim_fault.tcl
 WTE_ECO_ROUTE ?= held
 ECO_HELD       = $(RESULTS)/6_0_functional_eco_held
 
@@ -393,6 +393,7 @@ $(WORK)/stamps/eco/functional.done: $(WORK)/stamps/eco/functional.inputs
 	  $(ECO_RESULTS)/6_0_changed_registers.txt $(ECO_RESULTS)/6_0_functional_eco_edits.tcl
 	cp $(FROZEN_RESULTS)/6_1_fill.sdc $(FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory VARIANT=eco RTL="$(ECO_RTL)" functional-eco-route
+	WORK=$(ROOT)/build/checks/eco_trim tests/cases/eco_trim_fault.sh $(FROZEN_RESULTS)/6_final.odb
 	touch $@
 
 functional-eco-route:

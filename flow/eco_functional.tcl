@@ -193,6 +193,15 @@ foreach net [signal_nets $block] {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driven 1 }
     }
+    # A net left with its driver alone, whose sweep kept a flop, macro or busy gate, has nothing
+    # to join, so it loses its wires and goes to neither list.
+    if {$driven && [llength $signature] < 2} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 1048 "ECO: $name keeps only its driver and loses its wires"
+      continue
+    }
     set lost_only [expr {$driven && [llength $signature] < [llength $old] && [$net getWire] ne "NULL"}]
     foreach pin $signature {
       if {$pin ni $old} { set lost_only 0 }
@@ -262,6 +271,9 @@ if {[info exists ::env(WTE_ECO_HELD)] && $::env(WTE_ECO_HELD) ne ""} {
   check_placement
   set out [open $::env(WTE_ECO_HELD).nets w]
   puts $out [join $rerouted \n]
+  close $out
+  set out [open $::env(WTE_ECO_HELD).trimmed w]
+  puts $out [join [dict keys $trimmed] \n]
   close $out
   write_db $::env(WTE_ECO_HELD).odb
   write_def $::env(WTE_ECO_HELD).def

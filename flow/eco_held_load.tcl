@@ -65,12 +65,13 @@ proc read_names {file} {
   return $names
 }
 set routed [concat [read_names $::env(WTE_ECO_HELD).nets] [read_names $::env(WTE_ECO_HELD).release]]
+set trimmed [read_names $::env(WTE_ECO_HELD).trimmed]
 set xs {}
 set ys {}
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set piece [odb::dbWirePathShape]
-foreach name $routed {
+foreach name [concat $routed $trimmed] {
   $paths begin [[$block findNet $name] getWire]
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $piece]} {
@@ -121,6 +122,13 @@ foreach marker [read_markers $report] {
   if {[dict exists $baseline $marker]} {
     incr known
     continue
+  }
+  # A trimmed net keeps its wires, so a new marker at its cut cannot be routed away
+  foreach source $sources {
+    set raw [string range $source 4 end]
+    if {[string match net:* $source] && ($raw in $trimmed || [string map {[ \\[ ] \\]} $raw] in $trimmed)} {
+      utl::error FLW 1049 "held route: $type at the trimmed net $raw on $layer at $box: [join $sources {, }]"
+    }
   }
   set own {}
   set others {}
