@@ -382,3 +382,72 @@ The leaf rule, the trunk as the only ck_f tree and the early-leaf repair on the 
      - note
      - Not changed in this release.
      - none
+
+Tap trim and ECO trim of release 1.4
+------------------------------------
+
+The tap trim of the tree stage (``flow/cts/tap_trim.tcl``) and the ECO's trim of a net that only lost loads (``flow/eco_trim.tcl``) were reviewed before the release run rel14 was judged, by one reviewer who worked from the requirements, the plan and the two changes.
+The reviewer ran its cases on copies of rel13b's tree-stage and routed databases and of trial trim1's global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The trim moved only the tap onto the removed delay buffer's input and destroyed the buffer's net, but branch moves also hang branch roots on delay nets (four on rel13b's tree). In trial trim1 ``delaybuf_tap_27`` also fed the ``g_channel[1]`` window compare gate's branch, whose 408 registers lost their clock, and no flow check saw it.
+     - serious
+     - Every load moves to the input net, and the trim stops (FLW-905) when the count of clock pins below ck_f changes (commit 6a5e32e, found by us before the review and confirmed by it).
+     - The first version's removal with the check stopped the tree stage (4,300 clock pins against 4,314). Run rel14: 8,150 ck_f registers in the clock report, as in rel13b
+   * - F2
+     - The reference is the mean of all ck_f registers, read again each round, and it falls with each removal (310.1, 301.4 and 294.0 ps in rel14), so a tap 9.7 ps late in round 1 (tap 2) was trimmed in round 2, and tap 1 lost two buffers for 23 ps. The state after the last round is not logged.
+     - minor
+     - Not changed in 1.4. A reference fixed at the first round and a threshold of half a buffer's delay would trim less.
+     - Run rel14, FLW-0902 lines of ``4_1_cts.log``
+   * - F3
+     - The trim comes after the divider aim, the SRAM schedule, the test clock feeds, the port leaves and the branch moves, which were aimed on the untrimmed tree, and nothing checks them again. On trim1's global route the ck_f to ck_q crossing rose from 61 to 74 ps and FF skew from 68 to 77 ps.
+     - minor
+     - Not changed. The trim moves no branch against its tap, and the global route repair sessions and the clock report come after it.
+     - Run rel14: clock report at SS and FF on the global route and routed, port windows at SS, TT and FF in both modes
+   * - F4
+     - The trimmed taps launch 20 to 36 ps earlier, which costs hold buffers.
+     - minor
+     - None needed beyond the count.
+     - Run rel14, instance counts of the repair sessions against rel13b
+   * - F5
+     - ``grt::clear_route_guides`` leaves the guides in the database (560,090 on a copy of the tree stage's database), so a later ``estimate_parasitics -global_routing`` on a tree-stage database would read the tree stage's route.
+     - note
+     - Not changed. The global route stage routes again from scratch, and no step reads the tree stage's guides.
+     - none
+   * - F6
+     - The tree stage's database already holds the layer settings from the floorplan, so repeating them is redundant, and this global route runs without ``pin_access`` and with congestion allowed, unlike the global route stage.
+     - note
+     - Not changed. The values equal the platform's.
+     - none
+   * - F7
+     - A net left with its driver alone (a flop, macro or busy gate that the sweep keeps) passed the lost-loads test, the trim kept nothing, and the check then stopped the ECO (30 of 30 sampled nets of rel13b).
+     - serious
+     - Such a net loses its wires and goes to neither list (FLW-1048), after rel14.
+     - none in the ECO of 1.4, whose trimmed net keeps 34 loads
+   * - F8
+     - The held route's load check built its box from routed and released nets only, so a new marker at a trimmed net's cut was never judged.
+     - minor
+     - The trimmed nets join the box, and a marker at a trimmed net that the frozen database does not have stops the ECO (FLW-1049), after rel14.
+     - Sign-off DRC of the ECO level in rel14
+   * - F9
+     - Any port counts as a driver, so a net that lost its driving pin but has an output port would be trimmed undriven.
+     - note
+     - Not changed. The sweep skips nets with ports, and the edit moves input pins only.
+     - none
+   * - F10
+     - ``tests/cases/eco_trim_fault.sh`` ran in no target, and it does not cover a segment that runs past its last contact.
+     - note
+     - The functional ECO runs it on the frozen database (after rel14). The third fault is not covered.
+     - ``tests/cases/eco_trim_fault.sh``
+
+The review found the ECO trim's decoding and rewriting exact on 500 sampled nets of rel13b's routed database (kinds, shapes, wire types and rules equal), and trims of one or two lost loads on 500 and 258 nets without a fault.
+It did not check routed DRC, LVS or antennas of a trimmed net, the shift mode after the tap trim, or the trim's run time.
