@@ -51,7 +51,7 @@ CTS_INPUTS       = $(RESULTS)/3_6_place_repair_timing.odb flow/layout.mk flow/rc
                    constraints/wte_shift.sdc
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/layout.mk
 
-.PHONY: FORCE eco-source eco-synth functional-eco functional-eco-route synth floorplan place cts grt route finish eco views picture-routed picture-clock ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
+.PHONY: FORCE cut-spacing eco-source eco-synth functional-eco functional-eco-route synth floorplan place cts grt route finish eco views picture-routed picture-clock ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
 
 $(STAMPS)/synth.inputs: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS))
@@ -203,7 +203,8 @@ VT_RUNS    ?= shift:slow,fast:check func:typical:clocks func:slow,fast:clocks,sk
               func:slow,fast:check func:fast:check func:typical:check
 ECO_INPUTS  = $(RESULTS)/5_route.odb flow/layout.mk flow/eco.tcl flow/eco_nets.tcl flow/eco_route.tcl \
               flow/eco_vt.tcl flow/eco_extract.tcl flow/repair_constraints.tcl flow/corners.tcl flow/rc.tcl constraints/wte_flow.sdc \
-              constraints/wte_func.sdc constraints/wte_shift.sdc
+              constraints/wte_func.sdc constraints/wte_shift.sdc flow/eco_cut_spacing.tcl flow/eco_held_route.tcl \
+              flow/eco_splice.py flow/eco_held_load.tcl flow/eco_held_baseline.tcl
 
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,$(ECO_INPUTS),eco runs $(ECO_RUNS) vt runs $(VT_RUNS))
@@ -236,8 +237,32 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb; \
 	fi
 	$(call vt_sessions,$(VT_RUNS),$(RESULTS)/6_1_fill.odb,5,5)
+	$(MAKE) --no-print-directory cut-spacing
 	$(HOLD) $(ORFS_LAYOUT) do-6_report do-gds $(FINAL_HOOK)
 	touch $@
+
+# CUT SPACING
+# Nets with a V1 cut diagonally too close to a cell pin's own V1 (flow/eco_cut_spacing.tcl) are
+# routed again with every other wire held, as the functional ECO's nets are, against the
+# database before it as the load check's baseline.
+CUT_HELD = $(RESULTS)/6_0_cut_held
+
+cut-spacing:
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_cut_before.odb
+	$(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_cut_spacing.tcl RUN_LOG_NAME_STEM=6_0_cut_find \
+	  WTE_CUT_MODE=find WTE_CUT_IN=$(RESULTS)/6_0_cut_before.odb WTE_ECO_HELD=$(CUT_HELD)
+	grep -q "FLW-1053" $(LOGS)/6_0_cut_find.log
+	if [ -s $(CUT_HELD).nets ]; then \
+	  $(HOLD) $(ROUTER) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=6_0_cut_route \
+	    WTE_ECO_HELD=$(CUT_HELD) && grep -q "FLW-1026" $(LOGS)/6_0_cut_route.log && \
+	  python3 flow/eco_splice.py $(CUT_HELD).def $(CUT_HELD).routed.def $(CUT_HELD).nets $(CUT_HELD).spliced.def && \
+	  $(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_load.tcl RUN_LOG_NAME_STEM=6_0_cut_load \
+	    WTE_ECO_HELD=$(CUT_HELD) WTE_ECO_OUT=$(RESULTS)/6_1_fill.odb WTE_ECO_FROZEN=$(RESULTS)/6_0_cut_before.odb && \
+	  grep -q "FLW-1032" $(LOGS)/6_0_cut_load.log && \
+	  $(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_cut_spacing.tcl RUN_LOG_NAME_STEM=6_0_cut_clear \
+	    WTE_CUT_MODE=clear WTE_CUT_IN=$(RESULTS)/6_1_fill.odb WTE_ECO_HELD=$(CUT_HELD) && \
+	  grep -q "FLW-1055" $(LOGS)/6_0_cut_clear.log || exit 1; \
+	fi
 
 finish: $(STAMPS)/eco.done
 eco: $(STAMPS)/eco.done
