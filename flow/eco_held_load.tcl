@@ -66,12 +66,15 @@ proc read_names {file} {
 }
 set routed [concat [read_names $::env(WTE_ECO_HELD).nets] [read_names $::env(WTE_ECO_HELD).release]]
 set trimmed [read_names $::env(WTE_ECO_HELD).trimmed]
-set xs {}
-set ys {}
+# One box a net, since one box around nets spread over the die took 33 GB in the checker
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set piece [odb::dbWirePathShape]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set regions {}
 foreach name [concat $routed $trimmed] {
+  set xs {}
+  set ys {}
   $paths begin [[$block findNet $name] getWire]
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $piece]} {
@@ -80,12 +83,23 @@ foreach name [concat $routed $trimmed] {
       lappend ys [$shape yMin] [$shape yMax]
     }
   }
+  if {[llength $xs] == 0} {
+    utl::error FLW 1056 "held route: $name has no wire to check"
+  }
+  lappend regions [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 }
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set region [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 set report $::env(REPORTS_DIR)/6_0_held_route_check.rpt
-drt::check_drc -box $region -output_file $report -marker_name held
+set out [open $report w]
+set index 0
+foreach region $regions {
+  drt::check_drc -box $region -output_file $report.$index -marker_name held
+  set in [open $report.$index]
+  puts -nonewline $out [read $in]
+  close $in
+  incr index
+}
+close $out
 
 # {type layer box sources} of every marker in a checker's report
 proc read_markers {file} {
@@ -103,7 +117,7 @@ proc read_markers {file} {
 }
 set baseline_report $::env(REPORTS_DIR)/6_0_held_route_baseline.rpt
 file delete $baseline_report
-set ::env(WTE_BASELINE_BOX) $region
+set ::env(WTE_BASELINE_BOXES) [join $regions \;]
 set ::env(WTE_BASELINE_OUT) $baseline_report
 exec {*}$::env(OPENROAD_CMD) $::env(WTE_ROOT)/flow/eco_held_baseline.tcl >@ stdout 2>@ stderr
 if {![file exists $baseline_report]} {
