@@ -51,7 +51,7 @@ CTS_INPUTS       = $(RESULTS)/3_6_place_repair_timing.odb flow/layout.mk flow/rc
                    constraints/wte_shift.sdc
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/layout.mk
 
-.PHONY: FORCE cut-spacing eco-source eco-synth functional-eco functional-eco-route synth floorplan place cts grt route finish eco views picture-routed picture-clock ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
+.PHONY: FORCE cut-spacing eco-source eco-synth functional-eco functional-eco-route synth floorplan place cts grt route finish eco views views-eco picture-routed picture-clock ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
 
 $(STAMPS)/synth.inputs: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS))
@@ -273,7 +273,10 @@ eco: $(STAMPS)/eco.done
 # its corner, and the same check must fail on the bad model from tests/cases.
 VIEWS ?= $(ROOT)/build/views
 
-views: $(STAMPS)/eco.done
+# The variant eco has no stamp of its own flow, so its views need the functional ECO built first
+# (views-eco), and depending on eco.done there would rebuild the whole flow for it.
+views: $(if $(filter eco,$(VARIANT)),,$(STAMPS)/eco.done)
+	$(if $(filter eco,$(VARIANT)),test -f $(WORK)/stamps/eco/functional.done)
 	mkdir -p $(VIEWS) $(REPORTS)
 	for corner in slow typical fast; do \
 	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -289,6 +292,9 @@ views: $(STAMPS)/eco.done
 	  --faults tests/cases/liberty_faults.py > $(REPORTS)/liberty_bad.txt
 	grep -q "^FAIL output phy_wdata\[0\]" $(REPORTS)/liberty_bad.txt
 	grep -q "^FAIL setup phy_edc\[0\]" $(REPORTS)/liberty_bad.txt
+
+views-eco: $(WORK)/stamps/eco/functional.done
+	$(MAKE) --no-print-directory VARIANT=eco VIEWS=$(ROOT)/build/views/eco views
 
 # SIGN-OFF
 # Builds the level to GDS where its stamps say so, then runs signoff and every own check, all of
