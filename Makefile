@@ -204,7 +204,7 @@ VT_RUNS    ?= shift:slow,fast:check func:typical:clocks func:slow,fast:clocks,sk
 ECO_INPUTS  = $(RESULTS)/5_route.odb flow/layout.mk flow/eco.tcl flow/eco_nets.tcl flow/eco_route.tcl \
               flow/eco_vt.tcl flow/eco_extract.tcl flow/repair_constraints.tcl flow/corners.tcl flow/rc.tcl constraints/wte_flow.sdc \
               constraints/wte_func.sdc constraints/wte_shift.sdc flow/eco_cut_spacing.tcl flow/eco_held_route.tcl \
-              flow/eco_splice.py flow/eco_held_load.tcl flow/eco_held_baseline.tcl
+              flow/eco_splice.py flow/eco_held_load.tcl flow/eco_held_baseline.tcl tests/cases/cut_spacing_fault.sh
 
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,$(ECO_INPUTS),eco runs $(ECO_RUNS) vt runs $(VT_RUNS))
@@ -244,7 +244,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # CUT SPACING
 # Nets with a V1 cut diagonally too close to a cell pin's own V1 (flow/eco_cut_spacing.tcl) are
 # routed again with every other wire held, as the functional ECO's nets are, against the
-# database before it as the load check's baseline.
+# database before it as the load check's baseline. The last check must also stop on the database
+# from before the stage, which still has the close cuts (tests/cases/cut_spacing_fault.sh).
 CUT_HELD = $(RESULTS)/6_0_cut_held
 
 cut-spacing:
@@ -261,7 +262,8 @@ cut-spacing:
 	  grep -q "FLW-1032" $(LOGS)/6_0_cut_load.log && \
 	  $(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_cut_spacing.tcl RUN_LOG_NAME_STEM=6_0_cut_clear \
 	    WTE_CUT_MODE=clear WTE_CUT_IN=$(RESULTS)/6_1_fill.odb WTE_ECO_HELD=$(CUT_HELD) && \
-	  grep -q "FLW-1055" $(LOGS)/6_0_cut_clear.log || exit 1; \
+	  grep -q "FLW-1055" $(LOGS)/6_0_cut_clear.log && \
+	  WORK=$(ROOT)/build/checks/cut_spacing_fault tests/cases/cut_spacing_fault.sh $(RESULTS)/6_0_cut_before.odb || exit 1; \
 	fi
 
 finish: $(STAMPS)/eco.done
