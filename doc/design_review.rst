@@ -402,22 +402,22 @@ The reviewer ran its cases on copies of rel13b's tree-stage and routed databases
      - The trim moved only the tap onto the removed delay buffer's input and destroyed the buffer's net, but branch moves also hang branch roots on delay nets (four on rel13b's tree). In trial trim1 ``delaybuf_tap_27`` also fed the ``g_channel[1]`` window compare gate's branch, whose 408 registers lost their clock, and no flow check saw it.
      - serious
      - Every load moves to the input net, and the trim stops (FLW-905) when the count of clock pins below ck_f changes (commit 6a5e32e, found by us before the review and confirmed by it).
-     - The first version's removal with the check stopped the tree stage (4,300 clock pins against 4,314). Run rel14: 8,150 ck_f registers in the clock report, as in rel13b
+     - The first version's removal with the check stopped the tree stage (4,300 clock pins against 4,314). Runs rel14 and rel14d: 4,314 clock pins kept, 8,150 ck_f registers in the clock report, as in rel13b
    * - F2
      - The reference is the mean of all ck_f registers, read again each round, and it falls with each removal (310.1, 301.4 and 294.0 ps in rel14), so a tap 9.7 ps late in round 1 (tap 2) was trimmed in round 2, and tap 1 lost two buffers for 23 ps. The state after the last round is not logged.
      - minor
      - Not changed in 1.4. A reference fixed at the first round and a threshold of half a buffer's delay would trim less.
-     - Run rel14, FLW-0902 lines of ``4_1_cts.log``
+     - Runs rel14 and rel14d, FLW-0902 lines of ``4_1_cts.log`` (the same in both)
    * - F3
      - The trim comes after the divider aim, the SRAM schedule, the test clock feeds, the port leaves and the branch moves, which were aimed on the untrimmed tree, and nothing checks them again. On trim1's global route the ck_f to ck_q crossing rose from 61 to 74 ps and FF skew from 68 to 77 ps.
      - minor
      - Not changed. The trim moves no branch against its tap, and the global route repair sessions and the clock report come after it.
-     - Run rel14: clock report at SS and FF on the global route and routed, port windows at SS, TT and FF in both modes
+     - Run rel14d: on the global route ck_f skew 77 ps at SS and 70 ps at FF, and ck_f to ck_q 73 ps at SS. Routed, every line of the clock report passes at SS and FF (ck_f to ck_q 61 ps at SS against 48 ps in rel13), and the port windows pass in both modes at SS, TT and FF (shift 161.1 ps at SS against 148.9 ps)
    * - F4
      - The trimmed taps launch 20 to 36 ps earlier, which costs hold buffers.
      - minor
      - None needed beyond the count.
-     - Run rel14, instance counts of the repair sessions against rel13b
+     - Run rel14d: the first repair session of the global route added 4,436 cells (4,345 hold buffers), and func hold at FF is +11.8 ps against +12.9 ps in rel13. rel13b's count of that session is not in its record, so the two were not compared
    * - F5
      - ``grt::clear_route_guides`` leaves the guides in the database (560,090 on a copy of the tree stage's database), so a later ``estimate_parasitics -global_routing`` on a tree-stage database would read the tree stage's route.
      - note
@@ -437,7 +437,7 @@ The reviewer ran its cases on copies of rel13b's tree-stage and routed databases
      - The held route's load check built its box from routed and released nets only, so a new marker at a trimmed net's cut was never judged.
      - minor
      - The trimmed nets join the box, and a marker at a trimmed net that the frozen database does not have stops the ECO (FLW-1049), after rel14.
-     - Sign-off DRC of the ECO level in rel14
+     - Run rel14d: one round, 82 markers of the checked boxes the frozen database's own, none new, and sign-off DRC of the ECO level passes
    * - F9
      - Any port counts as a driver, so a net that lost its driving pin but has an output port would be trimmed undriven.
      - note
@@ -447,7 +447,8 @@ The reviewer ran its cases on copies of rel13b's tree-stage and routed databases
      - ``tests/cases/eco_trim_fault.sh`` ran in no target, and it does not cover a segment that runs past its last contact.
      - note
      - The functional ECO runs it on the frozen database (after rel14). The third fault is not covered.
-     - ``tests/cases/eco_trim_fault.sh``
+     - ``tests/cases/eco_trim_fault.sh``, run by the functional ECO in rel14d (passed)
 
 The review found the ECO trim's decoding and rewriting exact on 500 sampled nets of rel13b's routed database (kinds, shapes, wire types and rules equal), and trims of one or two lost loads on 500 and 258 nets without a fault.
 It did not check routed DRC, LVS or antennas of a trimmed net, the shift mode after the tap trim, or the trim's run time.
+The cut spacing stage (``flow/eco_cut_spacing.tcl``), added after rel14, was not part of this review and has had no review of its own.

@@ -71,3 +71,9 @@ t1,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),gl
 rel13,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),release run of 183ccb0 in a fresh clone: GDS; make signoff stopped in the functional ECO's held route; frozen sign-off and own checks run after it in the clone: SIGNOFF PASS (27 passed with --record); own clock report fails at SS (ck_f latest 351 ps; skew 86 ps),+7.4 (signoff func SS),0.0,+27.1 func SS; +12.9 func FF; +12.9 shift FF (signoff),0,0 (router and signoff drc),9251,54.8,255.96,release13.rst
 p2,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),rel13's routed database with the skew repair of 2ed1100 in the threshold-swap ECO (12 swaps): SIGNOFF PASS (27 passed with --record); own clock report fails at SS on ck_f's latest register alone (351 ps; skew 76 ps); functional ECO's held route not converged,+7.4 (signoff func SS),0.0,+27.1 func SS; +12.9 func FF; +12.9 shift FF (signoff),0,0 (router and signoff drc),9251,54.8,255.96,release13.rst
 rel13b,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),release run of e660ad7 in a fresh clone: GDS and frozen sign-off SIGNOFF PASS (27 passed with --record); own clock report fails at SS on ck_f's latest register alone (351 ps; skew 76 ps); functional ECO's held route not converged in five rounds,+7.4 (signoff func SS),0.0,+27.1 func SS; +12.9 func FF; +12.9 shift FF (signoff),0,0 (router and signoff drc),9251,54.8,255.96,release13.rst
+trim1,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),trial: tree stage with the first tap trim and the global route with its repair sessions on rel13b's placement; invalid: 408 g_channel[1] window compare registers lost their clock (7742 of 8150 ck_f registers in the clock report); led to 6a5e32e and FLW-905,not measured,not measured,not measured,0,not run,not measured,not measured,255.96,release14.rst
+e1,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),trial: functional ECO with the ECO trim on a copy of rel13b's build: one round; net10271 keeps its wires (5 pieces cut); _11042_ routed in 44 s; SIGNOFF PASS wte-eco (28 passed); nets_rerouted 3,+7.4 (signoff func SS; rel13b's database),0.0,+12.9 func FF (rel13b's database),0,0 (signoff drc),not measured,54.8,255.96,release14.rst
+e2,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),trial: functional ECO after FLW-1048 and FLW-1049 on a copy of rel13b's build at THREADS=3: one round; 63 baseline markers; tests/cases/eco_trim_fault.sh 3 of 3; 7 min 23 s,not measured,not measured,not measured,0,not run,not measured,54.8,255.96,release14.rst
+rel14,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),release run of 6a5e32e in a fresh clone: GDS; SIGNOFF FAIL wte (26 passed; drc: V1.S.2 at 2 ICGx8DC clone CLK pins; 18.4 nm against 23); own checks pass (ck_f latest 337 ps at SS); functional ECO built in one round; SIGNOFF FAIL wte-eco on the same 2 markers,+9.7 (signoff func SS),0.0,+24.8 func SS; +12.4 func FF; +14.2 shift FF (signoff),0,2 (signoff drc; 0 router),9034,54.9,255.96,release14.rst
+cut,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),trial: cut spacing stage on rel14's 6_1_fill.odb: 7 nets rerouted with every other wire held in 405 s (117 to 0 violations); the load check's single die-wide box took 33 GB and was killed for want of memory; led to one box a net (bf91bfc),not measured,not measured,not measured,0,0 (router),not measured,54.9,255.96,release14.rst
+rel14d,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),release run of bf91bfc in a fresh clone: GDS; SIGNOFF PASS wte (27 passed with --record) and SIGNOFF PASS wte-eco (28 passed; 0 cells added; 0 moved; 3 nets rerouted); every own check passes at both levels (ck_f 263 to 337 ps at SS; skew 74 ps),+9.7 (signoff func SS),0.0,+24.8 func SS; +11.8 func FF; +14.2 shift FF (signoff),0,0 (router and signoff drc),9034,54.9,255.96,release14.rst
