@@ -14,7 +14,7 @@ Each release is described in Warmouth-WTE release notes.
 
 ## Targets and results
 
-Figures come from release run rel14d, `make signoff THREADS=8` in a fresh clone of commit bf91bfc with an empty `build/`, whose record is `runs/release14.rst`, unless another run is named.
+Figures come from release run rel14d, `make signoff THREADS=8` in a fresh clone of commit bf91bfc with an empty `build/`, unless another run is named. Its record in `runs/` is "Release runs rel14 and rel14d (release 1.4), with trials trim1, e1 and cut".
 Figures that rest on the typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
