@@ -420,7 +420,8 @@ took 646 s, against 1,838 s at 183ccb0.
 What was not checked
 --------------------
 
-- The crossing pairs miss the 20 ps aim at SS (65, 56, 61 and 46 ps), inside the 80 ps limit.
+- The crossing pairs miss the 20 ps aim at SS (65, 56, 61 and 46 ps), and ck_q to ck_f at FF
+  (20 ps, reported as missed), all inside the 80 ps limit.
 - The tap trim's reference falls each round (F2 of the design review), which was not changed.
 - The cut spacing stage was added after the review of the tap trim and the ECO trim, and had no
   review of its own. Its last check (FLW-1054) was shown failing after rel14d, by hand, on

@@ -57,7 +57,7 @@ Open:
 
 | item | figure and run |
 |---|---|
-| crossing pairs against the 20 ps aim | 65, 56, 61 and 46 ps at SS (rel14d), inside the 80 ps limit |
+| crossing pairs against the 20 ps aim | 65, 56, 61 and 46 ps at SS, and ck_q to ck_f at 20 ps (just over the aim) at FF (rel14d), all inside the 80 ps limit |
 | clock wire estimate against the global route | ck_f +9.1 ps mean and +26.5 ps worst at SS against aims of 5 and 15 ps (rel14d's global route, `scripts/rc_compare.tcl`) |
 | equivalence of the netlist to the RTL | the prover left 7 of 32,384 compare points undecided in release1 (Warmouth-WTE verification, section Equivalence) |
 | cut spacing seen only by the deck | V1.S.2 between a router via and a cell pin's V1 is not checked by the router, so the cut spacing stage reroutes such nets after the threshold swaps (7 nets in rel14d) |
