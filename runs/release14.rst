@@ -414,7 +414,9 @@ database into ``build/views/eco`` from 23:38 to 23:44, with the same results: 14
 corner, and the bad model failing.
 
 ``.ci/run`` from a fresh clone of bf91bfc with an empty HOME ended ``21 passed, 0 failed in 701
-s`` (``rc=0``), beside the release run's synthesis and placement. Alone, a fresh clone of 7aaefbc
+s`` (``rc=0``), beside the release run's synthesis and placement. A fresh clone of e73c2c3, which
+adds the records, ``make views-eco`` and the cut spacing fault case, ended ``21 passed, 0 failed
+in 748 s``. Alone, a fresh clone of 7aaefbc
 took 646 s, against 1,838 s at 183ccb0.
 
 What was not checked

@@ -51,7 +51,7 @@ Closed:
 - The functional ECO (STATUS reads 0 from the ninth pclk edge after `rst_n` falls) is built in one round: `net10271` keeps its wires less one via, `_11042_` is routed in 44 s with every other wire held, and sign-off counts 3 nets rerouted, 0 cells added and 0 moved.
 - The RTL is frozen at dbb915e. The self-checking testbench has nine runs, and each surviving mutant (9, 23, 101 and 106) has a formal check. The ECO's runs `test=reset_both_core_first` and `test=reset_both_apb_first` check both orders of reset release at gaps of 0 to 15 pclk edges.
 - `make views` on rel14d's frozen database wrote every view, and each Liberty model passed 14 of 14 figures at SS, TT and FF, while the bad model failed 6 of 14. `make views-eco` wrote the same set from the ECO's database into `build/views/eco`, with the same results.
-- `.ci/run` from a fresh clone of bf91bfc with an empty HOME ended "21 passed, 0 failed" in 701 s, beside the release run's first stages (646 s alone at 7aaefbc).
+- `.ci/run` from a fresh clone of bf91bfc with an empty HOME ended "21 passed, 0 failed" in 701 s, beside the release run's first stages, and from a fresh clone of e73c2c3 in 748 s.
 
 Open:
 
