@@ -62,6 +62,9 @@
       "+test=workload",
       "+test=restore",
       "+test=reset_core",
+      "+test=reset_status",
+      "+test=reset_both_apb_first",
+      "+test=reset_both_core_first",
       "+test=reset_apb",
       "+test=search_latency",
       "+test=search_faults",

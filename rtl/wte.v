@@ -86,6 +86,7 @@ module wte #(
     wire         stream_start;
     wire         count_mark;
     wire         search_start;
+    wire         search_stopped;
     wire [1023:0] pattern_word;
     wire [63:0]  crc_word;
     wire [63:0]  expected_word;
@@ -212,6 +213,7 @@ module wte #(
                 .test_mode            (test_mode),
                 .stream_run           (stream_run),
                 .search_start         (search_start),
+                .search_stopped       (search_stopped),
                 .set_latency          (set_latency),
                 .set_search_cycles    (set_search_cycles),
                 .set_search_threshold (set_search_threshold),
@@ -318,6 +320,7 @@ module wte #(
         .stream_start           (stream_start),
         .count_mark             (count_mark),
         .search_start           (search_start),
+        .search_stopped         (search_stopped),
         .search_done            (search_done),
         .lock_state             (lock_state),
         .count_done             (count_done),

@@ -79,7 +79,7 @@ module wte_apb_regs #(
     localparam [12:0] NOMINAL_RESET = {4'd8, 4'd8, 5'd16};
     localparam [7:0]  OFFSETS_FIELD = COMPARE_OFFSETS;
 
-    localparam SNAPSHOT_WIDTH = 42;       // status, lock fields and answer count
+    localparam SNAPSHOT_WIDTH = 43;       // status, lock fields, answer count and done toggle
 
     genvar i;
 
@@ -150,8 +150,7 @@ module wte_apb_regs #(
 
     reg [SNAPSHOT_WIDTH-1:0] status_p;
     reg          snapshot_acknowledge_p;
-    reg          done_delayed;
-    reg          done_seen;
+    reg [1:0]    status_rounds;       // rounds loaded since apb_presetn, up to 3
 
     // CK_F REGISTERS
     reg          armed;
@@ -173,7 +172,6 @@ module wte_apb_regs #(
     wire acknowledge_p;
     wire snapshot_request_p;
     wire snapshot_acknowledge_f;
-    wire done_sync;
 
     wte_sync u_sync_request (
         .clk      (ck_f),
@@ -199,12 +197,6 @@ module wte_apb_regs #(
         .data_out (snapshot_acknowledge_f)
     );
 
-    wte_sync u_sync_done (
-        .clk      (ck_p),
-        .data_in  (done_toggle),
-        .data_out (done_sync)
-    );
-
     // STATUS VIEW
     wire       status_busy_p            = status_p[0];
     wire [2:0] status_command_p         = status_p[3:1];
@@ -214,6 +206,7 @@ module wte_apb_regs #(
     wire [5:0] lock_latency_p           = status_p[19:14];
     wire [19:0] lock_offset_p           = status_p[39:20];
     wire [1:0] status_count_p           = status_p[41:40];
+    wire       status_done_p            = status_p[42];
 
     wire stream_running = status_busy_p & ((status_command_p == COMMAND_SEARCH) | (status_command_p == COMMAND_SWEEP));
     wire map_locked     = status_busy_p & ((status_command_p == COMMAND_SWEEP) | (status_command_p == COMMAND_CLEAR_MAP));
@@ -508,26 +501,6 @@ module wte_apb_regs #(
         end
     endgenerate
 
-    // INTERRUPT
-    // The toggle passes one flop more than the refusal flag, so that the toggle
-    // cleared by rst_n is always seen while core_refuse_p already masks it.
-    always @(posedge ck_p) begin
-        done_delayed <= done_sync;
-        done_seen <= done_delayed;
-    end
-
-    always @(posedge ck_p) begin
-        if (rst_p) begin
-            irq_status <= 1'b0;
-        end else if ((done_delayed != done_seen) & ~core_refuse_p) begin
-            irq_status <= 1'b1;
-        end else if (register_write & select_irq_status & apb_pwdata[0]) begin
-            irq_status <= 1'b0;
-        end
-    end
-
-    assign irq = irq_status & irq_enable;
-
     // PATTERN STAGING
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_pat_staging
@@ -598,7 +571,7 @@ module wte_apb_regs #(
     end
 
     always @(posedge ck_p) begin
-        if (take_response) begin
+        if (take_response & ~request_write) begin
             read_tag <= request_index[7:0];
         end
     end
@@ -626,6 +599,40 @@ module wte_apb_regs #(
             snapshot_acknowledge_p <= snapshot_request_p;
         end
     end
+
+    // INTERRUPT
+    // Set on the edge after the status round that first shows the command ended, so that
+    // STATUS and the refusals already show it too. The done toggle that rst_n clears reaches
+    // status_p after core_refuse_p has risen, which masks it. Rounds are counted from
+    // apb_presetn, and the first two are not compared, because the first reloads the snapshot
+    // taken before the reset.
+    reg status_done_seen;
+
+    always @(posedge ck_p) begin
+        status_done_seen <= status_done_p;
+    end
+
+    always @(posedge ck_p) begin
+        if (rst_p) begin
+            status_rounds <= 2'd0;
+        end else if (take_snapshot & (status_rounds != 2'd3)) begin
+            status_rounds <= status_rounds + 2'd1;
+        end
+    end
+
+    wire command_ended = (status_rounds == 2'd3) & (status_done_p != status_done_seen);
+
+    always @(posedge ck_p) begin
+        if (rst_p) begin
+            irq_status <= 1'b0;
+        end else if (command_ended & ~core_refuse_p) begin
+            irq_status <= 1'b1;
+        end else if (register_write & select_irq_status & apb_pwdata[0]) begin
+            irq_status <= 1'b0;
+        end
+    end
+
+    assign irq = irq_status & irq_enable;
 
     // SETTINGS BUS
     assign cfg_latency          = latency;
@@ -740,16 +747,15 @@ module wte_apb_regs #(
     );
 
     always @(posedge snapshot_clk) begin
-        snapshot_f <= {count_delay_2, lock_offset, lock_latency, lock_state,
+        snapshot_f <= {done_toggle, count_delay_2, lock_offset, lock_latency, lock_state,
                        status_sweep_stopped, status_sweep_completed, status_command, status_busy};
     end
 
+    // No rst_f here, because clearing the request in mid-round withdraws a round that pclk may be
+    // taking. The rounds run on through rst_n, so STATUS follows the reset, and apb_presetn, which
+    // holds the acknowledge low, is what starts the handshake at power-up.
     always @(posedge ck_f) begin
-        if (rst_f) begin
-            snapshot_request_f <= 1'b0;
-        end else if (capture_snapshot) begin
-            snapshot_request_f <= ~snapshot_request_f;
-        end
+        snapshot_request_f <= ~snapshot_acknowledge_f;
     end
 
     // COMMAND DONE

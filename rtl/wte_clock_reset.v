@@ -10,10 +10,10 @@ module wte_clock_reset (
     output     ck_h,
     output     ck_q,
     output     ck_p,
-    output     rst_f,
+    output reg rst_f,
     output reg rst_h,
     output reg rst_q,
-    output     rst_p,
+    output reg rst_p,
     output     core_refuse_p,
     output reg port_enable_h,
     output reg port_enable_q,
@@ -27,8 +27,10 @@ module wte_clock_reset (
     wire ck_h_div;
     wire ck_q_div;
     wire rst_n_f;                         // rst_n on ck_f, released and asserted synchronously
+    wire rst_f_async;
     wire rst_h_async;
     wire rst_q_async;
+    wire rst_p_async;
 
     reg [STOP_DELAY-1:0] stop_history;
     reg                  run;
@@ -36,11 +38,17 @@ module wte_clock_reset (
     reg                  core_reset_flag;
 
     // CK_F RESET
+    // The synchronizer output asserts at once, and ck_f always runs, so a plain flop follows
+    // it. Every ck_f register and SRAM enable then sees the assertion on the same edge.
     wte_reset_sync u_reset_f (
         .clk     (ck_f),
         .reset_n (rst_n),
-        .reset   (rst_f)
+        .reset   (rst_f_async)
     );
+
+    always @(posedge ck_f) begin
+        rst_f <= rst_f_async;
+    end
 
     // DIVIDER CONTROL
     // The divider is run from a plain synchronized copy of rst_n, never from
@@ -135,11 +143,16 @@ module wte_clock_reset (
     end
 
     // PCLK RESETS
+    // pclk can run when apb_presetn falls, so its reset has the same flop after the synchronizer.
     wte_reset_sync u_reset_p (
         .clk     (ck_p),
         .reset_n (apb_presetn),
-        .reset   (rst_p)
+        .reset   (rst_p_async)
     );
+
+    always @(posedge ck_p) begin
+        rst_p <= rst_p_async;
+    end
 
     // Core refusal flag, set by rst_n and released through a pclk synchronizer
     always @(posedge ck_p or negedge rst_n) begin

@@ -39,6 +39,7 @@ module wte_sweep_sequencer (
     output reg     stream_start,
     output reg     count_mark,
     output reg     search_start,
+    output reg     search_stopped,
 
     // WINDOW COMPARE
     input  [3:0]   search_done,
@@ -324,8 +325,10 @@ module wte_sweep_sequencer (
                     state_next = STOP_WAIT;
                 end
             end
+            // A STOP taken in the last cycle of a search holds it for one cycle more, so that
+            // its locks clear on the edge that ends it.
             STOP_WAIT: begin
-                if (cmd_ready) begin
+                if (cmd_ready & ~(stop_accept & (command == SEARCH))) begin
                     state_next = IDLE;
                 end
             end
@@ -422,6 +425,17 @@ module wte_sweep_sequencer (
         end
     end
 
+    // STOPPED SEARCH
+    // Set by a STOP accepted at any point of a search, the nominal load included, and held
+    // until the next command starts.
+    always @(posedge clk) begin
+        if (rst_f | start) begin
+            search_stopped <= 1'b0;
+        end else if (stop_accept & (command == SEARCH)) begin
+            search_stopped <= 1'b1;
+        end
+    end
+
     // STREAM AND WINDOW CONTROL
     always @(posedge clk) begin
         if (rst_f) begin
@@ -463,9 +477,9 @@ module wte_sweep_sequencer (
     end
 
     // LOCK LATENCY
-    // Cleared with the locks when a search starts, and taken from the copy when it decides.
+    // Cleared with the locks when a search starts or is stopped, and taken from the copy when it decides.
     always @(posedge clk) begin
-        if (rst_f) begin
+        if (rst_f | search_stopped) begin
             lock_latency <= 6'd0;
         end else if (entering & (state_next == SEARCH_WAIT)) begin
             lock_latency <= 6'd0;

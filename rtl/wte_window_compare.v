@@ -7,6 +7,7 @@ module wte_window_compare #(
     input             test_mode,
     input             stream_run,            // a search is dropped, without search_done, if this falls before its last compare
     input             search_start,
+    input             search_stopped,        // held from an accepted STOP of a search to the next command
     input      [5:0]  set_latency,
     input      [15:0] set_search_cycles,
     input      [15:0] set_search_threshold,
@@ -223,8 +224,9 @@ module wte_window_compare #(
         end
     endgenerate
 
+    // A stopped search clears the locks and takes no later decision
     always @(posedge clk) begin
-        if (rst_f | search_start) begin
+        if (rst_f | search_start | search_stopped) begin
             lock_state <= LOCK_NONE;
             lock_offset <= 5'd0;
             search_done <= 1'b0;

@@ -57,8 +57,8 @@ reason = "asynchronous resets from outside the block, released through reset syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.acknowledge_f", "u_apb_regs.done_toggle", "u_apb_regs.request_p", "u_apb_regs.snapshot_acknowledge_p", "u_apb_regs.snapshot_request_f"]
-reason = "handshake toggles between pclk and ck_f: request, acknowledge, snapshot request and acknowledge, done"
+from = ["u_apb_regs.acknowledge_f", "u_apb_regs.request_p", "u_apb_regs.snapshot_acknowledge_p", "u_apb_regs.snapshot_request_f"]
+reason = "handshake toggles between pclk and ck_f: request, acknowledge, snapshot request and acknowledge"
 
 [[crossing]]
 scheme = "qualified"
