@@ -212,7 +212,7 @@ module wte_apb_regs #(
     wire map_locked     = status_busy_p & ((status_command_p == COMMAND_SWEEP) | (status_command_p == COMMAND_CLEAR_MAP));
 
     // SETUP PHASE
-    // Decoded in the access phase as well, because rst_p ends two pclk edges after
+    // Decoded in the access phase as well, because rst_p ends three pclk edges after
     // apb_presetn and an access may already be under way by then.
     wire setup = apb_psel & (state == STATE_IDLE);
 
