@@ -62,15 +62,15 @@
       "+test=workload",
       "+test=restore",
       "+test=reset_core",
-      "+test=reset_status",
-      "+test=reset_both_apb_first",
-      "+test=reset_both_core_first",
+      "+test=status_resets",
       "+test=reset_apb",
-      "+test=search_latency",
-      "+test=search_faults",
+      "+test=search",
       "+test=collisions +pclk_ns=3.1",
       "+test=memories +pclk_ns=2.3",
-      "+test=misc"
+      "+test=misc",
+      "+test=pat_read_tag",
+      "+test=stop_search",
+      "+test=irq_access"
     ],
     "timescale": "1ns/1ps"
   },

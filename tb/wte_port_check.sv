@@ -24,6 +24,7 @@ module wte_port_check (
   longint      ck_f_period_ps;
   longint      fall_cycle;                     // ck_f edges at the last fall of rst_n
   longint      release_cycle;
+  bit          reset_low;                      // rst_n low at the last ck_f rising edge
   bit          released_once;
   bit          power_up;
 
@@ -76,6 +77,7 @@ module wte_port_check (
     ck_f_period_ps = 0;
     fall_cycle = 0;
     release_cycle = 0;
+    reset_low = 1;
     released_once = 0;
     power_up = 1;
     cmd_edges_pending = 0;
@@ -117,30 +119,32 @@ module wte_port_check (
   bit    [7:0] cmd_op_held;
   bit    [3:0] sb_valid_held;
 
-  // RESET EDGES
-  always @(negedge rst_n) begin
-    fall_cycle = ck_f_cycle;
-    cmd_rises_after_fall = 0;
-    sb_rises_after_fall = 0;
-    for (int channel = 0; channel < 4; channel++)
-      stream_state[channel] = IDLE;
-  end
-
-  always @(posedge rst_n) begin
-    release_cycle = ck_f_cycle;
-    released_once = 1;
-    power_up = 0;
-    cmd_first_rise_ps = -1;
-    sb_first_rise_ps = -1;
-  end
-
   // EDGE RECORDING
+  // rst_n is sampled here and every check reads the sample, so that a fall in the time
+  // step of a ck_f edge is counted the same by every block, whichever runs first.
   always @(posedge ck_f) begin
     longint t;
     t = now_ps();
     if (ck_f_rise_ps >= 0)
       ck_f_period_ps = t - ck_f_rise_ps;
     ck_f_rise_ps = t;
+
+    // Reset edges since the last rising edge
+    if (!rst_n && !reset_low) begin
+      fall_cycle = ck_f_cycle;
+      cmd_rises_after_fall = 0;
+      sb_rises_after_fall = 0;
+      for (int channel = 0; channel < 4; channel++)
+        stream_state[channel] = IDLE;
+    end
+    if (rst_n && reset_low) begin
+      release_cycle = ck_f_cycle;
+      released_once = 1;
+      power_up = 0;
+      cmd_first_rise_ps = -1;
+      sb_first_rise_ps = -1;
+    end
+    reset_low = !rst_n;
     ck_f_cycle++;
   end
 
@@ -208,7 +212,7 @@ module wte_port_check (
     if (sb_edges_pending == 1)
       sb_previous_edge_ps = sb_edge_ps;
 
-    if (!rst_n) begin
+    if (reset_low) begin
       if (cmd_rose)
         cmd_rises_after_fall++;
       if (sb_rose)
@@ -216,7 +220,7 @@ module wte_port_check (
     end
 
     // First edges after release
-    if (rst_n && released_once) begin
+    if (!reset_low && released_once) begin
       if (cmd_rose && cmd_first_rise_ps < 0)
         cmd_first_rise_ps = cmd_rise_ps;
       if (sb_rose && sb_first_rise_ps < 0)
@@ -245,7 +249,7 @@ module wte_port_check (
     sb_valid_held = sb_valid;
 
     // Behaviour during rst_n
-    if (!rst_n) begin
+    if (reset_low) begin
       if (since_fall >= (power_up ? 24 : 3) && phy_wvalid != 4'h0)
         fail($sformatf("phy_wvalid is %h %0d ck_f cycles after rst_n fell", phy_wvalid, since_fall));
       if (!power_up && since_fall == 17) begin
@@ -261,11 +265,11 @@ module wte_port_check (
     end
 
     // PHY valid bits move together
-    if (rst_n && phy_wvalid != 4'h0 && phy_wvalid != 4'hF)
+    if (!reset_low && phy_wvalid != 4'h0 && phy_wvalid != 4'hF)
       fail($sformatf("phy_wvalid is %h, the four channels differ", phy_wvalid));
 
     // Stream edges against the command port
-    if (rst_n) begin
+    if (!reset_low) begin
       for (int channel = 0; channel < 4; channel++) begin
         if (phy_wvalid[channel] && !wvalid_previous[channel]) begin
           case (stream_state[channel])
@@ -290,7 +294,7 @@ module wte_port_check (
         end
       end
     end
-    wvalid_previous = rst_n ? phy_wvalid : 4'h0;
+    wvalid_previous = reset_low ? 4'h0 : phy_wvalid;
   end
 
   // COMMAND TRANSFERS
@@ -302,7 +306,7 @@ module wte_port_check (
     ending = hcount;
     hcount++;
     since_fall = ck_f_cycle - fall_cycle;
-    if (!rst_n) begin
+    if (reset_low) begin
       if (cmd_rises_after_fall >= 3 && cmd_valid_held != 4'h0)
         fail($sformatf("cmd_valid is %h more than 3 cmd_clk cycles after rst_n fell", cmd_valid_held));
     end else if (released_once && ck_f_cycle - release_cycle < 8 && cmd_valid_held != 4'h0) begin
@@ -355,7 +359,7 @@ module wte_port_check (
 
   // SIDEBAND VALIDS
   always @(posedge sb_clk) begin
-    if (!rst_n) begin
+    if (reset_low) begin
       if (sb_rises_after_fall >= 3 && sb_valid_held != 4'h0)
         fail($sformatf("sb_valid is %h more than 3 sb_clk cycles after rst_n fell", sb_valid_held));
     end else if (released_once && ck_f_cycle - release_cycle < 16 && sb_valid_held != 4'h0) begin

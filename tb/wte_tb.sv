@@ -318,11 +318,14 @@ module wte_tb;
   // PCLK EDGES
   longint      pclk_edges = 0;
   longint      setup_edge = 0;                   // edge that took the last setup phase
+  longint      setup_cycle = 0;                  // ck_f cycles at that edge
 
   always @(posedge pclk) begin
     pclk_edges++;
-    if (apb_psel && !apb_penable)
+    if (apb_psel && !apb_penable) begin
       setup_edge = pclk_edges;
+      setup_cycle = ck_f_cycles;
+    end
   end
 
   // MIRROR UPDATES
@@ -858,6 +861,21 @@ module wte_tb;
     sb_delay_held = sb_delay;
     sb_vref_held = sb_vref;
     phy_wvalid_held = phy_wvalid;
+    cmd_valid_held = cmd_valid;
+    cmd_op_held = cmd_op;
+  end
+
+  // Stop transfers of channel 0, the last port event of a search or a sweep
+  bit [3:0]  cmd_valid_held;
+  bit [7:0]  cmd_op_held;
+  longint    stop_transfers = 0;
+  longint    stop_transfer_ps = 0;
+
+  always @(posedge cmd_clk) begin
+    if (rst_n && cmd_valid_held[0] && cmd_op_held[1:0] == 2'd2) begin
+      stop_transfers++;
+      stop_transfer_ps = now_ps();
+    end
   end
 
   always @(posedge sb_clk) begin
@@ -1354,7 +1372,15 @@ module wte_tb;
     sweep(pack_range(6, 7, 1, 1, 12, 20, 6, 10), 4, 16, 1);
   endtask
 
+  // RESET WINDOWS
+  // Reads set up on the first seven pclk edges after the release of apb_presetn were seen stale in
+  // either order of release, three for the pclk reset and four for the first status round. The limit
+  // allows one edge more for a reset synchronizer that resolves late.
+  localparam int STALE_EDGES   = 8;
+  localparam int REFUSAL_EDGES = 4;              // rst_n refusal window after its release
+
   task automatic test_reset_core();
+    localparam int CORE_REFUSAL_EDGES = 3;       // refused from this setup edge after the fall of rst_n
     int        offsets [4] = '{2, 11, 19, 27};
     int        locked [4] = '{1, 1, 1, 1};
     int        none [4] = '{0, 0, 0, 0};
@@ -1364,6 +1390,9 @@ module wte_tb;
     bit        error;
     bit        abandoned;
     int        seen;
+    int        latest_refused;
+    int        latest_served;
+    int        earliest_refused;
 
     common_setup(16, 8);
     write_patterns(0, 4);
@@ -1440,6 +1469,7 @@ module wte_tb;
 
     // Eye-map writes (trials 0 to 5) and pattern writes (6 to 11) started 0 to 5 pclk edges after
     // release. A refused one has no effect, and from the first cycle after the window every one works.
+    latest_refused = 0;
     for (int trial = 0; trial < 12; trial++) begin
       bit pattern_kind;
       int edges;
@@ -1467,9 +1497,11 @@ module wte_tb;
                error ? "refused" : "done");
       if (!error)
         mirror_write(pattern_kind ? ADDR_PAT_DATA : ADDR_MAP_DATA, data);
-      else if (edges >= 4)
+      else if (edges >= REFUSAL_EDGES)
         fail($sformatf("%s write set up %0d pclk edges after the release of rst_n was refused",
                        pattern_kind ? "pattern" : "eye-map", edges + 1));
+      else if (edges + 1 > latest_refused)
+        latest_refused = edges + 1;
       if (pattern_kind) begin
         reg_expect(ADDR_PAT_INDEX, reg_pat_index, "PAT_INDEX after a write at the end of the refusal window");
         check_patterns(3, 1);
@@ -1478,6 +1510,66 @@ module wte_tb;
         check_map_box(5, 0, edges, edges, 0, 15);
       end
     end
+    $display("core writes refused up to pclk edge %0d after the release of rst_n, limit %0d", latest_refused,
+             REFUSAL_EDGES);
+
+    // Refusal from the fall of rst_n. Pattern reads that hit the read buffer run back to back, and
+    // the fall steps over one pclk period against them.
+    latest_served = 0;
+    earliest_refused = 100;
+    for (int trial = 0; trial < 8; trial++) begin
+      longint fall_edge;
+      bit     fallen;
+
+      reg_write(ADDR_PAT_INDEX, (2 << 5) | (1 << 3));
+      reg_expect(ADDR_PAT_DATA, pattern_word[2][8], "pattern 2 word 8");
+      fallen = 0;
+      fall_edge = 0;
+      fork
+        begin
+          wait (apb_psel && !apb_penable);
+          @(posedge pclk);
+          wait_pclk(1 + trial % 2);
+          #((2*trial + 1) * (pclk_high_ps + pclk_low_ps) / 16 * 1ps);
+          rst_n = 1'b0;
+          fall_edge = pclk_edges;
+          fallen = 1;
+        end
+        for (int read = 0; read < 7; read++) begin
+          bit [31:0] expected;
+          int        edges;
+
+          expected = pattern_word[2][reg_pat_index[4:0]];
+          apb_access(1'b0, ADDR_PAT_DATA, 32'h0, data, error, abandoned);
+          edges = fallen ? int'(setup_edge - fall_edge) : 0;
+          if (abandoned)
+            fail("pattern read abandoned at the fall of rst_n");
+          if (!error) begin
+            if (data != expected)
+              fail_later($sformatf("pattern read set up %0d pclk edges after the fall of rst_n returned %h, expected %h",
+                                   edges, data, expected));
+            if (edges >= CORE_REFUSAL_EDGES)
+              fail_later($sformatf("pattern read set up %0d pclk edges after the fall of rst_n was served", edges));
+            if (edges > latest_served)
+              latest_served = edges;
+            reg_pat_index = (reg_pat_index + 1) & 32'h7FF;
+          end else begin
+            if (data != 0)
+              fail_later($sformatf("refused pattern read returned %h", data));
+            if (edges < earliest_refused)
+              earliest_refused = edges;
+          end
+          note_check();
+        end
+      join
+      wait_ck_f(40);
+      @(posedge pclk);
+      #(pclk_high_ps * 1ps / 2);
+      rst_n = 1'b1;
+      wait_pclk(6);
+    end
+    $display("core reads served up to pclk edge %0d after the fall of rst_n and refused from edge %0d, limit %0d",
+             latest_served, earliest_refused, CORE_REFUSAL_EDGES);
 
     // Resets just after a stream rises or falls, while its start or stop transfer may be pending.
     // The port checks fail on any transfer that comes out after the release.
@@ -1781,10 +1873,6 @@ module wte_tb;
 
   // BOTH RESETS
   localparam int ACCESS_KINDS  = 6;
-  // Reads set up on the first six pclk edges after the release of apb_presetn were seen stale in
-  // either order of release. The limit allows one edge more for a reset synchronizer that resolves late.
-  localparam int STALE_EDGES   = 7;
-  localparam int REFUSAL_EDGES = 4;              // rst_n refusal window after its release
 
   longint      both_apb_edge;                   // pclk edge before the release of apb_presetn
   longint      both_core_edge;                  // pclk edge before the release of rst_n, 0 while low
@@ -1886,9 +1974,9 @@ module wte_tb;
   endtask
 
   // Back-to-back accesses that complete before the given pclk edge. An access set up before the end of
-  // apb_presetn's synchronizer is decoded on the third edge after its release and completes on the fourth.
+  // the pclk reset is decoded on the fourth edge after the release of apb_presetn and completes on the fifth.
   task automatic both_traffic(input longint end_edge);
-    while ((pclk_edges + 2 > both_apb_edge + 4 ? pclk_edges + 2 : both_apb_edge + 4) < end_edge)
+    while ((pclk_edges + 2 > both_apb_edge + 5 ? pclk_edges + 2 : both_apb_edge + 5) < end_edge)
       both_access();
     if (pclk_edges >= end_edge)
       fail("bench: accesses ran past the second release");
@@ -2645,6 +2733,541 @@ module wte_tb;
       fail($sformatf("STATUS %h after a completed sweep", status));
   endtask
 
+  // PATTERN READ BUFFER
+  // Reads every slice of a pattern SRAM word from a random start slice and counts the wrong ones
+  task automatic read_pattern_word(input int word, input int first_slice, input string after, output int wrong);
+    bit [31:0] data;
+    bit [31:0] expected;
+    int        pattern;
+    int        index;
+
+    pattern = word / 4;
+    wrong = 0;
+    reg_write(ADDR_PAT_INDEX, word*8 + first_slice);
+    for (int slice = first_slice; slice < 8; slice++) begin
+      index = 8*(word % 4) + slice;
+      expected = pattern_word[pattern][index];
+      reg_read(ADDR_PAT_DATA, data);
+      if (data != expected) begin
+        wrong++;
+        fail_later($sformatf("pattern %0d word %0d reads %h after %s, expected %h", pattern, index, data, after,
+                             expected));
+      end
+      note_check();
+    end
+  endtask
+
+  task automatic test_pat_read_tag();
+    localparam int KINDS  = 6;
+    localparam int TRIALS = 36;
+    string     kind_name [KINDS] = '{"LOAD_NOMINAL", "a refused STOP", "an eye-map word write", "a refused command 6",
+                                     "a pattern word write", "an eye-map read"};
+    int        stale [KINDS] = '{0, 0, 0, 0, 0, 0};
+    bit [31:0] data;
+    int        source;
+    int        target;
+    int        slice;
+    int        sram;
+    int        kind;
+    int        wrong;
+
+    common_setup(16, 8);
+    write_patterns(0, 4);
+
+    // A read of pattern 2 word 8 fills the buffer with pattern 2 SRAM 1, then LOAD_NOMINAL
+    reg_write(ADDR_PAT_INDEX, 32'h048);
+    reg_expect(ADDR_PAT_DATA, pattern_word[2][8], "pattern 2 word 8");
+    command(CMD_LOAD_NOMINAL);
+    wait_command_end(20);
+    read_pattern_word(0, 0, "LOAD_NOMINAL", wrong);
+    stale[0] += wrong;
+
+    // SRAM words 0 to 15 hold patterns 0 to 3. One word is read, another access follows, and then a
+    // second word is read. After a command the second word is word 0, and after an eye-map access it
+    // is the eye-map word number, because those index values are the likeliest to be mistaken for it.
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      kind = trial % KINDS;
+      target = (kind == 2 || kind >= 4) ? random_range(1, 15) : 0;
+      source = random_range(1, 14);
+      if (source >= target)
+        source++;
+      slice = random_range(0, 7);
+      reg_write(ADDR_PAT_INDEX, source*8 + slice);
+      reg_expect(ADDR_PAT_DATA, pattern_word[source / 4][8*(source % 4) + slice],
+                 $sformatf("pattern %0d word %0d", source / 4, 8*(source % 4) + slice));
+
+      case (kind)
+        0: begin
+          command(CMD_LOAD_NOMINAL);
+          wait_command_end(20);
+        end
+        1: command_refused(CMD_STOP, "STOP while idle");
+        2: begin
+          sram = random_range(0, 7);
+          reg_write(ADDR_MAP_INDEX, (sram << 10) | (target << 2) | 3);
+          reg_write(ADDR_MAP_DATA, bench_random());
+        end
+        3: command_refused(6, "unknown command 6");
+        4: begin
+          reg_write(ADDR_PAT_INDEX, target*8);
+          for (int word = 0; word < 8; word++)
+            reg_write(ADDR_PAT_DATA, bench_random());
+        end
+        default: begin
+          sram = random_range(0, 7);
+          reg_write(ADDR_MAP_INDEX, (sram << 10) | (target << 2) | random_range(0, 3));
+          read_map_slice(data);
+        end
+      endcase
+      read_pattern_word(target, random_range(0, 7), kind_name[kind], wrong);
+      stale[kind] += wrong;
+    end
+
+    for (int k = 0; k < KINDS; k++)
+      $display("pattern reads after %s: %0d wrong", kind_name[k], stale[k]);
+  endtask
+
+  // STOPPED SEARCH
+  // Reads the locks after a search that a STOP ended, and tries a sweep on them
+  task automatic check_stopped_search(input string when);
+    bit [31:0] status;
+    bit [31:0] offset;
+    bit [31:0] unused;
+    bit        error;
+    bit        abandoned;
+
+    read_status(status);
+    reg_read(ADDR_LOCK_OFFSET, offset);
+    if (status[0] || status[21:8] != 0 || offset != 0)
+      fail_later($sformatf("STATUS %h and LOCK_OFFSET %h after a search stopped %s, expected no lock, L 0 and offsets 0",
+                           status, offset, when));
+
+    // A sweep taken on stale locks is stopped again, so that the run goes on
+    arm_command(CMD_SWEEP);
+    apb_access(1'b1, ADDR_CMD, CMD_SWEEP, unused, error, abandoned);
+    if (abandoned)
+      fail("SWEEP write abandoned");
+    if (error) begin
+      command_code = 0;
+      data_check_on = 0;
+    end else begin
+      fail_later($sformatf("SWEEP accepted after a search stopped %s", when));
+      command_stop();
+      wait_command_end(100);
+    end
+    checks += 2;
+  endtask
+
+  task automatic test_stop_search();
+    localparam int LOAD_TRIALS = 30;
+    localparam int END_TRIALS  = 40;
+    int        offsets [4] = '{1, 2, 3, 4};
+    int        held [4] = '{12, 17, 22, 27};
+    int        locked [4] = '{1, 1, 1, 1};
+    bit [31:0] unused;
+    bit [31:0] id;
+    bit [31:0] status;
+    bit [31:0] offset;
+    bit [31:0] expected_offset;
+    bit        error;
+    bit        abandoned;
+    longint    start_edge;
+    longint    end_edges;
+    longint    stop_cycle;
+    int        passes;
+    int        accepted;
+    int        earliest;
+    int        latest;
+
+    common_setup(16, 8);
+    reg_read(ADDR_ID, id);
+    passes = id[15:8] == 32 ? 1 : 2;
+    reg_write(ADDR_SWEEP_RANGE, pack_range(0, 0, 0, 0, 14, 17, 7, 8));
+    reg_write(ADDR_DWELL, 16);
+    reg_write(ADDR_SEARCH_CYCLES, 100);
+    reg_write(ADDR_SEARCH_THRESHOLD, 100);
+    status_after_command = 0;
+
+    // STOP in the nominal load and its settle time, then early in the compare. Every trial starts
+    // from four locks at L 9, so that locks left from before the STOP show.
+    for (int trial = 0; trial < LOAD_TRIALS; trial++) begin
+      reg_write(ADDR_SETTLE, 200);
+      search(9, held, locked);
+      command(CMD_SEARCH);
+      wait_pclk(trial);
+      command_stop();
+      wait_command_end(20);
+      reg_write(ADDR_SETTLE, 8);
+      check_stopped_search($sformatf("%0d pclk edges after its start", trial));
+    end
+
+    // STOP near the end of the search. A reference search gives the pclk edges from the CMD write to
+    // the fall of phy_wvalid. Each trial makes the search one ck_f cycle longer, through SEARCH_CYCLES
+    // (one cycle a pass) and SETTLE, so that the STOP, written at a fixed edge, lands one cycle
+    // earlier in the search each time.
+    reg_write(ADDR_SETTLE, 10);
+    reg_write(ADDR_LATENCY, 5);
+    set_return_latency(5, offsets);
+    expected_offset = 0;
+    for (int channel = 0; channel < 4; channel++)
+      expected_offset |= offsets[channel] << (5*channel);
+    command(CMD_SEARCH);
+    start_edge = pclk_edges;
+    wait (phy_wvalid != 4'h0);
+    wait (phy_wvalid == 4'h0);
+    end_edges = pclk_edges - start_edge;
+    wait_command_end(20);
+
+    accepted = 0;
+    earliest = 1000;
+    latest = -1000;
+    for (int trial = 0; trial < END_TRIALS; trial++) begin
+      int    lead;
+      string when;
+
+      reg_write(ADDR_SEARCH_CYCLES, 100 + trial / passes);
+      reg_write(ADDR_SETTLE, 10 + trial % passes);
+      command(CMD_SEARCH);
+      start_edge = pclk_edges;
+      wait (pclk_edges == start_edge + end_edges - 1);
+      command_stop_requested = 1;
+      apb_access(1'b1, ADDR_CMD, CMD_STOP, unused, error, abandoned);
+      stop_cycle = setup_cycle;
+      if (abandoned)
+        fail("STOP write abandoned");
+      if (phy_wvalid != 4'h0)
+        wait (phy_wvalid == 4'h0);
+      wait_command_end(20);
+
+      // Setup phase of the STOP write against the fall of phy_wvalid, in ck_f cycles
+      lead = int'(stop_cycle - stream_end_cycle);
+      when = $sformatf("by a STOP set up %0d ck_f cycles %s the fall of phy_wvalid", lead < 0 ? -lead : lead,
+                       lead < 0 ? "before" : "after");
+      if (!error) begin
+        accepted++;
+        if (lead < earliest)
+          earliest = lead;
+        if (lead > latest)
+          latest = lead;
+        check_stopped_search(when);
+      end else begin
+        read_status(status);
+        reg_read(ADDR_LOCK_OFFSET, offset);
+        if (status[21:8] != {6'd5, 8'h55} || status[3:0] != 0 || offset != expected_offset)
+          fail_later($sformatf("STATUS %h and LOCK_OFFSET %h after a search that ended before a refused STOP, expected L 5, four locks and %h",
+                               status, offset, expected_offset));
+        note_check();
+      end
+    end
+    $display("STOP accepted in %0d of %0d trials near the end of the search, set up %0d to %0d ck_f cycles from the fall of phy_wvalid",
+             accepted, END_TRIALS, earliest, latest);
+    if (accepted == 0 || accepted == END_TRIALS)
+      fail($sformatf("bench: the STOP was accepted in %0d of %0d trials, the trials miss the end of the search", accepted,
+                     END_TRIALS));
+    status_after_command = 1;
+  endtask
+
+  // COMMAND END AGAINST IRQ
+  // Clears IRQ_STATUS, writes the command and sets up one access on the first pclk edge with irq high.
+  // The wait before the command moves its end against pclk from one call to the next.
+  task automatic access_on_irq(input int code, input bit write, input bit [11:0] address, input bit [31:0] written,
+                               output bit [31:0] data, output bit error);
+    bit     abandoned;
+    longint irq_edge;
+
+    wait_ck_f(random_range(0, 15));
+    command(code);
+    wait (irq);
+    irq_edge = pclk_edges;
+    apb_access(write, address, written, data, error, abandoned);
+    if (abandoned)
+      fail("access on irq abandoned");
+    if (setup_edge != irq_edge + 1)
+      fail($sformatf("bench: access set up %0d pclk edges after the rise of irq", setup_edge - irq_edge));
+  endtask
+
+  function automatic string command_name(input int code);
+    case (code)
+      CMD_SEARCH:    return "SEARCH";
+      CMD_SWEEP:     return "SWEEP";
+      CMD_CLEAR_MAP: return "CLEAR_MAP";
+      default:       return "LOAD_NOMINAL";
+    endcase
+  endfunction
+
+  task automatic test_irq_access();
+    localparam int SEARCHES = 40;
+    localparam int CLEARS   = 48;
+    localparam int SWEEPS   = 48;
+    int        offsets [4] = '{5, 6, 7, 8};
+    int        refused [3] = '{0, 0, 0};          // SEARCH, CLEAR_MAP and SWEEP
+    int        busy [3] = '{0, 0, 0};
+    int        trials [3] = '{0, 0, 0};
+    bit [31:0] data;
+    bit [31:0] written;
+    bit        error;
+    int        kind;
+    int        code;
+    int        sram;
+    int        word;
+    int        slice;
+    string     when;
+
+    power_up();
+    clear_map();
+    write_patterns(5, 2);
+    reg_write(ADDR_IRQ_ENABLE, 1);
+    reg_write(ADDR_LATENCY, 9);
+    reg_write(ADDR_SEARCH_CYCLES, 40);
+    reg_write(ADDR_SEARCH_THRESHOLD, 40);
+    reg_write(ADDR_SWEEP_RANGE, pack_range(0, 0, 0, 0, 16, 16, 8, 8));
+    reg_write(ADDR_SETTLE, 8);
+    reg_write(ADDR_DWELL, 16);
+    set_return_latency(9, offsets);
+    status_after_command = 0;
+
+    // Searches, with a pattern write (staging or SRAM word), a pattern read or a STATUS read on irq
+    for (int trial = 0; trial < SEARCHES; trial++) begin
+      kind = trial % 4;
+      word = 20 + random_range(0, 7);
+      slice = kind == 1 ? 7 : random_range(0, 6);
+      reg_write(ADDR_PAT_INDEX, word*8 + slice);
+      written = bench_random();
+      access_on_irq(CMD_SEARCH, kind < 2, kind == 3 ? ADDR_STATUS : ADDR_PAT_DATA, written, data, error);
+      when = "set up on the first pclk edge with irq high after SEARCH";
+      trials[0]++;
+      if (kind == 3) begin
+        if (error || data[3:0] != 0) begin
+          busy[0]++;
+          fail_later($sformatf("STATUS read %s returned %h%s, expected idle", when, data, error ? " with PSLVERR" : ""));
+        end
+      end else if (error) begin
+        refused[0]++;
+        fail_later($sformatf("PAT_DATA %s %s was refused", kind < 2 ? "write" : "read", when));
+      end else if (kind < 2) begin
+        mirror_write(ADDR_PAT_DATA, written);
+      end else begin
+        if (data != pattern_word[word / 4][8*(word % 4) + slice])
+          fail_later($sformatf("PAT_DATA read %s returned %h, expected %h", when, data,
+                               pattern_word[word / 4][8*(word % 4) + slice]));
+        reg_pat_index = (reg_pat_index + 1) & 32'h7FF;
+      end
+      wait_command_end(20);
+      reg_expect(ADDR_PAT_INDEX, reg_pat_index, "PAT_INDEX after an access on irq");
+      note_check();
+    end
+    check_patterns(5, 2);
+
+    // CLEAR_MAP and sweeps, with an eye-map word write, a STATUS read or a staging write on irq. The
+    // sweep measures one passing point of DQ 0, and the written words lie on DQ 7.
+    for (int trial = 0; trial < CLEARS + SWEEPS; trial++) begin
+      code = trial < CLEARS ? CMD_CLEAR_MAP : CMD_SWEEP;
+      kind = trial % 3;
+      sram = random_range(0, 7);
+      word = (7 << 5) | random_range(0, 31);
+      slice = kind == 0 ? 3 : random_range(0, 2);
+      if (kind == 0) begin
+        reg_write(ADDR_MAP_INDEX, (sram << 10) | (word << 2));
+        for (int s = 0; s < 3; s++)
+          reg_write(ADDR_MAP_DATA, bench_random());
+      end else begin
+        reg_write(ADDR_MAP_INDEX, (sram << 10) | (word << 2) | slice);
+      end
+      written = bench_random();
+      access_on_irq(code, kind != 1, kind == 1 ? ADDR_STATUS : ADDR_MAP_DATA, written, data, error);
+      when = $sformatf("set up on the first pclk edge with irq high after %s", command_name(code));
+      if (code == CMD_CLEAR_MAP)
+        map_model_clear();
+      trials[code == CMD_CLEAR_MAP ? 1 : 2]++;
+      if (kind == 1) begin
+        if (error || data[3:0] != 0) begin
+          busy[code == CMD_CLEAR_MAP ? 1 : 2]++;
+          fail_later($sformatf("STATUS read %s returned %h%s, expected idle", when, data, error ? " with PSLVERR" : ""));
+        end
+      end else if (error) begin
+        refused[code == CMD_CLEAR_MAP ? 1 : 2]++;
+        fail_later($sformatf("MAP_DATA write %s was refused", when));
+      end else begin
+        mirror_write(ADDR_MAP_DATA, written);
+      end
+      wait_command_end(20);
+      reg_expect(ADDR_MAP_INDEX, reg_map_index, "MAP_INDEX after an access on irq");
+      if (kind == 0)
+        check_map_box(sram, 7, word % 32, word % 32, 0, 15);
+      note_check();
+    end
+
+    for (int k = 0; k < 3; k++)
+      $display("%s: core access refused in %0d and STATUS busy in %0d of %0d commands, on the first pclk edge with irq high",
+               command_name(k == 0 ? CMD_SEARCH : k == 1 ? CMD_CLEAR_MAP : CMD_SWEEP), refused[k], busy[k], trials[k]);
+    irq_reset_gaps();
+    status_after_command = 1;
+  endtask
+
+  // IRQ AGAINST RESETS
+  // A search ends within a few ck_f cycles of the cmd_clk edge that takes its stop transfer. The fall
+  // of one reset is moved against that edge, and IRQ_STATUS is read after the reset.
+  task automatic irq_reset_gaps();
+    localparam int CORE_STEPS  = 28;             // quarter periods
+    localparam int APB_BEFORE  = 24;             // half periods with the fall before the end
+    localparam int APB_AFTER   = 36;             // half periods with the end after the fall
+    localparam int HOLD_EDGES  = 6;
+    longint    period_ps;
+    longint    step_ps;
+    longint    gap_ps;
+    longint    delay_ps;
+    longint    reference_ps;
+    longint    start_ps;
+    longint    fall_ps;
+    longint    release_ps;
+    longint    release_edge;
+    longint    transfers;
+    bit [31:0] data;
+    bit        irq_before;
+
+    // Results, in ps
+    longint    core_clear;                       // largest gap with IRQ_STATUS clear
+    longint    core_set;                         // smallest gap with IRQ_STATUS set
+    longint    apb_low;                          // largest gap with irq low at the fall
+    longint    apb_high;                         // smallest gap with irq high at the fall
+    longint    after_clear;                      // latest end after the release with IRQ_STATUS clear
+    longint    after_set;                        // earliest end after the release with IRQ_STATUS set
+    int        held;                             // searches that ended while apb_presetn was low
+    int        held_set;                         // and set IRQ_STATUS
+    int        before_set;                       // searches that ended before the fall and set it
+    int        stale;
+
+    period_ps = pclk_high_ps + pclk_low_ps;
+    step_ps = period_ps / 4;
+    core_clear = -1;
+    core_set = -1;
+
+    // rst_n falls after the end
+    for (int step = 0; step < CORE_STEPS; step++) begin
+      gap_ps = step * step_ps;
+      transfers = stop_transfers;
+      command(CMD_SEARCH);
+      wait (stop_transfers > transfers);
+      #(gap_ps * 1ps);
+      rst_n = 1'b0;
+      wait_ck_f(40);
+      @(posedge pclk);
+      #(pclk_high_ps * 1ps / 2);
+      rst_n = 1'b1;
+      wait_pclk(12);
+      reg_read(ADDR_IRQ_STATUS, data);
+      if (data[0] && (core_set < 0 || gap_ps < core_set))
+        core_set = gap_ps;
+      if (!data[0] && gap_ps > core_clear)
+        core_clear = gap_ps;
+    end
+    $display("rst_n falling after the stop transfer: IRQ_STATUS clear up to %0.2f pclk cycles, set from %0.2f",
+             real'(core_clear) / real'(period_ps), real'(core_set) / real'(period_ps));
+
+    // Reference time from the CMD write to the stop transfer, with a search long enough for its end
+    // to come after the release
+    step_ps = period_ps / 2;
+    reg_write(ADDR_SEARCH_CYCLES, 120);
+    transfers = stop_transfers;
+    command(CMD_SEARCH);
+    start_ps = now_ps();
+    wait (stop_transfers > transfers);
+    reference_ps = stop_transfer_ps - start_ps;
+    wait_command_end(20);
+
+    // apb_presetn falls before or after the end. The settings return to their reset values, so
+    // every trial writes them again.
+    apb_low = -1;
+    apb_high = -1;
+    after_clear = -1;
+    after_set = -1;
+    held = 0;
+    held_set = 0;
+    before_set = 0;
+    stale = 0;
+    for (int step = -APB_AFTER; step < APB_BEFORE; step++) begin
+      longint end_ps;
+      bit     ended;
+
+      reg_write(ADDR_IRQ_ENABLE, 1);
+      reg_write(ADDR_LATENCY, 9);
+      reg_write(ADDR_SEARCH_CYCLES, 120);
+      reg_write(ADDR_SEARCH_THRESHOLD, 40);
+      transfers = stop_transfers;
+      command(CMD_SEARCH);
+      delay_ps = step * step_ps;
+      if (step >= 0) begin
+        wait (stop_transfers > transfers);
+      end else begin
+        delay_ps += reference_ps;
+        if (delay_ps < 0)
+          fail("bench: the search is too short for the steps before its end");
+      end
+      #(delay_ps * 1ps);
+      irq_before = irq;
+      apb_presetn = 1'b0;
+      fall_ps = now_ps();
+      wait_pclk(HOLD_EDGES);
+      @(negedge pclk);
+      apb_presetn = 1'b1;
+      release_ps = now_ps();
+      release_edge = pclk_edges;
+      ended = stop_transfers > transfers && stop_transfer_ps + 8 * (ck_f_high_ps + ck_f_low_ps) < release_ps;
+
+      // STATUS from the first cycle after the release, for a search that ended before it
+      while (pclk_edges < release_edge + 12) begin
+        reg_read(ADDR_STATUS, data);
+        if (ended && data[0]) begin
+          if (setup_edge - release_edge > stale)
+            stale = int'(setup_edge - release_edge);
+          if (setup_edge - release_edge > STALE_EDGES)
+            fail_later($sformatf("STATUS read set up %0d pclk edges after the release of apb_presetn returned %h, the search ended before the release",
+                                 setup_edge - release_edge, data));
+        end
+        note_check();
+      end
+
+      // The end is found from STATUS, because IRQ_STATUS is what is measured
+      do
+        read_status(data);
+      while (data[0]);
+      wait_ck_f(16);
+      close_command();
+      if (stop_transfers == transfers)
+        fail("bench: search ended without its stop transfer");
+      end_ps = stop_transfer_ps;
+      wait_pclk(12);
+      reg_read(ADDR_IRQ_STATUS, data);
+
+      gap_ps = fall_ps - end_ps;
+      if (gap_ps >= 0) begin
+        if (irq_before && (apb_high < 0 || gap_ps < apb_high))
+          apb_high = gap_ps;
+        if (!irq_before && gap_ps > apb_low)
+          apb_low = gap_ps;
+      end
+      if (end_ps > release_ps) begin
+        if (data[0] && (after_set < 0 || end_ps - release_ps < after_set))
+          after_set = end_ps - release_ps;
+        if (!data[0] && end_ps - release_ps > after_clear)
+          after_clear = end_ps - release_ps;
+      end else if (gap_ps < 0) begin
+        held++;
+        if (data[0])
+          held_set++;
+      end else if (data[0]) begin
+        before_set++;
+      end
+    end
+    $display("apb_presetn falling after the stop transfer: irq still low at the fall up to %0.2f pclk cycles, high from %0.2f, IRQ_STATUS set after the release in %0d cases",
+             real'(apb_low) / real'(period_ps), real'(apb_high) / real'(period_ps), before_set);
+    $display("search ending while apb_presetn is low: IRQ_STATUS set after the release in %0d of %0d", held_set, held);
+    $display("search ending after the release of apb_presetn: IRQ_STATUS clear up to %0.2f pclk cycles after it, set from %0.2f",
+             real'(after_clear) / real'(period_ps), real'(after_set) / real'(period_ps));
+    $display("STATUS read busy up to pclk edge %0d after the release of apb_presetn for a search that ended before it, limit %0d",
+             stale, STALE_EDGES);
+  endtask
+
   // WATCHDOG
   initial begin
     int limit_us;
@@ -2654,8 +3277,12 @@ module wte_tb;
       "memories":     limit_us = 1000;
       "restore":      limit_us = 200;
       "reset_core":   limit_us = 200;
-      "reset_status": limit_us = 60;
-      default:        limit_us = 120;
+      "reset_status":  limit_us = 60;
+      "status_resets": limit_us = 200;
+      "pat_read_tag":  limit_us = 60;
+      "stop_search":   limit_us = 200;
+      "irq_access":    limit_us = 250;
+      default:         limit_us = 120;
     endcase
     #(limit_us * 1us);
     fail($sformatf("watchdog: run still going after %0d us", limit_us));
@@ -2728,12 +3355,24 @@ module wte_tb;
       "reset_status":          test_reset_status();
       "reset_both_apb_first":  test_reset_both(1'b0);
       "reset_both_core_first": test_reset_both(1'b1);
+      "status_resets": begin
+        test_reset_status();
+        test_reset_both(1'b0);
+        test_reset_both(1'b1);
+      end
       "reset_apb":             test_reset_apb();
       "search_latency":        test_search_latency();
       "search_faults":         test_search_faults();
+      "search": begin
+        test_search_latency();
+        test_search_faults();
+      end
       "collisions":            test_collisions();
       "memories":              test_memories();
       "misc":                  test_misc();
+      "pat_read_tag":          test_pat_read_tag();
+      "stop_search":           test_stop_search();
+      "irq_access":            test_irq_access();
       default:                 fail($sformatf("unknown test %s", test_name));
     endcase
 
