@@ -51,7 +51,7 @@ CTS_INPUTS       = $(RESULTS)/3_6_place_repair_timing.odb flow/layout.mk flow/rc
                    constraints/wte_shift.sdc
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb flow/layout.mk
 
-.PHONY: FORCE cut-spacing eco-source eco-synth functional-eco functional-eco-route synth floorplan place cts grt route finish eco views views-eco picture-routed picture-clock ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
+.PHONY: FORCE cut-spacing synth floorplan place cts grt route finish eco views picture-routed picture-clock ci ci-flow print-placed-odb report picture check-floorplan test-checks count-cells clean-flow
 
 $(STAMPS)/synth.inputs: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS))
@@ -243,8 +243,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 
 # CUT SPACING
 # Nets with a V1 cut diagonally too close to a cell pin's own V1 (flow/eco_cut_spacing.tcl) are
-# routed again with every other wire held, as the functional ECO's nets are, against the
-# database before it as the load check's baseline. The last check must also stop on the database
+# routed again with every other wire held (flow/eco_held_route.tcl), against the database
+# before it as the load check's baseline. The last check must also stop on the database
 # from before the stage, which still has the close cuts (tests/cases/cut_spacing_fault.sh).
 CUT_HELD = $(RESULTS)/6_0_cut_held
 
@@ -275,10 +275,7 @@ eco: $(STAMPS)/eco.done
 # its corner, and the same check must fail on the bad model from tests/cases.
 VIEWS ?= $(ROOT)/build/views
 
-# The variant eco has no stamp of its own flow, so its views need the functional ECO built first
-# (views-eco), and depending on eco.done there would rebuild the whole flow for it.
-views: $(if $(filter eco,$(VARIANT)),,$(STAMPS)/eco.done)
-	$(if $(filter eco,$(VARIANT)),test -f $(WORK)/stamps/eco/functional.done)
+views: $(STAMPS)/eco.done
 	mkdir -p $(VIEWS) $(REPORTS)
 	for corner in slow typical fast; do \
 	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -295,40 +292,23 @@ views: $(if $(filter eco,$(VARIANT)),,$(STAMPS)/eco.done)
 	grep -q "^FAIL output phy_wdata\[0\]" $(REPORTS)/liberty_bad.txt
 	grep -q "^FAIL setup phy_edc\[0\]" $(REPORTS)/liberty_bad.txt
 
-views-eco: $(WORK)/stamps/eco/functional.done
-	$(MAKE) --no-print-directory VARIANT=eco VIEWS=$(ROOT)/build/views/eco views
-
 # SIGN-OFF
 # Builds the level to GDS where its stamps say so, then runs signoff and every own check, all of
 # them even after a failure, and fails if any did.
 FINAL_ODB = $(RESULTS)/6_final.odb
 CHECKS    = $(ROOT)/build/checks
 OWN_CHECKS = check-chains scan-shift clock-report-ss clock-report-ff slvt-share utilization reset-xcheck \
-             sram-shift-timing
+             sram-shift-timing reset-retime
 
 .PHONY: signoff signoff-run $(OWN_CHECKS)
 
-# The functional ECO is signed off after the frozen design, by signoff/wte_eco.toml and the same
-# own checks on the ECO's database and RTL copy.
-ECO_CHECKS = VARIANT=eco CHECKS=$(ROOT)/build/checks/eco SOURCE=build/eco/source SIGNOFF_CONFIG=wte_eco \
-             CHAIN_REPORT=$(WORK)/reports/asap7/wte/base/scan_chains.rpt
-
-# The frozen design is signed off first, so that a functional ECO that cannot be built still
-# leaves the frozen design's verdict (rel13 stopped in the ECO's held route before any sign-off).
 signoff: $(STAMPS)/eco.done
 	@failed=""; \
 	for check in signoff-run $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if $(MAKE) --no-print-directory functional-eco; then \
-	  for check in signoff-run $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $(ECO_CHECKS) $$check || failed="$$failed eco:$$check"; \
-	  done; \
-	else \
-	  failed="$$failed eco:functional-eco"; \
-	fi; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	echo "sign-off: signoff and every own check passed, frozen design and ECO"
+	echo "sign-off: signoff and every own check passed"
 
 SIGNOFF_CONFIG ?= wte
 SOURCE         ?= .
@@ -363,99 +343,11 @@ sram-shift-timing:
 	  openroad -exit -no_init -threads $(THREADS) scripts/sram_shift_timing.tcl
 	WORK=$(CHECKS)/sram_shift_timing_fault FLOW_HOME=$(FLOW_HOME) tests/cases/sram_shift_timing_fault.sh $(FINAL_ODB)
 
-# FUNCTIONAL ECO
-# The ECO keeps the frozen RTL, bench and scripts, so that make still rebuilds the routed database
-# above. eco/*.patch is applied to a copy of rtl/, tb/ and design.json, whose file names are then
-# moved to the copy, and the copy is synthesized as the variant eco.
-ECO_SOURCE  := $(ROOT)/build/eco/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL      = $(addprefix build/eco/source/,$(RTL))
-
-$(WORK)/stamps/eco/source.inputs: FORCE
-	@mkdir -p $(dir $@)
-	@sha256sum $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v tb/models/*.v)) design.json > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: eco source"; fi
-
-$(ECO_SOURCE)/design.json: $(WORK)/stamps/eco/source.inputs
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb design.json $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-	sed -i 's,"\(rtl\|tb\)/,"build/eco/source/\1/,' $@
-
-eco-source: $(ECO_SOURCE)/design.json
-
-eco-synth: $(ECO_SOURCE)/design.json
-	$(MAKE) --no-print-directory VARIANT=eco RTL="$(ECO_RTL)" synth
-
-# The ECO works on the frozen routed database. flow/eco_registers.py finds the registers whose
-# next state differs, flow/eco_cones.py copies their fan-in cones from the ECO's netlist, and
-# flow/eco_functional.tcl makes the edit, places the new cells, and reroutes the nets whose pins
-# changed. A net that only lost loads keeps its wires instead, and flow/eco_trim.tcl cuts the
-# branches that led to them and checks that the rest reaches every pin with nothing left dangling.
-# The final report and the GDS then follow as in the frozen flow.
-# By default the changed nets are routed in a scratch session that holds every other wire
-# (flow/eco_held_route.tcl), and flow/eco_splice.py splices their wiring into the patched DEF,
-# which flow/eco_held_load.tcl loads as the routed database. A held net that the load's check
-# finds too close to the new wires, or that stands in a violation that the held route could not
-# clear, is released to the router in the next round, at most five (rel13 needed a third).
-# WTE_ECO_ROUTE = whole runs the detailed router on the whole database instead, which also rips
-# up the clock nets whose pin vias a new router session reads without their taper (runs eco1,
-# eco2a and eco2b).
-FROZEN_RESULTS := $(WORK)/results/asap7/wte/base
-ECO_RESULTS    := $(WORK)/results/asap7/wte/eco
-ECO_LIBERTY     = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)) \
-                  $(foreach m,fakeram7_64x256 fakeram_256x128 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
-FUNCTIONAL_ECO_INPUTS = $(FROZEN_RESULTS)/6_final.odb $(ECO_RESULTS)/1_synth_plain.odb $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil \
-                        flow/eco_registers.py flow/eco_cones.py flow/eco_functional.tcl flow/eco_nets.tcl flow/supplies.tcl \
-                        flow/layout.mk flow/corners.tcl flow/rc.tcl flow/repair_constraints.tcl constraints/wte_flow.sdc \
-                        flow/eco_held_route.tcl flow/eco_splice.py flow/eco_held_load.tcl flow/eco_held_baseline.tcl \
-                        flow/eco_trim.tcl tests/cases/eco_trim_fault.sh tests/cases/eco_trim_fault.tcl
-WTE_ECO_ROUTE ?= held
-ECO_HELD       = $(RESULTS)/6_0_functional_eco_held
-
-$(WORK)/stamps/eco/functional.inputs: FORCE
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory $(STAMPS)/eco.done
-	$(call hash_inputs,$(FUNCTIONAL_ECO_INPUTS),route $(WTE_ECO_ROUTE))
-
-$(WORK)/stamps/eco/functional.done: $(WORK)/stamps/eco/functional.inputs
-	python3 flow/eco_registers.py rtl build/eco/source/rtl $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil \
-	  $(ECO_RESULTS)/6_0_changed_registers.txt --liberty $(ECO_LIBERTY)
-	openroad -python -exit -no_init flow/eco_cones.py $(ECO_RESULTS)/1_synth_plain.odb $(FROZEN_RESULTS)/6_final.odb \
-	  $(ECO_RESULTS)/6_0_changed_registers.txt $(ECO_RESULTS)/6_0_functional_eco_edits.tcl
-	cp $(FROZEN_RESULTS)/6_1_fill.sdc $(FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/
-	$(MAKE) --no-print-directory VARIANT=eco RTL="$(ECO_RTL)" functional-eco-route
-	WORK=$(ROOT)/build/checks/eco_trim tests/cases/eco_trim_fault.sh $(FROZEN_RESULTS)/6_final.odb
-	touch $@
-
-functional-eco-route:
-ifeq ($(WTE_ECO_ROUTE),whole)
-	$(HOLD) $(ROUTER) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_functional_eco \
-	  WTE_ECO_IN=$(FROZEN_RESULTS)/6_final.odb WTE_ECO_EDITS=$(RESULTS)/6_0_functional_eco_edits.tcl \
-	  WTE_ECO_OUT=$(RESULTS)/6_1_fill.odb
-	grep -q "FLW-1009" $(LOGS)/6_0_functional_eco.log
-else
-	$(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_functional_eco \
-	  WTE_ECO_IN=$(FROZEN_RESULTS)/6_final.odb WTE_ECO_EDITS=$(RESULTS)/6_0_functional_eco_edits.tcl \
-	  WTE_ECO_HELD=$(ECO_HELD)
-	grep -q "FLW-1012" $(LOGS)/6_0_functional_eco.log
-	rm -f $(ECO_HELD).release $(RESULTS)/6_1_fill.odb
-	for round in 1 2 3 4 5; do \
-	  $(HOLD) $(ROUTER) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=6_0_held_route_$$round \
-	    WTE_ECO_HELD=$(ECO_HELD); \
-	  if grep -q "FLW-1037" $(LOGS)/6_0_held_route_$$round.log; then continue; fi; \
-	  grep -q "FLW-1026" $(LOGS)/6_0_held_route_$$round.log || exit 1; \
-	  python3 flow/eco_splice.py $(ECO_HELD).def $(ECO_HELD).routed.def $(ECO_HELD).nets $(ECO_HELD).spliced.def || exit 1; \
-	  $(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_load.tcl RUN_LOG_NAME_STEM=6_0_held_load_$$round \
-	    WTE_ECO_HELD=$(ECO_HELD) WTE_ECO_OUT=$(RESULTS)/6_1_fill.odb WTE_ECO_FROZEN=$(FROZEN_RESULTS)/6_final.odb; \
-	  if grep -q "FLW-1032" $(LOGS)/6_0_held_load_$$round.log; then exit 0; fi; \
-	  grep -q "FLW-1034" $(LOGS)/6_0_held_load_$$round.log || exit 1; \
-	done; exit 1
-endif
-	$(HOLD) $(ORFS_LAYOUT) do-6_report do-gds $(FINAL_HOOK)
-
-functional-eco: $(WORK)/stamps/eco/functional.done
+# Every reset synchronizer is followed by one flop of its own clock before any register, SRAM,
+# clock gate or port sees it, and the check must fail with the rst_f or rst_p flop bypassed.
+reset-retime:
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit -no_init scripts/reset_retime.py $(FINAL_ODB)
+	WORK=$(CHECKS)/reset_retime_fault FLOW_HOME=$(FLOW_HOME) tests/cases/reset_retime_fault.sh $(FINAL_ODB)
 
 # CI
 # scripts/ci.sh runs the model, signoff's function checks, the flow through global placement,

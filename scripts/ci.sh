@@ -24,21 +24,20 @@ signoff_function() {
     verdict build/ci/function.log
 }
 
-# The ECO's copy is made once, before the lanes start, and this step reports that make.
-signoff_eco_function() {
-    cat build/ci/eco_source.log
-    [ "$eco_source" -eq 0 ] || return 1
-    signoff run signoff/wte_eco.toml --only "$CI_ECO_FUNCTION_CHECKS" --out build/ci/eco_function | tee build/ci/eco_function.log
-    verdict build/ci/eco_function.log
-}
-
 signoff_early() {
     signoff run signoff/wte.toml --early "$(make -s print-placed-odb)" --out build/ci/early | tee build/ci/early.log
     verdict build/ci/early.log
 }
 
+reset_retime() {
+    openroad -python -exit -no_init scripts/reset_retime.py "$(make -s print-placed-odb)"
+}
+
+reset_retime_fault() {
+    WORK=build/ci/reset_retime_fault tests/cases/reset_retime_fault.sh "$(make -s print-placed-odb)"
+}
+
 CI_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
-CI_ECO_FUNCTION_CHECKS=${CI_ECO_FUNCTION_CHECKS:-design,bench,coverage,mutants}
 
 # STEPS
 # In the order of the report, each with the name of its log and its command
@@ -54,13 +53,14 @@ step() {
 
 step "reference model" model python3 -m unittest discover -s model
 step "signoff $CI_FUNCTION_CHECKS" function signoff_function
-step "ECO signoff $CI_ECO_FUNCTION_CHECKS" eco_function signoff_eco_function
-step "ECO STATUS reset run, bad input" status_reset_fault tests/cases/status_reset_fault.sh
-step "ECO both-reset run, core first, bad input" status_sync_fault tests/cases/status_sync_fault.sh
-step "ECO both-reset run, apb first, bad input" status_hold_fault tests/cases/status_hold_fault.sh
+step "STATUS reset run, bad input" status_reset_fault tests/cases/status_reset_fault.sh
+step "both-reset run, core first, bad input" status_sync_fault tests/cases/status_sync_fault.sh
+step "both-reset run, apb first, bad input" status_hold_fault tests/cases/status_hold_fault.sh
 step "flow through global placement" flow make ci-flow THREADS="$CI_CORES"
 step "signoff early" early signoff_early
 step "floorplan and scan targets" floorplan make check-floorplan
+step "reset synchronizers retimed" reset_retime reset_retime
+step "reset synchronizers retimed, bad inputs" reset_retime_fault reset_retime_fault
 step "SRAM enables in shift" sram_shift scripts/sram_shift_proof.sh
 step "SRAM enables in shift, bad inputs" sram_shift_fault tests/cases/sram_shift_fault.sh
 step "eye-map access checker" map_check scripts/map_check.sh
@@ -69,17 +69,16 @@ step "mutant 106 equivalence" prdata_equiv scripts/mutant_prdata_equiv.sh
 step "mutant 106 equivalence, bad inputs" prdata_fault tests/cases/mutant_prdata_fault.sh
 step "mutant 101 equivalence" bank_equiv scripts/mutant_bank_equiv.sh
 step "mutant 101 equivalence, bad inputs" bank_fault tests/cases/mutant_bank_fault.sh
-step "snapshot stability, mutant 23 and ECO" snapshot scripts/mutant_reset_snapshot.sh
+step "snapshot stability, rst_n held and free" snapshot scripts/mutant_reset_snapshot.sh
 step "snapshot stability, bad inputs" snapshot_fault tests/cases/mutant_reset_fault.sh
 step "mutant 9 early release" reset_sync_equiv scripts/mutant_reset_sync_equiv.sh
 step "mutant 9 early release, bad inputs" reset_sync_fault tests/cases/mutant_reset_sync_fault.sh
 
 # LANES
-# The flow lane runs the three steps that read or write build/flow, one after the other. The
-# pool starts the longest steps first. Its steps write folders of their own, and those that read
-# build/eco/source never meet a make that rewrites it.
-flow_lane=(flow early floorplan)
-pool_lane=(function eco_function reset_sync_fault prdata_fault bank_equiv bank_fault status_sync_fault
+# The flow lane runs the steps that read or write build/flow, one after the other. The
+# pool starts the longest steps first, and its steps write folders of their own.
+flow_lane=(flow early floorplan reset_retime reset_retime_fault)
+pool_lane=(function reset_sync_fault prdata_fault bank_equiv bank_fault status_sync_fault
            status_hold_fault status_reset_fault map_fault map_check reset_sync_equiv prdata_equiv
            snapshot sram_shift_fault snapshot_fault sram_shift model)
 
@@ -108,9 +107,6 @@ pool() {
     done
     wait
 }
-
-make -s eco-source > build/ci/eco_source.log 2>&1
-eco_source=$?
 
 (for log in "${flow_lane[@]}"; do run "$log"; done) &
 flow_pid=$!

@@ -12,7 +12,7 @@ check() {
     local label=$1
     local regs=$2
     local reset=$3
-    local work=$out/$label
+    local work=$out/${label}_$reset
     rm -rf "$work"
     mkdir -p "$work"
 
@@ -56,9 +56,9 @@ write_aiger -zinit -ywmap $work/view.ywmap.json $work/view.aig
 }
 
 # An edited copy of wte_apb_regs.v may be given, with RESET=free for rst_n free. Otherwise the
-# original and mutant 23, whose snapshot_acknowledge_p resets to 1, are checked with rst_n held,
-# and the ECO's copy (make eco-source) and its mutant 23 with rst_n free. The original fails with rst_n free, which
-# is its bad input in tests/cases/mutant_reset_fault.sh.
+# original and mutant 23, whose snapshot_acknowledge_p resets to 1, are checked with rst_n held
+# and with rst_n free. The old snapshot request, which rst_f cleared, fails with rst_n free and is
+# the bad input in tests/cases/mutant_reset_fault.sh.
 if [ $# -gt 0 ]; then
     check "$(basename "$1" .v)" "$1" "${RESET:-held}"
     exit $status
@@ -71,20 +71,8 @@ if cmp -s rtl/wte_apb_regs.v "$mutant"; then
     exit 1
 fi
 
-check original rtl/wte_apb_regs.v held
-check acknowledge_mutant "$mutant" held
-eco=build/eco/source/rtl/wte_apb_regs.v
-if [ -f "$eco" ]; then
-    check eco "$eco" free
-    sed 's/            snapshot_acknowledge_p <= 1'"'"'b0;/            snapshot_acknowledge_p <= 1'"'"'b1;/' "$eco" > "$out/wte_apb_regs_eco_23.v"
-    if cmp -s "$eco" "$out/wte_apb_regs_eco_23.v"; then
-        echo "FAIL eco acknowledge mutant snapshot stability: the mutation did not apply"
-        status=1
-    else
-        check eco_acknowledge_mutant "$out/wte_apb_regs_eco_23.v" free
-    fi
-else
-    echo "FAIL eco snapshot stability, rst_n free: $eco is missing, run make eco-source"
-    status=1
-fi
+for reset in held free; do
+    check original rtl/wte_apb_regs.v $reset
+    check acknowledge_mutant "$mutant" $reset
+done
 exit $status

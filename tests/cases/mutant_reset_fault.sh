@@ -11,15 +11,36 @@ fault capture_always "wire capture_snapshot = ~(snapshot_request_f ^ snapshot_ac
 # The status register is clocked in every pclk cycle, whatever the handshake says
 fault take_always "        .enable    (take_snapshot)," "        .enable    (1'b1),"
 
-# The frozen RTL with rst_n free: rst_f withdraws a snapshot request that pclk may be taking
-rm -rf "$work/frozen_reset_free"
-if RESET=free OUT="$work/frozen_reset_free" "$proof" "$source" > "$work/frozen_reset_free.txt" 2>&1; then
-    echo "FAIL frozen_reset_free: the proof passed on a bad input"
+# The old snapshot request with rst_n free: rst_f withdraws a request that pclk may be taking
+name=old_request_reset_free
+rm -rf "${work:?}/$name"
+mkdir -p "$work/$name"
+python3 - "$source" "$work/$name/$name.v" <<'PYTHON'
+import sys
+
+text = open(sys.argv[1]).read()
+new = """        snapshot_request_f <= ~snapshot_acknowledge_f;
+"""
+old = """        if (rst_f) begin
+            snapshot_request_f <= 1'b0;
+        end else if (capture_snapshot) begin
+            snapshot_request_f <= ~snapshot_request_f;
+        end
+"""
+if text.count(new) != 1:
+    sys.exit(f"the snapshot request is not where expected in {sys.argv[1]}")
+open(sys.argv[2], "w").write(text.replace(new, old))
+PYTHON
+if [ $? -ne 0 ]; then
+    echo "FAIL $name: the edit did not apply"
     status=1
-elif grep -q "counterexample at step" "$work/frozen_reset_free.txt"; then
-    echo "PASS frozen_reset_free: $(grep -o 'counterexample at step [0-9]*' "$work/frozen_reset_free.txt")"
+elif RESET=free OUT="$work/$name" "$proof" "$work/$name/$name.v" > "$work/$name/result.txt" 2>&1; then
+    echo "FAIL $name: the proof passed on a bad input"
+    status=1
+elif grep -q "counterexample at step" "$work/$name/result.txt"; then
+    echo "PASS $name: $(grep -o 'counterexample at step [0-9]*' "$work/$name/result.txt")"
 else
-    echo "FAIL frozen_reset_free: no counterexample, $(head -1 "$work/frozen_reset_free.txt")"
+    echo "FAIL $name: no counterexample, $(head -1 "$work/$name/result.txt")"
     status=1
 fi
 

@@ -88,7 +88,7 @@ module mutant_reset_snapshot_view #(
     );
 
     // SNAPSHOT STABILITY
-    reg [41:0] snapshot_last;             // snapshot_f before the last ck_f edge
+    reg [42:0] snapshot_last;             // snapshot_f before the last ck_f edge
 
     always @(posedge ck_f) begin
         snapshot_last <= u_regs.snapshot_f;

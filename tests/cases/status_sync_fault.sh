@@ -1,20 +1,29 @@
 #!/usr/bin/env bash
-# The ECO's bench on the ECO's RTL with two more pclk flops on the STATUS request, which stretch
-# the stale window after apb_presetn by two edges: reset_both_core_first must fail.
+# The bench on the RTL with two more pclk flops on the STATUS request, which stretch the stale
+# window after apb_presetn by two edges: reset_both_core_first must fail.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-source=build/eco/source
-copy=build/eco/sync_fault
-out=build/eco/sync_fault_bench
+work=${WORK:-build/status-sync-fault}
+copy=$work/source
+out=$work/bench
 
-if [ ! -f "$source/design.json" ]; then
-    echo "FAIL sync_fault: $source is missing, run make eco-source"
-    exit 1
-fi
-rm -rf "$copy"
+rm -rf "${work:?}"
 mkdir -p "$copy"
-cp -r "$source/rtl" "$source/tb" "$copy"
-sed "s,\"$source/,\"$copy/," "$source/design.json" > "$copy/design.json"
+cp -r rtl tb design.json "$copy" || { echo "FAIL sync_fault: the sources could not be copied"; exit 1; }
+sed -i "s,\"\(rtl\|tb\)/,\"$copy/\1/," "$copy/design.json"
+
+# The main bench runs the three STATUS tests in one run (status_resets). Here each has a run of
+# its own, so that the report names the test that failed.
+python3 - "$copy/design.json" <<'PYTHON'
+import json
+import sys
+
+path = sys.argv[1]
+design = json.load(open(path))
+design["bench"]["plusargs"] = ["+test=reset_status", "+test=reset_both_apb_first", "+test=reset_both_core_first"]
+json.dump(design, open(path, "w"), indent=2)
+PYTHON
+[ $? -eq 0 ] || exit 1
 
 python3 - "$copy/rtl/wte_apb_regs.v" <<'PYTHON'
 import sys
@@ -43,7 +52,7 @@ open(path, "w").write(text)
 PYTHON
 [ $? -eq 0 ] || exit 1
 
-signoff run signoff/wte_eco.toml -D source="$copy" --only bench --out "$out" > "$out.log" 2>&1
+signoff run signoff/wte.toml -D source="$copy" --only bench --out "$out" > "$work/bench.log" 2>&1
 python3 - "$out/report.json" <<'PYTHON'
 import json
 import sys
@@ -59,5 +68,7 @@ if run not in runs:
     sys.exit("FAIL sync_fault: no reset_both_core_first run")
 if run not in failed:
     sys.exit(f"FAIL sync_fault: reset_both_core_first passed, failed: {', '.join(failed) or 'none'}")
+if "unknown test" in runs[run]["text"]:
+    sys.exit("FAIL sync_fault: the bench has no test reset_both_core_first")
 print(f"PASS sync_fault: {runs[run]['text'].split(', after:')[0]} (failed: {', '.join(failed)})")
 PYTHON
