@@ -311,7 +311,7 @@ The review found no fault in the original case after the fix, in ``apb_presetn``
 Found sound
 -----------
 
-The first review also recomputed these and found no fault: the data organisation and memory sizes, macro sizes and pin edges against the kit's LEF, the south-edge pin density on M5, the port budgets, EDC to pass/fail in three of the six allowed cycles, the read-modify-write spacing, the crossing bound of one ck_f period, the shift-mode case analysis, and the cell and area arithmetic.
+The first review also recomputed these and found no fault: the data organisation and memory sizes, macro sizes and pin edges against the kit's LEF, the south-edge pin density on M5, the port budgets, EDC to pass/fail within the six allowed cycles (counted then as three, and five at most in the plan, section Pipeline), the read-modify-write spacing, the crossing bound of one ck_f period, the shift-mode case analysis, and the cell and area arithmetic.
 
 Clock tree of release 1.3
 -------------------------

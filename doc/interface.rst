@@ -57,7 +57,7 @@ A whole-cycle latency of ``R`` cycles is found at ``L = R - 3`` with offset 0 an
 Latency search
 ~~~~~~~~~~~~~~
 
-A search streams writes from the selected sources and counts ``SEARCH_CYCLES`` cycles of the returned EDC, starting with EDC cycle ``s = k0 + L + 8``. Here cycles are counted like ``k`` above, and ``k0`` is the first stream cycle after the nominal load and its settle time.
+A search streams writes from the selected sources and counts ``SEARCH_CYCLES`` cycles of the returned EDC, starting with EDC cycle ``s = k0 + L + 8``. Here cycles are counted like ``k`` above, and ``k0`` is the stream cycle that leaves on ``phy_wdata`` ``SETTLE`` ck_f cycles after the ``sb_clk`` edge that takes the last transfer of the nominal load.
 In each of them it compares the received 16 bits of each channel with the expected bits at every offset built, and counts a match for an offset when all 16 bits agree.
 At the end, a channel whose counts have exactly one offset at or above ``SEARCH_THRESHOLD`` is locked at that offset.
 With no such offset the channel reports no lock, and with two or more it reports an ambiguous lock.
@@ -68,7 +68,7 @@ At 32 a search takes one pass.
 Below 32 it takes two passes of ``SEARCH_CYCLES`` each, offsets 0 to ``COMPARE_OFFSETS - 1`` and then ``COMPARE_OFFSETS`` to 31, and the lock rule is applied to all 32 counts. The second pass starts in the cycle after the first ends.
 
 Each search records the ``L`` that it ran with beside the locks.
-Locks are cleared when a new search starts and by ``rst_n``.
+A new search clears the locks and their ``L`` by the end of its settle time, and ``rst_n`` clears them.
 
 Sweep
 ~~~~~
@@ -78,7 +78,8 @@ Channel ``c`` sweeps channel DQ ``dq`` (device DQ ``8c + dq``) in this order, ou
 The ranges come from ``SWEEP_RANGE``. A range whose last value is below its first holds the first value alone.
 
 For each point the engine sends sideband transfers, waits ``SETTLE`` cycles after the last of them, and then marks ``DWELL`` consecutive stream cycles as the point's count window.
-The bursts written in those cycles are judged when their CRCs return, at the channel's locked offset.
+The first cycle of the count window leaves on ``phy_wdata`` ``SETTLE`` ck_f cycles after the ``sb_clk`` edge that takes the last transfer.
+The bursts written in the count window are judged when their CRCs return, at the channel's locked offset.
 A burst fails when any of its 8 EDC bits differs from its expected CRC.
 When the last of them has been judged, the channel's fail count (0 to ``2 x DWELL``) is added to the point's byte in the eye map, saturating at 255.
 The next point's transfers start only after that.
@@ -89,10 +90,11 @@ At sweep end, and when a sweep is stopped, it sends the restore transfer for the
 Every DQ and eye that is not being swept therefore stays on its nominal codes throughout.
 
 Before every search and every sweep, the engine first loads the nominal codes of all 8 DQ and both eyes of each channel (16 transfers a channel) and waits ``SETTLE`` cycles. The transfers go in the order DQ 0 eye 0, DQ 0 eye 1, DQ 1 eye 0 and so on to DQ 7 eye 1.
-The command ``LOAD_NOMINAL`` performs that load alone, with no stream.
+The command ``LOAD_NOMINAL`` performs that load and its settle time alone, with no stream.
 
 Writes continue in every cycle from the start of the stream to its end, through settle times, transfers and count windows alike.
 The stream of a search or a sweep starts when its nominal load starts and ends after its last count window has closed.
+``phy_wvalid`` rises within 2 ck_f cycles of the rise of ``sb_valid`` for the first load transfer.
 
 Eye map
 ~~~~~~~
@@ -100,6 +102,7 @@ Eye map
 The eye map has 32 DQ, two eyes, 32 delay codes and 16 Vref codes, one byte each.
 SRAM ``2c + e`` holds channel ``c``, eye ``e``.
 Its word address is ``{dq[2:0], delay[4:0]}``, and Vref ``v`` is byte ``v`` of the 128-bit word (bits ``8v`` to ``8v+7``).
+A point's byte counts every failing burst, including failures of the DQ's other eye at that delay code and its nominal Vref.
 Sweeps add to the stored bytes, so the map is cleared with ``CLEAR_MAP`` before a new measurement.
 
 Ports
@@ -220,7 +223,7 @@ Command port
 The command port tells the scheduler when the training stream runs, so that it can issue the matching write-training commands.
 ``cmd_valid[c]`` is high for exactly one ck_h cycle per transfer, and the scheduler takes it on the rising edge of ``cmd_clk``.
 A start transfer (``cmd_op`` field 1) is made in the ck_h cycle in which ``phy_wvalid[c]`` rises or in the one before, and a stop transfer (field 2) in the ck_h cycle after the one in which ``phy_wvalid[c]`` falls, or the one after that.
-Every stream has exactly one start and one stop transfer on each channel.
+Every stream has exactly one start and one stop transfer on each channel, except a stream that ``rst_n`` cuts, which can end without its stop transfer.
 
 APB port
 ~~~~~~~~
@@ -228,15 +231,15 @@ APB port
 APB3 with wait states.
 Every access takes at least two pclk cycles.
 An access to a core register (``CMD``, ``PAT_DATA`` and ``MAP_DATA``) holds ``apb_pready`` low while the request crosses to ck_f and its answer returns.
+Writes to read-only registers and accesses to unmapped addresses are refused.
 An access that is refused completes with ``apb_pslverr`` high and has no effect, and a refused read returns 0.
-Writes to read-only registers and accesses to unmapped addresses complete with ``apb_pslverr`` high and have no effect.
 
 Registers
 ---------
 
 Byte addresses.
 Fields not listed read 0 and ignore writes.
-``STATUS`` and ``LOCK_OFFSET`` show the state of the ck_f side a few pclk cycles late, so they follow ``rst_n`` and not ``apb_presetn``. The other registers apart from ``CMD``, ``PAT_DATA`` and ``MAP_DATA`` are in the pclk domain, return to their reset values on ``apb_presetn``, and are unaffected by ``rst_n``. A read of ``CMD`` returns 0.
+``STATUS`` and ``LOCK_OFFSET`` show the state of the ck_f side up to 9 pclk edges late, so they follow ``rst_n`` and not ``apb_presetn``. The other registers apart from ``CMD``, ``PAT_DATA`` and ``MAP_DATA`` are in the pclk domain, return to their reset values on ``apb_presetn``, and are unaffected by ``rst_n``. A read of ``CMD`` returns 0 without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -261,12 +264,12 @@ Fields not listed read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - [0] busy, [3:1] running command, [4] last sweep completed, [5] last sweep stopped, [15:8] lock state of channel ``c`` in [9+2c:8+2c] (0 none, 1 locked, 2 ambiguous), [21:16] ``L`` of the search that made the locks
+     - [0] busy, [3:1] running command, [4] last sweep completed, [5] last sweep stopped, [15:8] lock state of channel ``c`` in [9+2c:8+2c] (0 none, 1 locked, 2 ambiguous), [21:16] ``L`` of the search that made the locks; [3:1] is 0 while idle, [4] and [5] are both cleared when a sweep starts, and [15:8] and [21:16] read 0 after a stopped search
    * - 0x00C
      - ``LOCK_OFFSET``
      - RO
      - 0
-     - [5c+4:5c] locked offset of channel ``c``
+     - [5c+4:5c] locked offset of channel ``c``, free while ``c`` is not locked; 0 after a stopped search
    * - 0x010
      - ``LATENCY``
      - RW
@@ -365,8 +368,11 @@ A command is refused (``apb_pslverr``) in these cases:
 
 An accepted command takes a copy of every setting that it uses (``LATENCY`` to ``PAT_RANGE`` and all ``NOMINAL`` registers) at its start and runs on that copy, so later writes and an ``apb_presetn`` do not change a command in progress.
 ``STOP`` ends a search with every channel reporting no lock, or ends a sweep after the current point's update and the final restore transfer (``STATUS`` bit 5).
+A ``STOP`` accepted during the nominal load takes effect when the load and its settle time are over.
+``LOAD_NOMINAL`` and ``CLEAR_MAP`` always run to their end.
+A sweep whose every point was measured reports ``STATUS`` bit 4, even when a ``STOP`` was accepted during its last point.
 ``CLEAR_MAP`` writes zero to every byte of the eye map and takes 256 cycles, with no stream.
-When a command ends, ``IRQ_STATUS`` bit 0 is set.
+When a command ends, ``IRQ_STATUS`` bit 0 is set on the pclk edge after ``STATUS`` first shows the command ended, so a ``STATUS`` read in the interrupt handler shows it ended too, and ``PAT_DATA`` and ``MAP_DATA`` accesses are no longer refused for it.
 Once a ``CMD`` write has completed, every later ``STATUS`` read shows that command as running or finished, never the state from before it.
 
 Pattern buffer access
@@ -375,7 +381,7 @@ Pattern buffer access
 A pattern is written as 32 words.
 Writes to ``PAT_DATA`` collect the eight words of one SRAM word (``PAT_INDEX[4:3]`` selects the SRAM, ``PAT_INDEX[2:0]`` the slice) in a staging register, and the SRAM word is written when slice 7 is written.
 A read returns the stored slice; the eight slices of one SRAM word are fetched together.
-While a stream runs, the buffer is read every cycle, and every access to ``PAT_DATA`` is refused.
+While a stream runs, the buffer is read every cycle, and every access to ``PAT_DATA`` is refused from the completion of the ``CMD`` write until the command has ended, as ``STATUS`` or ``IRQ_STATUS`` shows it.
 
 Eye-map access
 ~~~~~~~~~~~~~~
@@ -383,7 +389,7 @@ Eye-map access
 Reads of ``MAP_DATA`` return four bytes of the stored word (Vref ``4s`` in bits 7:0).
 Writes collect the four slices of one word and write the word when slice 3 is written.
 A read during a sweep waits (``apb_pready`` low) while the accumulator uses the SRAM, and always returns the bytes as they are after every update that has finished.
-Writes to ``MAP_DATA`` are refused while a sweep or ``CLEAR_MAP`` runs.
+Writes to ``MAP_DATA`` are refused while a sweep or ``CLEAR_MAP`` runs, from the completion of the ``CMD`` write until the command has ended, as ``STATUS`` or ``IRQ_STATUS`` shows it.
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -402,6 +408,9 @@ Shared resources
      - accumulator update against APB read
      - the update wins; the read waits and returns the updated byte
    * - eye-map SRAMs
+     - clear against APB read
+     - the read waits for the end of the clear and returns 0
+   * - eye-map SRAMs
      - accumulator update or clear against APB write
      - APB write refused while a sweep or clear runs
    * - latency register file
@@ -419,9 +428,9 @@ Clocks and resets
 
 ck_h is ck_f divided by 2 and ck_q is ck_f divided by 4, both made on the block and forwarded as ``cmd_clk`` and ``sb_clk``.
 Every rising edge of ck_q falls on a rising edge of ck_h and of ck_f.
-pclk is asynchronous to them.
+pclk is asynchronous to them and runs at 100 MHz or slower.
 
-``rst_n`` resets the ck_f, ck_h and ck_q domains and must be held low for at least 32 ck_f cycles.
+``rst_n`` resets the ck_f, ck_h and ck_q domains and must be held low for at least 32 ck_f cycles and three rising pclk edges, whichever is longer.
 ``apb_presetn`` resets the pclk domain and must be held low for at least 4 pclk cycles.
 
 Reset of ``rst_n`` alone
@@ -432,8 +441,9 @@ Reset of ``rst_n`` alone
 - ``cmd_clk`` and ``sb_clk`` keep running for 16 to 20 ck_f cycles after the fall of ``rst_n``, so that their registers are cleared on their own clock, and then stop low. At power-up, with ``rst_n`` low from the start, they are unknown for at most 24 ck_f cycles and then low. They stop and restart on ck_f edges and never give a pulse shorter than one ck_f period. After the release of ``rst_n``, the first rising edge of both comes on the same ck_f edge.
 - At power-up, with ``rst_n`` low from the start, ``phy_wvalid``, ``cmd_valid`` and ``sb_valid`` are low from no later than 24 ck_f cycles on.
 - ``phy_edc`` is ignored. Both SRAM contents are kept. Locks are cleared.
-- ``STATUS`` and ``LOCK_OFFSET`` follow the reset. A read whose setup phase comes 9 or more pclk edges after the fall of ``rst_n`` returns 0 in both, and so does every read after the release until a command is accepted. An earlier read returns either the value from before the fall or 0, whole in every bit, and after a read of 0 the old value never returns. Release 1.1 keeps the old value through the reset and can mix old and reset values in one read near the fall. Release 1.2 meets the rule.
-- The pclk side refuses core register accesses (``apb_pslverr``, no effect) from no later than 3 pclk edges after the fall of ``rst_n`` until 3 or 4 pclk edges after its release, and completes an access that was waiting on the core in that window with ``apb_pslverr``. After the window, core accesses work from the first pclk cycle. A request raised before or during the reset never takes effect after it. An access whose request reached ck_f before the fall of ``rst_n`` may have taken effect there, and it still completes with ``apb_pslverr`` because its answer is lost in the reset.
+- ``STATUS`` and ``LOCK_OFFSET`` follow the reset. A read whose setup phase comes 9 or more pclk edges after the fall of ``rst_n`` returns 0 in both, and so does every read after the release until a command is accepted. An earlier read returns either the value from before the fall or 0, whole in every bit, and after a read of 0 the old value never returns.
+- The pclk side refuses every core register access (``apb_pslverr``, no effect) set up on the 3rd pclk edge after the fall of ``rst_n`` or later, or from the 4th edge when the fall comes within the setup time of the first, until 3 or 4 pclk edges after the release. It also completes an access that was waiting on the core in that window with ``apb_pslverr``. After the window, core accesses work from the first pclk cycle. A request raised before or during the reset never takes effect after it. An access whose request reached ck_f no later than the first ck_f edge after the fall of ``rst_n`` may have taken effect there, whole, and it still completes with ``apb_pslverr`` because its answer is lost in the reset.
+- A command that ``rst_n`` cuts sets no interrupt. A command that ends less than 7 pclk cycles before the fall of ``rst_n`` can also leave ``IRQ_STATUS`` clear, because the status round that shows its end can reach the pclk side after the refusal flag. That is up to 3 pclk edges to the next round, 3 edges for the round to arrive and one to set the bit, against the 2 edges of the refusal flag, and one edge for each of the two synchronizers that can resolve late. A command that ends earlier sets it.
 - The pclk registers keep their values.
 
 Reset of ``apb_presetn`` alone
@@ -442,23 +452,24 @@ Reset of ``apb_presetn`` alone
 - The pclk registers return to their reset values, ``irq`` falls, and a waiting APB access is abandoned. Whether an abandoned ``CMD`` write takes effect is not defined, so software reads ``STATUS`` after such a reset. An abandoned ``PAT_DATA`` or ``MAP_DATA`` write writes its whole SRAM word or nothing.
 - A running command continues with the settings that it took at its start.
 - An access in the first cycle after release is served normally.
-- The status rounds stop until the release. A ``STATUS`` or ``LOCK_OFFSET`` read set up on one of the first 7 pclk edges after it can return the state from the fall of ``apb_presetn``, whole in every bit, and from the 8th edge on both show the current state.
+- The status rounds stop until the release. A ``STATUS`` or ``LOCK_OFFSET`` read set up on one of the first 8 pclk edges after it can return the state from the fall of ``apb_presetn``, whole in every bit, and from the 9th edge on both show the current state.
+- ``IRQ_STATUS`` is cleared, whenever the last command ended. A command that ends while ``apb_presetn`` is low sets no interrupt, and one that ends before the 5th pclk edge after the release may set none, because the first two status rounds after the release are not compared. A command that ends later sets it.
 
 Both resets
 ~~~~~~~~~~~
 
 While ``apb_presetn`` is low, the pclk side holds the snapshot acknowledge low. The ck_f side then takes no new snapshot, and the pclk side keeps reloading the last one, so a change that ``rst_n`` makes in that time reaches ``STATUS`` and ``LOCK_OFFSET`` only with the first status round after the release of ``apb_presetn``.
-That round is raised on the third pclk edge after the release and reaches the registers on the sixth, whichever reset is released first.
-The order of release is free, and no order avoids stale reads. Release 1.2 at first required ``apb_presetn`` to be released no later than ``rst_n``, which does not avoid them when ``rst_n`` follows within 6 pclk edges.
+That round is raised on the fourth pclk edge after the release and reaches the registers on the seventh, whichever reset is released first.
+The order of release is free, and no order avoids stale reads.
 
 After both resets, in either order and at power-up, the ports show the following, with pclk edges counted from the release of ``apb_presetn``:
 
-- A ``STATUS`` or ``LOCK_OFFSET`` read whose setup phase comes on one of the first 7 edges can return the state from before the reset (at power-up, any value), also when it comes after the release of ``rst_n``. Each read returns either that state or the current one, whole in every bit, and after a read of the current state the old one never returns.
+- A ``STATUS`` or ``LOCK_OFFSET`` read whose setup phase comes on one of the first 8 edges can return the state from before the reset (at power-up, any value), also when it comes after the release of ``rst_n``. Each read returns either that state or the current one, whole in every bit, and after a read of the current state the old one never returns.
 - A ``PAT_DATA`` access or a ``MAP_DATA`` write set up on those edges can be refused, as if the command from before the reset were still running. A refused access has no effect. The refusal window of ``rst_n`` alone also applies, up to 4 pclk edges after the release of ``rst_n``.
-- From the 8th edge on, both registers show the current state, which is 0 until a command is accepted, and core accesses outside the refusal window of ``rst_n`` are served normally.
+- From the 9th edge on, both registers show the current state, which is 0 until a command is accepted, and core accesses outside the refusal window of ``rst_n`` are served normally.
 
-Software that needs the state after the reset reads ``STATUS`` from the 8th pclk edge after the release of ``apb_presetn`` on.
-The 7 edges are the 2 edges of the ``apb_presetn`` synchronizer, 4 edges for the first status round after it to reach the pclk side, and one edge for a synchronizer that resolves late.
+Software that needs the state after the reset reads ``STATUS`` from the 9th pclk edge after the release of ``apb_presetn`` on.
+The 8 edges are the 3 edges of the ``apb_presetn`` synchronizer and the flop after it, 4 edges for the first status round after it to reach the pclk side, and one edge for a synchronizer that resolves late.
 
 Test mode
 ~~~~~~~~~

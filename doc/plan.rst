@@ -95,7 +95,7 @@ Cycles on the write side are counted from the advance of the pattern index.
    * - 5
      - CRC word of stream cycle ``t`` written into the latency buffer
 
-On the EDC side, cycle E0 is the first cycle after ``phy_edc`` arrives at the port.
+On the EDC side, cycle E0 is the first cycle after an EDC word arrives at the port, and the table follows that word.
 
 .. list-table::
    :header-rows: 1
@@ -104,14 +104,22 @@ On the EDC side, cycle E0 is the first cycle after ``phy_edc`` arrives at the po
    * - cycle
      - EDC side
    * - E0
-     - ``phy_edc`` registered at the port, expected window registered beside it
+     - word registered at the port (``edc_0``), expected window registered beside it
    * - E1
-     - per-offset matches and the word at the locked offset registered
+     - per-offset search matches of the word registered, word moved to ``edc_1``
    * - E2
+     - word moved to ``edc_2``, the oldest of the received window ``{edc_0, edc_1, edc_2}``, beside the oldest expected word
+   * - E3
+     - received window at the locked offset compared with the oldest expected word, mismatch registered
+   * - E4
      - per-burst pass/fail registered
 
-Pass/fail is ready three cycles after the EDC arrives, which leaves three of the six cycles that the sequencer's dwell turnaround allows.
-The transport of fail counts to the eye rows comes after E2 and is not part of that limit.
+Both bursts of a cycle are judged by one 16-bit compare against the oldest expected word, whatever the offset.
+The judged bits start at bit ``o`` of ``edc_2``.
+At offset 0 they lie wholly in that word, and pass/fail comes five cycles after their last EDC bit arrives.
+At offsets 1 to 16 the last bit arrives one cycle later and is in ``edc_1`` at E2, and at offsets 17 to 31 it arrives two cycles later and is in ``edc_0``, which gives four and three cycles.
+Pass/fail is ready at most five cycles after a burst's last EDC bit arrives, which leaves one of the six cycles that the sequencer's dwell turnaround allows.
+The transport of fail counts to the eye rows comes after E4 and is not part of that limit.
 
 CRC-8
 ~~~~~
@@ -175,7 +183,7 @@ Every DQ and eye that is not being swept must therefore stay on its trained code
 The registers hold the nominal codes of every DQ and eye, 416 bits.
 The four channels transfer in the same ck_q cycles, so all transfers of a point take one ck_q cycle, or two at a change of pair.
 
-The time per point, in ck_f cycles, is the transfer (4, plus up to 3 to meet a ck_q edge), ``SETTLE``, ``DWELL``, the return of the last burst of the window (``L + 3`` plus up to 2 for the offset), E0 to E2 (3), two transport stages to the eye rows and the read-modify-write (3).
+The time per point, in ck_f cycles, is the transfer (4, plus up to 3 to meet a ck_q edge), ``SETTLE``, ``DWELL``, the return and pass/fail of the last burst of the window (``L + 8`` at every offset, because the judgement waits for the oldest expected word), two transport stages to the eye rows and the read-modify-write (3).
 That is about ``SETTLE + DWELL + L + 20`` cycles, 4 more at a change of pair.
 With the defaults and ``L = 10`` a point takes about 110 cycles, and the full map of 8,192 points per channel about 0.85 ms (planned).
 Writes continue without gaps for the whole sweep, so the time per point does not change the burst rate.
@@ -545,22 +553,24 @@ Reset sequence
 
 ``rst_n`` resets the ck_f, ck_h and ck_q domains and ``apb_presetn`` resets the pclk domain.
 Datapath registers have no reset, and control registers reset synchronously, so that every register can become a scan flop.
-From release 1.2 the STATUS snapshot request (``snapshot_request_f``) is an exception: it has no reset and follows the inverted acknowledge, because a reset in mid-round would withdraw a snapshot that pclk may be taking. The acknowledge keeps its ``apb_presetn`` reset, which starts the handshake.
+The STATUS snapshot request (``snapshot_request_f``) is an exception: it has no reset and follows the inverted acknowledge, because a reset in mid-round would withdraw a snapshot that pclk may be taking. The acknowledge keeps its ``apb_presetn`` reset, which starts the handshake.
 
 Each reset reaches each domain that it resets through a synchronizer of that domain's clock.
 Where the asynchronous assertion could meet a running clock, one more flop of that clock follows the synchronizer, so the logic sees assertion and release on its own edges.
+That holds in every domain, since ck_f and pclk can run when their reset falls and ck_h and ck_q run on for 16 ck_f cycles after the fall of ``rst_n``.
+The ck_f flop (``rst_f``) drives the synchronous reset of every ck_f unit, and the SRAM and clock-gate enables that it gates, so all of them take the assertion on the same edge.
 The clock and reset control (``wte_clock_reset``) holds the dividers, the test clock muxes, the synchronizers and the port gates.
 
 On the fall of ``rst_n``:
 
-#. Within 3 ck_f cycles the ck_f logic is in reset. ``phy_wvalid`` falls, a running command stops without a restore, ``phy_edc`` is ignored and the locks are cleared.
+#. Within 3 ck_f cycles the ck_f logic is in reset, all of it on the same edge. ``phy_wvalid`` falls, a running command stops without a restore, ``phy_edc`` is ignored and the locks are cleared.
 #. The dividers keep running. The ck_h and ck_q synchronizers, each followed by a flop of its own clock, clear ``cmd_valid`` and ``sb_valid`` on an edge of their own clock, within 3 of its cycles.
 #. A plain two-flop copy of ``rst_n`` on ck_f feeds a 14-stage shift register. 16 ck_f cycles after the fall the dividers stop with both outputs low, on a ck_f edge, and the port gates on ``cmd_valid`` and ``sb_valid`` close at the same edge. Both valids have long been low by then.
 #. The pclk refusal flag, set asynchronously by ``rst_n``, passes two pclk flops before the APB ready and error logic uses it. From then on every core access, and a waiting one, completes with ``apb_pslverr``. The pclk registers keep their values.
 
 On the release of ``rst_n``:
 
-#. Within 3 ck_f cycles the ck_f logic leaves reset, and only requests raised after that are acted on.
+#. Within 4 ck_f cycles the ck_f logic leaves reset, and only requests raised after that are acted on.
 #. The dividers restart on a ck_f edge, and the first rising edges of ck_h and ck_q come on the same ck_f edge.
 #. The port gates open 9 ck_f cycles after the restart, when the ck_h and ck_q registers have seen at least two edges in reset, so both valids are low when the gates change. A closed gate also holds its domain in reset.
 #. The pclk refusal ends 3 pclk edges after the release. An accepted command can reach the sideband no earlier than about 35 ck_f cycles after the release, well after the gates have opened at about 13.
@@ -593,7 +603,7 @@ Test mode and scan
      - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1, ``apb_presetn`` 1
 
 There are 16 chains of 596 or 597 flops each (9,537 scan flops on route3), balanced by length and stitched by placement, so a shift load takes about 3.0 us at 200 MHz.
-ASAP7 has no scan flop with an asynchronous reset, so the reset synchronizer stages and the refusal flag stay off the chains, and so do the divider registers, whose outputs are clocks.
+ASAP7 has no scan flop with an asynchronous reset, so the reset synchronizer stages and the refusal flag stay off the chains, and so do the divider registers, whose outputs are clocks. The plain flops that follow the synchronizers are on the chains.
 The stitch keeps the stages of each synchronizer adjacent and in order, and no chain ends on a stage other than the last.
 Within its region each chain takes the registers of one shift clock tree in one run, and it starts and ends on ck_f's own tree: its first ck_f register, then the runs of the other trees (the APB registers behind ``u_mux_p``, the ck_h and ck_q registers), then the rest of the ck_f run.
 On route3 six chains started or ended on APB registers; the shift hold repair then padded ``scan_in`` into their SI pins, and the func session after it removed the padding again to meet the 376 ps func budget of ``scan_in`` (trial next, see the CTS attempts record).

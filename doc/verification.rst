@@ -23,18 +23,40 @@ Runs
      - ``rst_n`` alone in mid-sweep, including while ``sb_valid`` or a command transfer is out and with CMD, PAT_DATA and MAP_DATA writes in flight; the refusal window; an access in the first cycle after it; a new search from swept PHY codes
    * - ``test=reset_apb``
      - ``apb_presetn`` alone in mid-sweep with writes in flight; defaults restored, the sweep finished on its own settings, the pattern read buffer emptied
-   * - ``test=search_latency``
-     - locks at ``L`` = 1 and 63 against ``D = 16 (L + 3) + o``; SWEEP refused after ``LATENCY`` changed
-   * - ``test=search_faults``
-     - repeating pattern (ambiguous), lossy channel, silent channel, SWEEP refused without locks
+   * - ``test=status_resets``
+     - ``reset_status``, ``reset_both_apb_first`` and ``reset_both_core_first`` in turn (section Reset runs)
+   * - ``test=search``
+     - ``search_latency``: locks at ``L`` = 1 and 63 against ``D = 16 (L + 3) + o``, SWEEP refused after ``LATENCY`` changed; then ``search_faults``: repeating pattern (ambiguous), lossy channel, silent channel, SWEEP refused without locks
    * - ``test=collisions +pclk_ns=3.1``
      - pattern access during a stream, eye-map reads during updates, eye-map writes during a sweep, saturation at 255, refused settings and commands, unmapped and read-only accesses
    * - ``test=memories +pclk_ns=2.3``
      - full write and readback of the pattern buffer and the eye map, partial pattern staging, a read abandoned behind CLEAR_MAP
    * - ``test=misc``
      - LOAD_NOMINAL alone, CLEAR_MAP, IRQ, ``COMPARE_OFFSETS`` from ``ID``
+   * - ``test=pat_read_tag``
+     - a PAT_DATA read of one SRAM word, then another access (LOAD_NOMINAL, a refused STOP, an eye-map slice-3 write at the same word number, a refused command code, and as controls a pattern word write and an eye-map read), then a read of another word from a random slice, 36 trials; every slice against the pattern model
+   * - ``test=stop_search``
+     - a STOP 0 to 29 pclk edges after SEARCH, in the nominal load and its settle time of 200 cycles, and 40 searches at ``L`` = 5 whose STOP lands one ck_f cycle earlier each trial near the end; an accepted STOP must leave no lock, ``L`` 0 and ``LOCK_OFFSET`` 0, and a SWEEP after it must be refused, while a refused STOP keeps the search's own locks
+   * - ``test=irq_access``
+     - 40 searches, 48 CLEAR_MAP commands and 48 sweeps with ``IRQ_ENABLE`` set; on the first pclk edge with ``irq`` high a pattern write or read, an eye-map write or a STATUS read, which must be served with the engine idle; prints how close to the fall of ``rst_n`` and of ``apb_presetn`` a command can end and leave ``IRQ_STATUS`` clear
 
+The bench's run list holds at most 12 runs, so ``status_resets`` and ``search`` chain older runs, and each of those still runs alone by its own name.
 The two runs with a faster pclk keep it asynchronous to ck_f, and every other run keeps pclk at 10 ns.
+
+Each of the last three runs fails on the RTL of release 1.4:
+
+- ``test=pat_read_tag``: ``pattern 0 word 0 reads 897b4da3 after LOAD_NOMINAL, expected 08f3e17f``, 130 failures. The read tag was loaded with the answer of every core access, so a CMD answer or an eye-map write left a tag that matched a later read of another word.
+- ``test=stop_search``: ``STATUS 00095500 and LOCK_OFFSET 000dda2c after a search stopped 0 pclk edges after its start``, 64 failures. Nothing cleared the locks on an accepted STOP.
+- ``test=irq_access``: ``PAT_DATA write set up on the first pclk edge with irq high after SEARCH was refused``, 87 failures, with the access refused in 18 of 40 searches, 26 of 48 clears and 17 of 48 sweeps. ``IRQ_STATUS`` was set through its own synchronizer, before the status round that ends the refusal.
+
+On the current RTL ``test=irq_access`` measures the interrupt near a reset (pclk cycles from the ``cmd_clk`` edge that takes the search's stop transfer; the engine is idle a few ck_f cycles later):
+
+- ``rst_n`` falling after the end: ``IRQ_STATUS`` clear up to 3.25 cycles, and set at 3.00 and from 3.50 on. The interface specification bounds this at 7 cycles, which includes synchronizers that resolve late.
+- ``apb_presetn`` falling after the end: ``irq`` still low at the fall up to 4.50 cycles, and high from 5.00. ``IRQ_STATUS`` is 0 after the release in every case.
+- a search ending while ``apb_presetn`` is low sets ``IRQ_STATUS`` in 0 of 10 trials.
+- a search ending after the release of ``apb_presetn``: clear up to 3.00 cycles after the release, set from 3.86.
+
+The run prints these figures and fails on none of them.
 
 Assertions in the RTL
 ---------------------
@@ -62,14 +84,23 @@ The bench cannot count them itself, because sign-off forbids a bench that reache
      - 1 (1 opening, 0 closings)
      - the gate opening after power-up
    * - ``test=reset_core``
-     - 71 (36 openings, 35 closings)
+     - 87 (44 openings, 43 closings)
      - every ``rst_n`` of the run, in mid-sweep and around transfers
+   * - ``test=status_resets``
+     - 117 (59 openings, 58 closings)
+     - every ``rst_n`` of its three parts
+   * - ``test=irq_access``
+     - 57 (29 openings, 28 closings)
+     - the resets of its interrupt measurement
+   * - ``test=search``
+     - 3 (2 openings, 1 closing)
+     - the ``rst_n`` between its two parts
    * - the seven other runs
      - 1 (1 opening, 0 closings)
      - the gate opening after power-up
 
 Note that the workload checks the rule only once, with the valids held in reset, and never at a closing.
-The closing edge is checked in ``test=reset_core`` alone.
+The closing edge is checked only in the runs with an ``rst_n`` after power-up.
 
 Verilator reports a failed immediate assertion that has a pass action only through an explicit ``else``, so both assertions carry one.
 Each assertion is seen to fail on a bad input:
@@ -378,77 +409,74 @@ Scan chain check
 The shift constraints rest on that last check, because they make the D pins of the registers behind the test clock muxes false in shift.
 On the placed database of place12 it passed all 11 checks, and with ``tests/cases/chain_faults.py`` applied it failed 8 of them, the scan enable check included.
 
-Functional ECO
---------------
+Reset runs
+----------
 
-Release 1.2 changes one register of the frozen RTL by a patch (``eco/status_snapshot_reset.patch``), which make applies to a copy of ``rtl/``, ``tb/`` and ``design.json`` under ``build/eco/source``.
-``snapshot_request_f`` loses its ``rst_f`` reset and takes the inverted synchronized acknowledge in every ck_f cycle, so an ``rst_n`` assertion no longer withdraws a STATUS round and the rounds run on through the reset.
-The same patch adds the bench run ``test=reset_status``.
-``signoff/wte_eco.toml`` signs the copy off with the same limits.
+``snapshot_request_f`` has no reset and takes the inverted synchronized acknowledge in every ck_f cycle, so an ``rst_n`` assertion never withdraws a STATUS round and the rounds run on through the reset.
 
 ``test=reset_status`` runs a search and a sweep, reads STATUS and LOCK_OFFSET, and then lets ``rst_n`` fall at 24 phases, ``(2k+1)/48`` of a pclk period after a pclk edge, moved by 0 to 5 pclk edges against the reads.
 Each reset lasts 20 pclk edges.
 STATUS and LOCK_OFFSET are read back to back through the reset and six times after it, and every read must return the value from before the fall or 0, whole, with no old value after a 0, and 0 from the ninth pclk edge after the fall and after the release.
 Every round runs a new search with other locks, so a value left from the round before shows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - RTL
-     - result of ``test=reset_status``
-   * - ECO (run eco_function)
-     - passes at all 24 phases. The old value is read up to the sixth pclk edge after the fall, and 0 from the fifth to the eighth, two snapshot rounds of three edges. The rule of 9 edges leaves one edge a round for a synchronizer that resolves a cycle late.
-   * - release 1.1 (``tests/cases/status_reset_fault.sh``)
-     - fails at 21 of 24 phases: ``LOCK_OFFSET reads the old value 000fe22a 9 pclk edges after the fall of rst_n, expected 0 from edge 9``. The rounds stop in the reset and the old value stays until after the release. At the 3 other phases the request was withdrawn, pclk took a second snapshot, and it held the reset values. Every other run passes.
+It passes at all 24 phases. The old value is read up to the sixth pclk edge after the fall, and 0 from the eighth at the latest, two snapshot rounds of three edges. The rule of 9 edges leaves one edge a round for a synchronizer that resolves a cycle late.
 
 The run's check that a read is whole cannot fail in a zero-delay simulation, so the mixed read itself is shown only by the stability proof.
-``scripts/mutant_reset_snapshot.sh`` proves with ``rst_n`` and ``apb_presetn`` free that pclk never takes a snapshot that changed in the ck_f period before its edge, for the ECO and for the ECO with mutant 23, and ``tests/cases/mutant_reset_fault.sh`` gives the counterexample at step 19 for release 1.1 with ``rst_n`` free.
+``scripts/mutant_reset_snapshot.sh`` proves, with ``apb_presetn`` free and ``rst_n`` held and free, that pclk never takes a snapshot that changed in the ck_f period before its edge, for the RTL and for mutant 23.
 The proof starts with the handshake at rest and does not check that a snapshot is fresh, which ``test=reset_status`` does at the ports.
 
-The patch also adds two runs with both resets low together.
+Two more runs have both resets low together.
 Each of 16 trials runs a new search, starts a sweep, and reads STATUS and LOCK_OFFSET back to back while ``apb_presetn`` falls from one pclk edge after ``rst_n`` to two before it, at 8 phases of the pclk period.
 Both stay low for 8 pclk edges, and trial ``t`` then releases them ``t`` pclk edges apart (0 to 15), each release at a phase that steps over the pclk period.
 From the first pclk cycle after each release, accesses run back to back in a fixed rotation: STATUS and LOCK_OFFSET reads, a PAT_DATA read, a MAP_DATA write and a SEARCH_THRESHOLD write.
 The rotation starts at another access in each trial, and odd trials skip one edge after the first access, so that setup phases fall on odd and even edges.
 
 Both runs check the outcome that the interface specification gives for both resets, which is the same in either order.
-A STATUS or LOCK_OFFSET read returns the state from before the reset or 0 up to the 7th pclk edge after the release of ``apb_presetn``, and 0 from the 8th.
+A STATUS or LOCK_OFFSET read returns the state from before the reset or 0 up to the 8th pclk edge after the release of ``apb_presetn``, and 0 from the 9th.
 A PAT_DATA or MAP_DATA access may be refused up to that edge, while ``rst_n`` is low, or in the first 4 pclk edges after its release, and at no other time.
 
-- ``test=reset_both_apb_first`` releases ``apb_presetn`` first, so in the trials with gaps under 7 pclk edges the stale window reaches past the release of ``rst_n``.
+- ``test=reset_both_apb_first`` releases ``apb_presetn`` first, so in the trials with gaps under 8 pclk edges the stale window reaches past the release of ``rst_n``.
 - ``test=reset_both_core_first`` releases ``rst_n`` first, so the refusal window of ``rst_n`` can end before ``apb_presetn`` is released.
 
 Both runs check that a read is whole and that the old value never follows a read of 0, that an accepted PAT_DATA read returns the stored word, and at the end of each trial that PAT_INDEX, MAP_INDEX, SEARCH_THRESHOLD and LATENCY hold what the accesses left.
+Stale reads and refused core accesses were seen up to the 7th pclk edge after the release of ``apb_presetn``, against 8.
+The 8 edges are one more than the window of release 1.4, for the flop that now follows the ``apb_presetn`` synchronizer.
+
+Each run fails on a bad input, a copy of the RTL with one fault, which CI runs:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 30 70
 
-   * - run
-     - ECO
-     - bad input
-   * - ``test=reset_both_apb_first``
-     - passes. Stale reads were seen up to the 6th pclk edge after the release of ``apb_presetn``, against 7, and at gaps of 1 and 2 pclk edges also after the release of ``rst_n``.
-     - the acknowledge also held low by the core refusal flag (``tests/cases/status_hold_fault.sh``) fails it: ``MAP_DATA write set up 8 pclk edges after the release of apb_presetn, 7 after the release of rst_n was refused``. Its 26 other failed checks include stale STATUS and LOCK_OFFSET reads up to 21 pclk edges after the release of ``apb_presetn`` (7 after that of ``rst_n``). Release 1.1 passes the run, with stale reads up to the 7th edge.
-   * - ``test=reset_both_core_first``
-     - passes. Stale reads and refused core accesses were seen up to the 6th pclk edge after the release of ``apb_presetn``, against 7.
-     - two more pclk flops on the STATUS request (``tests/cases/status_sync_fault.sh``) fail it: ``LOCK_OFFSET read set up 8 pclk edges after the release of apb_presetn, 13 after the release of rst_n returned the old value 00057a68, expected 0``. Release 1.1 passes it.
+   * - bad input
+     - result
+   * - the old snapshot request, reset by ``rst_f`` and toggled on capture (``tests/cases/status_reset_fault.sh``)
+     - ``test=reset_status`` fails: ``LOCK_OFFSET reads the old value 000d4d85 10 pclk edges after the fall of rst_n, expected 0 from edge 9``. ``test=reset_both_apb_first`` fails as well, because no round runs while ``rst_n`` is low and STATUS keeps its old value past the release of ``apb_presetn``.
+   * - the acknowledge also held low by the core refusal flag (``tests/cases/status_hold_fault.sh``)
+     - ``test=reset_both_apb_first`` fails: ``STATUS read set up 9 pclk edges after the release of apb_presetn, 6 after the release of rst_n returned the old value 00025507, expected 0``.
+   * - two more pclk flops on the STATUS request (``tests/cases/status_sync_fault.sh``)
+     - ``test=reset_both_core_first`` fails: ``STATUS read set up 9 pclk edges after the release of apb_presetn, 10 after the release of rst_n returned the old value 00035507, expected 0``.
 
-Until this version, ``test=reset_both_apb_first`` held that every read after the release of ``rst_n`` returns 0, as the rule of release 1.2 implied, and it failed on the ECO at gaps of 1 and 2 pclk edges: ``STATUS read set up 6 pclk edges after the release of apb_presetn, 5 after the release of rst_n returned the old value 00035507, expected 0``.
-The status rounds restart only on the release of ``apb_presetn``, so the rule was wrong and not the RTL. The specification now states the outcome for both orders, and the run checks it.
-Two more pclk flops on the STATUS request, which stretch the window to 8 edges, are not caught by this run, because none of its STATUS or LOCK_OFFSET reads then falls on the 8th edge with a stale snapshot. ``test=reset_both_core_first`` catches them.
+The snapshot stability proof fails on the old snapshot request with ``rst_n`` free (``tests/cases/mutant_reset_fault.sh``, counterexample at step 19).
 
-On the ECO's copy, ``signoff run signoff/wte_eco.toml --only design,bench,coverage,mutants`` (run eco_function) passes: 10 runs, 6.9 s of simulation together, and the mutant draw with the same four survivors as release 1.1 (9, 23, 101 and 106).
-The arguments for mutants 101 and 106 do not touch the changed register, and mutant 23's proof was rerun on the ECO with ``rst_n`` free. Mutant 9's checks (``scripts/mutant_reset_sync_equiv.sh``) were not rerun on the ECO. ``scripts/reset_xcheck.sh`` passes on the copy.
-With the corrected runs, the same command passes again on the ECO's copy: 12 runs, 10.5 s of simulation together, lines 99.0% and branches 97.8%, and the mutant draw at 28 of 30 and 18 of 20 in control, with the same four survivors. Every run also passes on the ECO's synthesized netlist from all four starts. The final netlist was not simulated again.
+Not covered by the reset runs:
 
-Not covered for the ECO:
-
-- Power-up with both resets low, in either order (design review E1). The two runs above start from mid-sweep.
+- Power-up with both resets low, in either order (design review E1). The runs above start from mid-sweep.
 - ``test=reset_status`` and the two runs above run at pclk 10 ns only, and the ck_f phase at the resets is not controlled.
-- The stale window after ``apb_presetn`` alone (interface specification, section Reset of ``apb_presetn`` alone). ``test=reset_apb`` keeps the sweep running through the reset, so no run reads a state that changed while ``apb_presetn`` was low.
+- The stale window after ``apb_presetn`` alone (interface specification, section Reset of ``apb_presetn`` alone) is read only by ``test=irq_access``, which saw STATUS busy up to the 6th pclk edge after the release for a search that ended before it (limit 8).
 - A CMD write that completes in the stale window after both resets, whose answer could meet a stale answer count. The runs above make no CMD write.
+- The ck_f and pclk reset assertion against a clock edge cannot show in a zero-delay simulation. The reset retiming check below covers the structure.
+
+Reset retiming check
+--------------------
+
+Where the asynchronous assertion of a reset can meet a running clock, one flop of that clock must follow the synchronizer before any logic sees the reset.
+``scripts/reset_retime.py`` checks this on a database: from ``rst_n`` and ``apb_presetn`` the combinational fan-out may reach only asynchronous set and reset pins and the first stage of a plain synchronizer, and each reset synchronizer may reach the D pin of exactly one flop without a reset pin, clocked from the same root, and nothing else (no second flop, SRAM pin, clock-gate enable, scan input or port).
+Cell kinds come from the kit's Liberty, and a cell that it cannot classify fails the check.
+It runs in CI on the placed database and in ``make signoff`` on the routed one.
+
+- On the synthesized netlist of release 1.4 it fails: ``u_reset_f`` drives 442 register inputs, 10 clock-gate enables and 8 SRAM pins directly, and ``u_reset_p`` 593 register inputs and 33 enables.
+- On the current RTL's synthesized and placed databases of rel15 it passes: 5 synchronizers from ``rst_n`` and ``apb_presetn``, each retimed by one flop of its own clock.
+- ``tests/cases/reset_retime_fault.sh`` bypasses the ``rst_f`` flop and then the ``rst_p`` flop in copies of the database, and the check fails on each.
 
 Not covered
 -----------

@@ -40,7 +40,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | static IR drop per rail | at most 3% | 2.66% on VDD, 2.25% on VSS at 77.6 mW (estimate) | rel14d |
 | overflow, DRC, LVS | none | 0 overflow, 0 router violations, DRC and LVS pass | rel14d |
 | functional ECO | 0 cells added, 0 moved, at most 10 nets rerouted | 0 cells added, 0 moved, 1 removed, 3 nets rerouted; held route 44 s in one round | rel14d |
-| EDC arrival to pass/fail | at most 6 ck_f cycles | 3 cycles (E0 to E2), by construction | Warmouth-WTE plan, section Pipeline (ed2e613) |
+| EDC arrival to pass/fail | at most 6 ck_f cycles | at most 5 cycles (E0 to E4), by construction | Warmouth-WTE plan, section Pipeline (ed2e613) |
 
 ## Status
 
