@@ -79,7 +79,7 @@ module wte_apb_regs #(
     localparam [12:0] NOMINAL_RESET = {4'd8, 4'd8, 5'd16};
     localparam [7:0]  OFFSETS_FIELD = COMPARE_OFFSETS;
 
-    localparam SNAPSHOT_WIDTH = 43;       // status, lock fields, answer count and done toggle
+    localparam SNAPSHOT_WIDTH = 43;       // status, lock fields, answer count and command ended
 
     genvar i;
 
@@ -150,7 +150,7 @@ module wte_apb_regs #(
 
     reg [SNAPSHOT_WIDTH-1:0] status_p;
     reg          snapshot_acknowledge_p;
-    reg [1:0]    status_rounds;       // rounds loaded since apb_presetn, up to 3
+    reg          status_primed;       // a round loaded since apb_presetn
 
     // CK_F REGISTERS
     reg          armed;
@@ -165,7 +165,7 @@ module wte_apb_regs #(
     reg [1:0]    count_delay_2;
     reg          snapshot_request_f;
     reg [SNAPSHOT_WIDTH-1:0] snapshot_f;
-    reg          done_toggle;
+    reg          done_pending;        // command ended since the last snapshot
 
     // SYNCHRONIZERS
     wire request_f;
@@ -206,7 +206,6 @@ module wte_apb_regs #(
     wire [5:0] lock_latency_p           = status_p[19:14];
     wire [19:0] lock_offset_p           = status_p[39:20];
     wire [1:0] status_count_p           = status_p[41:40];
-    wire       status_done_p            = status_p[42];
 
     wire stream_running = status_busy_p & ((status_command_p == COMMAND_SEARCH) | (status_command_p == COMMAND_SWEEP));
     wire map_locked     = status_busy_p & ((status_command_p == COMMAND_SWEEP) | (status_command_p == COMMAND_CLEAR_MAP));
@@ -601,31 +600,24 @@ module wte_apb_regs #(
     end
 
     // INTERRUPT
-    // Set on the edge after the status round that first shows the command ended, so that
-    // STATUS and the refusals already show it too. The done toggle that rst_n clears reaches
-    // status_p after core_refuse_p has risen, which masks it. Rounds are counted from
-    // apb_presetn, and the first two are not compared, because the first reloads the snapshot
-    // taken before the reset.
-    reg status_done_seen;
-
-    always @(posedge ck_p) begin
-        status_done_seen <= status_done_p;
-    end
+    // Set by the status round that first shows the command ended, on the edge that loads it, so
+    // that STATUS and the refusals show it too. The first round after apb_presetn only reloads
+    // the snapshot taken before the reset, which may already have been reported, or at power-up
+    // holds no snapshot at all.
+    wire command_ended = take_snapshot & status_primed & snapshot_f[42];
 
     always @(posedge ck_p) begin
         if (rst_p) begin
-            status_rounds <= 2'd0;
-        end else if (take_snapshot & (status_rounds != 2'd3)) begin
-            status_rounds <= status_rounds + 2'd1;
+            status_primed <= 1'b0;
+        end else if (take_snapshot) begin
+            status_primed <= 1'b1;
         end
     end
-
-    wire command_ended = (status_rounds == 2'd3) & (status_done_p != status_done_seen);
 
     always @(posedge ck_p) begin
         if (rst_p) begin
             irq_status <= 1'b0;
-        end else if (command_ended & ~core_refuse_p) begin
+        end else if (command_ended) begin
             irq_status <= 1'b1;
         end else if (register_write & select_irq_status & apb_pwdata[0]) begin
             irq_status <= 1'b0;
@@ -737,6 +729,7 @@ module wte_apb_regs #(
 
     // STATUS SNAPSHOT, CK_F SIDE
     wire capture_snapshot = ~(snapshot_request_f ^ snapshot_acknowledge_f);
+    wire command_ended_f = done_pending | command_done;
     wire snapshot_clk;
 
     wte_clock_gate u_gate_snapshot (
@@ -747,7 +740,7 @@ module wte_apb_regs #(
     );
 
     always @(posedge snapshot_clk) begin
-        snapshot_f <= {done_toggle, count_delay_2, lock_offset, lock_latency, lock_state,
+        snapshot_f <= {command_ended_f, count_delay_2, lock_offset, lock_latency, lock_state,
                        status_sweep_stopped, status_sweep_completed, status_command, status_busy};
     end
 
@@ -759,11 +752,17 @@ module wte_apb_regs #(
     end
 
     // COMMAND DONE
+    // An end is held until a snapshot carries it, so that ends never cancel and a reset only
+    // clears the flag. command_done follows the sequencer's return to idle by one cycle, and it
+    // is taken straight into the snapshot, so the round that first shows the command idle also
+    // shows it ended.
     always @(posedge ck_f) begin
         if (rst_f) begin
-            done_toggle <= 1'b0;
+            done_pending <= 1'b0;
+        end else if (capture_snapshot) begin
+            done_pending <= 1'b0;
         end else if (command_done) begin
-            done_toggle <= ~done_toggle;
+            done_pending <= 1'b1;
         end
     end
 

@@ -59,11 +59,14 @@ module wte_cmd_port (
             end
 
             // Capture on ck_h
+            // rst_f masks the capture as well, because when rst_n falls on the edge of ck_f and
+            // ck_h, the flops after both reset synchronizers can resolve a cycle late, and a
+            // request held from before the fall would then start on the second ck_h edge.
             always @(posedge ck_h) begin
                 if (rst_h) begin
                     port_valid[c] <= 1'b0;
                 end else begin
-                    port_valid[c] <= hold_pending[c];
+                    port_valid[c] <= hold_pending[c] & ~rst_f;
                 end
             end
 

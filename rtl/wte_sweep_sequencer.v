@@ -325,8 +325,8 @@ module wte_sweep_sequencer (
                     state_next = STOP_WAIT;
                 end
             end
-            // A STOP taken in the last cycle of a search holds it for one cycle more, so that
-            // its locks clear on the edge that ends it.
+            // A STOP taken in the last cycle of a search holds it until the next cmd_ready, so
+            // that its locks clear no later than the edge that ends it.
             STOP_WAIT: begin
                 if (cmd_ready & ~(stop_accept & (command == SEARCH))) begin
                     state_next = IDLE;
