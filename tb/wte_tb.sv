@@ -203,6 +203,7 @@ module wte_tb;
   bit          stream_active;
   longint      stream_cycle;
   longint      stream_rises;
+  longint      stream_rise_cycle;
   longint      stream_last_length;
   longint      stream_end_cycle;
   bit          data_check_on;
@@ -217,6 +218,10 @@ module wte_tb;
   bit          trace;
   bit          status_after_command;
   int          late_failures;
+  int          rule_reads = 0;                   // STATUS reads judged against irq
+  int          rule_misses = 0;
+  int          pulse_misses = 0;
+  int          pair_misses = 0;
 
   // UTILITIES
   function automatic void fail(input string message);
@@ -228,6 +233,14 @@ module wte_tb;
   function automatic void fail_later(input string message);
     if (late_failures == 0)
       $display("BENCH FAIL %s: %s", test_name, message);
+    late_failures++;
+  endfunction
+
+  // Prints the first miss of one check and lets the run go on
+  function automatic void miss(inout int count, input string message);
+    if (count == 0)
+      $display("BENCH FAIL %s: %s", test_name, message);
+    count++;
     late_failures++;
   endfunction
 
@@ -282,6 +295,14 @@ module wte_tb;
     repeat (cycles) @(posedge pclk);
   endtask
 
+  // Takes effect from the next low phase
+  task automatic set_pclk(input real ns);
+    @(posedge pclk);
+    pclk_ns = ns;
+    pclk_high_ps = longint'(ns * 1000.0) / 2;
+    pclk_low_ps = longint'(ns * 1000.0) - pclk_high_ps;
+  endtask
+
   // CLOCKS
   initial begin
     ck_f = 1'b0;
@@ -319,12 +340,24 @@ module wte_tb;
   longint      pclk_edges = 0;
   longint      setup_edge = 0;                   // edge that took the last setup phase
   longint      setup_cycle = 0;                  // ck_f cycles at that edge
+  bit          setup_irq = 0;                    // irq just before that edge
+  bit          irq_at_fall = 0;                  // irq at the last falling edge of pclk
+  longint      irq_rises = 0;
+
+  // irq changes only after a rising edge, so its value at the falling edge before is the value
+  // that the rising edge sees
+  always @(negedge pclk)
+    irq_at_fall = irq;
+
+  always @(posedge irq)
+    irq_rises++;
 
   always @(posedge pclk) begin
     pclk_edges++;
     if (apb_psel && !apb_penable) begin
       setup_edge = pclk_edges;
       setup_cycle = ck_f_cycles;
+      setup_irq = irq_at_fall;
     end
   end
 
@@ -414,6 +447,7 @@ module wte_tb;
   bit [31:0]   apb_result;
   bit          apb_result_error;
   bit          apb_result_abandoned;
+  longint      apb_complete_edge = 0;            // pclk edge that took the last completion
 
   // Inputs are driven on the falling edge of pclk and sampled by the DUT on the rising edge
   initial begin
@@ -451,8 +485,10 @@ module wte_tb;
           apb_result_abandoned = 1;
           break;
         end
-        if (apb_pready)
+        if (apb_pready) begin
+          apb_complete_edge = pclk_edges;
           break;
+        end
         waits++;
         if (waits > 5000)
           fail($sformatf("APB access to %h never completed", apb_address));
@@ -870,15 +906,30 @@ module wte_tb;
   bit [7:0]  cmd_op_held;
   longint    stop_transfers = 0;
   longint    stop_transfer_ps = 0;
+  longint    stop_transfer_cycle = 0;
+  int        follow_code = 0;                    // command armed at the next stop transfer
+  longint    load_start_cycle = 0;               // first nominal load transfer of LOAD_NOMINAL
+  longint    sideband_cycle = 0;                 // ck_f edges at the last rising edge of sb_clk
 
+  // A command written back to back with a search is armed here, because its transfers can start
+  // before its CMD write completes
   always @(posedge cmd_clk) begin
     if (rst_n && cmd_valid_held[0] && cmd_op_held[1:0] == 2'd2) begin
       stop_transfers++;
       stop_transfer_ps = now_ps();
+      stop_transfer_cycle = ck_f_cycles;
+      if (follow_code != 0) begin
+        close_command();
+        arm_command(follow_code);
+        follow_code = 0;
+      end
     end
   end
 
   always @(posedge sb_clk) begin
+    sideband_cycle = ck_f_cycles;
+    if (rst_n && sb_valid_held[0] && command_code == CMD_LOAD_NOMINAL && load_count[0] == 0)
+      load_start_cycle = ck_f_cycles;
     if (rst_n && sb_valid_held != 4'h0)
       for (int channel = 0; channel < 4; channel++)
         if (sb_valid_held[channel])
@@ -936,6 +987,7 @@ module wte_tb;
         stream_active = 1;
         stream_cycle = 0;
         stream_rises++;
+        stream_rise_cycle = ck_f_cycles;
         if (trace)
           $display("%0t stream %0d rises, command %0d", $realtime, stream_rises, command_code);
         if (rst_n && command_code == 0)
@@ -2996,6 +3048,7 @@ module wte_tb;
   endfunction
 
   task automatic test_irq_access();
+    localparam int PULSE_PHASES = 24;
     localparam int SEARCHES = 40;
     localparam int CLEARS   = 48;
     localparam int SWEEPS   = 48;
@@ -3101,6 +3154,37 @@ module wte_tb;
       $display("%s: core access refused in %0d and STATUS busy in %0d of %0d commands, on the first pclk edge with irq high",
                command_name(k == 0 ? CMD_SEARCH : k == 1 ? CMD_CLEAR_MAP : CMD_SWEEP), refused[k], busy[k], trials[k]);
     irq_reset_gaps();
+
+    // Minimum rst_n pulses at pclk 10 ns and 20 ns, and back-to-back ends at 10, 20 and 25 ns. At
+    // 20 ns a round spans 63 or 64 ck_f cycles and a LOAD_NOMINAL ends 63 to 66 cycles after it is
+    // taken, so two ends share a round only in a few trials. At 25 ns many do.
+    reg_write(ADDR_IRQ_ENABLE, 1);
+    reg_write(ADDR_LATENCY, 9);
+    reg_write(ADDR_SEARCH_THRESHOLD, 40);
+    for (int speed = 0; speed < 3; speed++) begin
+      int pulses_one;
+      int pulses_two;
+      int pairs;
+      int pairs_clear;
+      int spacing_low;
+      int spacing_high;
+      int first_taken;
+
+      if (speed > 0)
+        set_pclk(speed == 1 ? 20.0 : 25.0);
+      reg_write(ADDR_SETTLE, 0);
+      if (speed < 2) begin
+        irq_reset_pulses(1, PULSE_PHASES, pulses_one);
+        irq_reset_pulses(2, PULSE_PHASES / 2, pulses_two);
+        $display("pclk %0.0f ns: minimum rst_n pulses set IRQ_STATUS in %0d of %0d after one end and %0d of %0d after two",
+                 pclk_ns, pulses_one, PULSE_PHASES, pulses_two, PULSE_PHASES / 2);
+      end
+      pairs = speed == 0 ? 24 : speed == 1 ? 48 : 32;
+      irq_command_pairs(pairs, pairs_clear, first_taken, spacing_low, spacing_high);
+      $display("pclk %0.0f ns: SEARCH and LOAD_NOMINAL back to back left IRQ_STATUS clear in %0d of %0d, first write accepted in %0d, stop transfer to first load transfer plus SETTLE %0d to %0d ck_f cycles",
+               pclk_ns, pairs_clear, pairs, first_taken, spacing_low, spacing_high);
+    end
+    $display("irq before the setup edge disagreed with the end shown by STATUS in %0d of %0d reads", rule_misses, rule_reads);
     status_after_command = 1;
   endtask
 
@@ -3268,6 +3352,222 @@ module wte_tb;
              stale, STALE_EDGES);
   endtask
 
+  // IRQ AGAINST STATUS
+  // IRQ_STATUS is set on the pclk edge that loads the status round first showing the end, so a
+  // STATUS read shows the command ended exactly when irq was high before its setup edge. STATUS is
+  // read back to back until it shows idle, and the rule is judged against the end of the command
+  // given, which for a pair is the first of the two.
+  task automatic watch_status(input int code, input string when);
+    bit [31:0] status;
+    bit        ended;
+    longint    start;
+
+    start = pclk_edges;
+    do begin
+      read_status(status);
+      ended = !status[0] || status[3:1] != code;
+      rule_reads++;
+      if (setup_irq && !ended)
+        miss(rule_misses, $sformatf("STATUS read set up on pclk edge %0d %s returned %h with irq already high before that edge",
+                                    setup_edge, when, status));
+      if (!setup_irq && ended)
+        miss(rule_misses, $sformatf("STATUS read set up on pclk edge %0d %s returned %h with irq still low before that edge",
+                                    setup_edge, when, status));
+      if (pclk_edges - start > 4000)
+        fail($sformatf("STATUS still busy 4000 pclk edges %s", when));
+    end while (status[0]);
+  endtask
+
+  // RST_N PULSES AFTER COMMAND ENDS
+  // After one or two LOAD_NOMINAL ends and a cleared IRQ_STATUS, rst_n is held for 32 ck_f cycles
+  // and three rising pclk edges, whichever ends later, and released 100 ps after that. The fall
+  // steps over one status round, which is three pclk edges.
+  task automatic irq_reset_pulses(input int ends, input int phases, output int set);
+    longint    step_ps;
+    longint    rises;
+    bit [31:0] data;
+    string     when;
+
+    step_ps = 3 * (pclk_high_ps + pclk_low_ps) / phases + 37;
+    when = $sformatf("after %0d LOAD_NOMINAL ends at pclk %0.0f ns", ends, pclk_ns);
+    set = 0;
+    for (int phase = 0; phase < phases; phase++) begin
+      for (int k = 0; k < ends; k++) begin
+        command(CMD_LOAD_NOMINAL);
+        watch_status(CMD_LOAD_NOMINAL, when);
+        wait_ck_f(16);
+        close_command();
+      end
+
+      // Cleared as a handler would, once irq is high
+      for (int edges = 0; !irq; edges++) begin
+        if (edges > 32)
+          fail($sformatf("irq still low 32 pclk edges after STATUS showed the end %s", when));
+        @(posedge pclk);
+      end
+      reg_write(ADDR_IRQ_STATUS, 1);
+      rises = irq_rises;
+
+      @(posedge pclk);
+      #((300 + phase * step_ps) * 1ps);
+      rst_n = 1'b0;
+      fork
+        wait_pclk(3);
+        #(32 * (ck_f_high_ps + ck_f_low_ps) * 1ps);
+      join
+      #(100ps);
+      rst_n = 1'b1;
+
+      wait_pclk(16);
+      reg_read(ADDR_IRQ_STATUS, data);
+      if (data[0] || irq_rises != rises) begin
+        set++;
+        miss(pulse_misses, $sformatf("IRQ_STATUS %0d and %0d irq rises after a minimum rst_n pulse %0d ps after a pclk edge %s",
+                                     data[0], irq_rises - rises, 300 + phase * step_ps, when));
+      end
+      note_check();
+    end
+  endtask
+
+  // COMMANDS BACK TO BACK
+  // LOAD_NOMINAL is written again and again from a fixed pclk edge after the SEARCH write until it
+  // is accepted. The search SETTLE steps up while the first write is accepted and down while it is
+  // refused, so the search end stays on the ck_f edge that takes the first write.
+  //
+  // Status rounds come every third pclk edge, and CMD writes complete a fixed number of edges after
+  // one, so the completion edge of the SEARCH write gives the round phase. In half the trials the
+  // first LOAD_NOMINAL write reaches ck_f in the cycle that takes a snapshot, and the SEARCH write
+  // is timed so that this cycle falls on each of the four ck_f cycles of a ck_q period in turn.
+  // Both ends can then share one round at pclk 20 ns. The other trials take the other two pclk
+  // edges of the round, and one trial in four has a longer LOAD_NOMINAL.
+  task automatic irq_command_pairs(input int trials, output int clear, output int first_taken,
+                                   output int spacing_low, output int spacing_high);
+    longint    ck_ps;
+    longint    period_ps;
+    longint    length;
+    longint    search_edge;
+    longint    edge_ps;
+    longint    launch_ps;
+    longint    arrival;
+    longint    candidate;
+    int        lead;
+    int        search_settle [6];
+    int        step [6];
+    bit        rising [6];
+    int        kind;
+    int        edge_phase;
+    int        round_edge;
+    int        settle;
+    int        attempts;
+    int        spacing;
+    bit [31:0] data;
+    bit        error;
+    bit        abandoned;
+    string     when;
+
+    // Stream rise to stop transfer with SETTLE 0
+    ck_ps = ck_f_high_ps + ck_f_low_ps;
+    period_ps = pclk_high_ps + pclk_low_ps;
+    reg_write(ADDR_SETTLE, 0);
+    command(CMD_SEARCH);
+    round_edge = int'(apb_complete_edge % 3);
+    wait_command_end(20);
+    length = stop_transfer_cycle - stream_rise_cycle;
+
+    // The first LOAD_NOMINAL write is set up this many pclk edges after the SEARCH write, which
+    // leaves the search SETTLE about 48 cycles at the boundary
+    lead = int'(((length + 51) * ck_ps + period_ps - 1) / period_ps);
+    if (lead < 18)
+      lead = 18;
+    for (int k = 0; k < 6; k++) begin
+      search_settle[k] = int'(lead * period_ps / ck_ps - length - 3);
+      step[k] = 4;
+      rising[k] = 1;
+    end
+
+    clear = 0;
+    first_taken = 0;
+    spacing_low = -1;
+    spacing_high = -1;
+    for (int trial = 0; trial < trials; trial++) begin
+      settle = trial % 4 == 3 ? 8 * (trial / 4 % 8) : 0;
+      when = $sformatf("after SEARCH and LOAD_NOMINAL (SETTLE %0d) back to back at pclk %0.0f ns", settle, pclk_ns);
+      edge_phase = trial % 2 == 0 ? 0 : trial % 4 == 1 ? 1 : 2;
+
+      // Pick the edge before the SEARCH setup edge, leaving time for two register writes. The first
+      // LOAD_NOMINAL write is launched lead + 2 edges after it and reaches ck_f on the third ck_f edge
+      // after that.
+      @(posedge pclk);
+      edge_ps = now_ps();
+      candidate = pclk_edges + 6;
+      forever begin
+        launch_ps = edge_ps + (candidate - pclk_edges + lead + 2) * period_ps;
+        arrival = (launch_ps - ck_f_low_ps) / ck_ps + 4;
+        kind = edge_phase == 0 ? int'((arrival - sideband_cycle) % 4) : 3 + edge_phase;
+        if ((candidate + lead + 1 - round_edge) % 3 == edge_phase && (edge_phase != 0 || kind == trial / 2 % 4)
+            && (launch_ps - ck_f_low_ps) % ck_ps != 0)
+          break;
+        candidate++;
+      end
+      if (search_settle[kind] < 0 || search_settle[kind] > 255)
+        fail($sformatf("bench: search SETTLE %0d out of range while finding the end", search_settle[kind]));
+      reg_write(ADDR_SETTLE, search_settle[kind]);
+      reg_write(ADDR_IRQ_STATUS, 1);
+      if (pclk_edges >= candidate)
+        fail("bench: the chosen SEARCH edge passed during the set-up writes");
+      while (pclk_edges < candidate)
+        @(posedge pclk);
+
+      search_edge = pclk_edges + 1;
+      arm_command(CMD_SEARCH);
+      apb_operation(OP_WRITE, ADDR_CMD, CMD_SEARCH, "(a command the engine should accept)", data);
+      follow_code = CMD_LOAD_NOMINAL;
+      if (apb_complete_edge % 3 != round_edge)
+        fail("bench: the SEARCH write completed off the status round edges");
+      reg_write(ADDR_SETTLE, settle);
+      if (pclk_edges >= search_edge + lead - 1)
+        fail("bench: no time left between the SEARCH write and the first LOAD_NOMINAL write");
+      while (pclk_edges < search_edge + lead - 1)
+        @(posedge pclk);
+
+      attempts = 0;
+      do begin
+        apb_access(1'b1, ADDR_CMD, CMD_LOAD_NOMINAL, data, error, abandoned);
+        attempts++;
+        if (attempts > 40)
+          fail("LOAD_NOMINAL not accepted after the search");
+      end while (error);
+      if (follow_code != 0)
+        fail("LOAD_NOMINAL accepted before the stop transfer of the search");
+
+      watch_status(CMD_SEARCH, when);
+      reg_read(ADDR_IRQ_STATUS, data);
+      if (!data[0]) begin
+        clear++;
+        miss(pair_misses, $sformatf("IRQ_STATUS clear %s, stop transfer to first LOAD_NOMINAL transfer %0d ck_f cycles",
+                                    when, load_start_cycle - stop_transfer_cycle));
+      end
+      wait_ck_f(16);
+      close_command();
+      reg_irq_status = 1;
+      note_check();
+
+      spacing = int'(load_start_cycle - stop_transfer_cycle) + settle;
+      if (spacing_low < 0 || spacing < spacing_low)
+        spacing_low = spacing;
+      if (spacing > spacing_high)
+        spacing_high = spacing;
+
+      // Step towards the boundary, halving the step at each turn
+      if (attempts == 1)
+        first_taken++;
+      if ((attempts == 1) != rising[kind] && step[kind] > 1)
+        step[kind] /= 2;
+      rising[kind] = attempts == 1;
+      search_settle[kind] += rising[kind] ? step[kind] : -step[kind];
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     int limit_us;
@@ -3281,7 +3581,7 @@ module wte_tb;
       "status_resets": limit_us = 200;
       "pat_read_tag":  limit_us = 60;
       "stop_search":   limit_us = 200;
-      "irq_access":    limit_us = 250;
+      "irq_access":    limit_us = 600;
       default:         limit_us = 120;
     endcase
     #(limit_us * 1us);
@@ -3315,6 +3615,7 @@ module wte_tb;
     stream_active = 0;
     stream_cycle = 0;
     stream_rises = 0;
+    stream_rise_cycle = 0;
     stream_last_length = 0;
     stream_end_cycle = 0;
     data_check_on = 0;
