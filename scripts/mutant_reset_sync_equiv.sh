@@ -107,9 +107,9 @@ replay() {
 # Both clock and reset units and both register files on shared inputs, from a start in which
 # every register is 0, with rst_n low and then rising once. 14 asserts, proven together by
 # induction of length 1: the clock outputs other than rst_f, the one-edge window in which rst_f
-# differs, no core request in it, equal core requests and APB outputs until the two status
-# registers first differ, and the invariants that carry the induction. rst_n is held low over
-# RESET_PCLK_EDGES pclk edges, 3 by default as 32 ck_f cycles give with the 10 ns pclk.
+# differs, no core request in it, equal core requests, APB outputs and registers but armed, and
+# the invariants that carry the induction. rst_n is held low over RESET_PCLK_EDGES pclk edges,
+# 3 by default as 32 ck_f cycles give with the 10 ns pclk.
 relation() {
     local label="register view"
     local work=$out/register
@@ -181,7 +181,7 @@ write_rtlil $work/view.il
 }
 
 # LATENCY BUFFER
-# wte_crc_delay behind each reset synchronizer, both from one arbitrary control state. 10
+# wte_crc_delay behind each clock and reset unit, both from one arbitrary control state. 10
 # asserts, proven together by induction of length 1: the mutant's pointers run one address
 # ahead, its mark ring is the original's turned by one, the marks and every marked word agree,
 # every word agrees from the 66th free edge of the original on, and the invariants.
@@ -193,7 +193,7 @@ latency() {
     timeout 600 yosys -q -l "$work/proof.log" -p "
 read_verilog -formal tests/cases/initial_step.v tests/cases/mutant_reset_sync_clocks.v tests/cases/bank_any_word.v
 chparam -set RESET_PCLK_EDGES 0 mutant_reset_sync_clocks
-read_slang --compat vcs --top mutant_reset_sync_buffer_view rtl/wte_reset_sync.v $out/reset_sync_mutant.v $buffer rtl/wte_regfile_64x64.v tests/cases/mutant_reset_sync_regfile.v tests/cases/mutant_reset_sync_buffer_view.sv
+read_slang --compat vcs --top mutant_reset_sync_buffer_view $clocks rtl/wte_sync.v $buffer rtl/wte_regfile_64x64.v tests/cases/mutant_reset_sync_regfile.v tests/cases/mutant_reset_sync_buffer_view.sv
 hierarchy -top mutant_reset_sync_buffer_view
 proc
 flatten

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Four-state power-up reset run in Icarus. Extra arguments go to vvp (+skip_reset must fail).
-# SOURCE names another folder with rtl/ and tb/, such as the ECO's copy.
+# SOURCE names another folder with rtl/ and tb/, such as a copy with one fault.
 set -e
 cd "$(dirname "$0")/.."
 source=${SOURCE:-.}

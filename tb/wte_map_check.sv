@@ -8,6 +8,7 @@ module wte_map_check (
 );
 
   longint      cycle;                          // ck_f rising edges seen
+  longint      requests;
   longint      checks;
   longint      reads;
   longint      writes;
@@ -18,6 +19,7 @@ module wte_map_check (
 
   initial begin
     cycle = 0;
+    requests = 0;
     checks = 0;
     reads = 0;
     writes = 0;
@@ -37,6 +39,7 @@ module wte_map_check (
       outstanding = 0;
     end else if (reset_seen) begin
       if (map_request) begin
+        requests++;
         assert (!outstanding) begin
           checks++;
           if (map_refused)
@@ -61,11 +64,18 @@ module wte_map_check (
     end
   end
 
+  // RUN SUMMARY
+  // A run that makes no eye-map access passes with a line of its own, provided the checker saw
+  // rst_f and was therefore bound and clocked. Every request seen must have been counted.
   final
-    assert (checks != 0)
+    if (reset_seen && requests == 0)
+      $display("ASSERTION %m eye-map access rule: no eye-map access in this run, %0d ck_f cycles watched", cycle);
+    else if (checks == 0)
+      $error("ASSERTION %m eye-map access rule never checked");
+    else if (checks != requests)
+      $error("ASSERTION %m eye-map access rule checked %0d of %0d requests", checks, requests);
+    else
       $display("ASSERTION %m eye-map access rule held: %0d checks, %0d reads, %0d writes, %0d refused",
                checks, reads, writes, refusals);
-    else
-      $error("ASSERTION %m eye-map access rule never checked");
 
 endmodule

@@ -14,20 +14,19 @@
     regs.state, regs.request_p, regs.request_kind, regs.request_write, regs.request_index, \
     regs.request_command, regs.response_error_p, regs.expected_count, \
     regs.pat_staging, regs.map_staging, regs.read_buffer, regs.read_tag, regs.read_valid, \
-    regs.status_p, regs.snapshot_acknowledge_p, regs.done_delayed, regs.done_seen, \
+    regs.status_p, regs.snapshot_acknowledge_p, regs.status_primed, \
     regs.apb_pready, regs.apb_pslverr}
 
 `define APB_REGS_CK_F_STATE(regs) { \
     regs.armed, regs.pending, regs.abandoned, regs.acknowledge_f, regs.pending_kind, \
     regs.response_error_f, regs.response_data_f, regs.response_count_f, \
-    regs.count_delay_1, regs.count_delay_2, regs.snapshot_request_f, regs.snapshot_f, regs.done_toggle}
+    regs.count_delay_1, regs.count_delay_2, regs.snapshot_request_f, regs.snapshot_f, regs.done_pending}
 
 `define APB_REGS_SYNC_STATE(regs) { \
     regs.u_sync_request.stage_1, regs.u_sync_request.stage_2, \
     regs.u_sync_acknowledge.stage_1, regs.u_sync_acknowledge.stage_2, \
     regs.u_sync_snapshot_request.stage_1, regs.u_sync_snapshot_request.stage_2, \
-    regs.u_sync_snapshot_acknowledge.stage_1, regs.u_sync_snapshot_acknowledge.stage_2, \
-    regs.u_sync_done.stage_1, regs.u_sync_done.stage_2}
+    regs.u_sync_snapshot_acknowledge.stage_1, regs.u_sync_snapshot_acknowledge.stage_2}
 
 `define APB_REGS_UNCONNECTED \
     .apb_prdata (), .apb_pready (), .apb_pslverr (), .irq (), \

@@ -46,16 +46,16 @@ def rewire(load, net):
 def apply(block):
     orders = chains(block)
     where = {inst.getName(): (chain, index) for chain, order in orders.items() for index, inst in enumerate(order)}
-    done_chain, done_index = where["u_apb_regs.u_sync_done.stage_1$_DFF_P_"]
+    swap_chain, swap_index = where["u_apb_regs.u_sync_snapshot_request.stage_1$_DFF_P_"]
     request_chain, request_index = where["u_apb_regs.u_sync_request.stage_1$_DFF_P_"]
     spare = [c for c, order in orders.items() if not any(".u_sync_" in inst.getName() for inst in order)]
 
     # Synchronizer stages swapped
-    order = orders[done_chain]
-    first, second = order[done_index], order[done_index + 1]
+    order = orders[swap_chain]
+    first, second = order[swap_index], order[swap_index + 1]
     incoming = first.findITerm("SI").getNet()
-    following = (order[done_index + 2].findITerm("SI") if done_index + 2 < len(order)
-                 else port_load(block, done_chain))
+    following = (order[swap_index + 2].findITerm("SI") if swap_index + 2 < len(order)
+                 else port_load(block, swap_chain))
     rewire(second.findITerm("SI"), incoming)
     rewire(first.findITerm("SI"), second.findITerm("QN").getNet())
     rewire(following, first.findITerm("QN").getNet())

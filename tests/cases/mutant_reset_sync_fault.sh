@@ -38,8 +38,9 @@ fault() {
 # The two lanes run side by side, one thread each
 (
     # A request raised before the release is taken in the mutant's first free edges, as no
-    # armed flag holds it off
-    CHECKS="relation early" fault request_unarmed rtl/wte_apb_regs.v \
+    # armed flag holds it off. rst_n is held over two pclk edges, because after three the request
+    # has already left request_f when the flop after the synchronizer releases rst_f.
+    RESET_PCLK_EDGES=2 CHECKS="relation early" fault request_unarmed rtl/wte_apb_regs.v \
         's/~rst_f & armed & request_f & ~pending/~rst_f & request_f & ~pending/'
     # ck_f captures a new status snapshot in every cycle, whatever the handshake says
     CHECKS="stability" fault capture_always rtl/wte_apb_regs.v \
@@ -47,8 +48,8 @@ fault() {
 ) &
 lane=$!
 (
-    # rst_n low over two pclk edges only, shorter than 32 ck_f cycles of the 10 ns pclk
-    RESET_PCLK_EDGES=2 CHECKS="relation" fault short_reset "" ""
+    # rst_n low over one pclk edge only, far shorter than 32 ck_f cycles of the 10 ns pclk
+    RESET_PCLK_EDGES=1 CHECKS="relation" fault short_reset "" ""
     # rst_f leaves the mark ring as it was, so marks of a sweep cut by rst_n outlive the reset
     CHECKS="latency" fault ring_kept rtl/wte_crc_delay.v \
         's/                if \(rst_f\)\n                    mark_ring\[i\] <= 1\x27b0;\n                else if/                if/'

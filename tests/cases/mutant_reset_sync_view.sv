@@ -9,9 +9,9 @@
 
 // ck_f registers of the register file that rst_f clears
 `define HANDSHAKE_RESET(regs) { \
-    regs.armed, regs.pending, regs.abandoned, regs.acknowledge_f, regs.response_count_f, regs.snapshot_request_f, regs.done_toggle}
+    regs.armed, regs.pending, regs.abandoned, regs.acknowledge_f, regs.response_count_f, regs.done_pending}
 
-// Every register of the register file but the snapshot handshake, whose rounds may part
+// Every register of the register file but armed
 `define REGS_STATE(regs) { \
     regs.latency, regs.search_cycles, regs.search_threshold, regs.settle, regs.dwell, regs.sweep_range, \
     regs.source, regs.prbs_seed, regs.pat_first, regs.pat_last, regs.irq_status, regs.irq_enable, \
@@ -19,14 +19,15 @@
     regs.state, regs.request_p, regs.request_kind, regs.request_write, regs.request_index, \
     regs.request_command, regs.response_error_p, regs.expected_count, \
     regs.pat_staging, regs.map_staging, regs.read_buffer, regs.read_tag, regs.read_valid, \
-    regs.status_p, regs.done_delayed, regs.done_seen, \
+    regs.status_p, regs.snapshot_acknowledge_p, regs.status_primed, \
     regs.apb_pready, regs.apb_pslverr, regs.apb_prdata, \
     regs.pending, regs.abandoned, regs.acknowledge_f, regs.pending_kind, \
     regs.response_error_f, regs.response_data_f, regs.response_count_f, \
-    regs.count_delay_1, regs.count_delay_2, regs.done_toggle, \
+    regs.count_delay_1, regs.count_delay_2, regs.snapshot_request_f, regs.snapshot_f, regs.done_pending, \
     regs.u_sync_request.stage_1, regs.u_sync_request.stage_2, \
     regs.u_sync_acknowledge.stage_1, regs.u_sync_acknowledge.stage_2, \
-    regs.u_sync_done.stage_1, regs.u_sync_done.stage_2}
+    regs.u_sync_snapshot_request.stage_1, regs.u_sync_snapshot_request.stage_2, \
+    regs.u_sync_snapshot_acknowledge.stage_1, regs.u_sync_snapshot_acknowledge.stage_2}
 
 module mutant_reset_sync_view #(
     parameter CHECK = "relation"          // or "stability", proven apart
@@ -277,21 +278,9 @@ module mutant_reset_sync_view #(
     wire [41:0] status = {lock_offset, lock_latency, lock_state, status_sweep_stopped, status_sweep_completed,
                           status_command, status_busy};
 
-    // SNAPSHOT ROUNDS
-    // The mutant's snapshot handshake may run one pclk cycle apart from the original's. Once the
-    // two status registers have differed, the pclk sides may part and the comparison stops.
-    reg split_seen;
-
-    always @(posedge pclk) begin
-        if (gold.status_p != mutant.status_p)
-            split_seen <= 1'b1;
-    end
-
-    wire split = split_seen | (gold.status_p != mutant.status_p);
-
     // SNAPSHOT STABILITY
-    reg [41:0] snapshot_last_gold;        // snapshot_f before the last ck_f edge
-    reg [41:0] snapshot_last_mutant;
+    reg [42:0] snapshot_last_gold;        // snapshot_f before the last ck_f edge
+    reg [42:0] snapshot_last_mutant;
 
     always @(posedge ck_f) begin
         snapshot_last_gold <= gold.snapshot_f;
@@ -319,6 +308,8 @@ module mutant_reset_sync_view #(
 
     // SHORTHANDS
     wire stage_gold = gold_clock.u_reset_f.stage_1;
+    wire async_gold = gold_clock.rst_f_async;
+    wire async_mutant = mutant_clock.rst_f_async;
     wire request_p = gold.request_p;
     wire request_stage_1 = gold.u_sync_request.stage_1;
     wire request_f = gold.request_f;
@@ -333,19 +324,21 @@ module mutant_reset_sync_view #(
                                 enable_h_mutant, enable_q_mutant, h_next_mutant, q_next_mutant};
 
     wire held_clocks = (clock_gold == clock_mutant) & (`CLOCK_STATE(gold_clock) == `CLOCK_STATE(mutant_clock));
-    wire held_window = (rst_f_gold == rst_f_mutant) | (rst_f_gold & ~rst_f_mutant & ~stage_gold);
+    wire held_window = (rst_f_gold == rst_f_mutant) | (rst_f_gold & ~rst_f_mutant & ~stage_gold & ~async_gold);
     wire held_quiet = (rst_f_gold == rst_f_mutant) | (~request_gold & ~request_mutant);
-    wire held_request = split | ((request_gold == request_mutant)
-                              & (~request_gold | ((kind_gold == kind_mutant) & (write_gold == write_mutant) & (index_gold == index_mutant)
-                                                  & (data_gold == data_mutant))));
-    wire held_apb = split | ((pready_gold == pready_mutant) & (pslverr_gold == pslverr_mutant) & (irq_gold == irq_mutant)
-                          & (~pready_gold | (prdata_gold == prdata_mutant)));
+    wire held_request = (request_gold == request_mutant)
+                      & (~request_gold | ((kind_gold == kind_mutant) & (write_gold == write_mutant) & (index_gold == index_mutant)
+                                          & (data_gold == data_mutant)));
+    wire held_apb = (pready_gold == pready_mutant) & (pslverr_gold == pslverr_mutant) & (irq_gold == irq_mutant)
+                  & (prdata_gold == prdata_mutant);
 
     // INVARIANTS
     // The reset synchronizers against the edges since the rise of rst_n
-    wire held_stages = released ? ((stage_gold == (release_edges == 7'd0)) & (rst_f_gold == (release_edges <= 7'd1))
-                                   & (rst_f_mutant == (release_edges == 7'd0)))
-                                : (stage_gold & rst_f_gold & rst_f_mutant);
+    wire held_stages = released ? ((stage_gold == (release_edges == 7'd0)) & (async_gold == (release_edges <= 7'd1))
+                                   & (rst_f_gold == (release_edges <= 7'd2))
+                                   & (async_mutant == (release_edges == 7'd0)) & (rst_f_mutant == (release_edges <= 7'd1)))
+                                : (stage_gold & async_gold & async_mutant & (rst_f_mutant == rst_f_gold)
+                                   & ((reset_fast < 2'd2) | rst_f_gold));
 
     // The refusal flag and the request through reset and release
     wire held_low = rst_n | ((~(reset_slow >= 3'd1) | (flag & refuse_stage_1)) & (~(reset_slow >= 3'd2) | refuse_stage_2)
@@ -362,16 +355,20 @@ module mutant_reset_sync_view #(
     // Both copies agree on armed, but for one ck_f cycle after the mutant's first free edge. This
     // and the next invariant need the request withdrawn in reset, which takes the third pclk edge,
     // so they are waived after a shorter reset and the results show what then happens.
-    wire held_armed = split | (reset_slow < 3'd3) | (gold.armed == mutant.armed)
-                    | (~gold.armed & mutant.armed & (release_edges == 7'd2) & ~request_p & ~request_stage_1 & ~request_f);
+    wire held_armed = (reset_slow < 3'd3) | (gold.armed == mutant.armed)
+                    | (~gold.armed & mutant.armed & (release_edges == 7'd3) & ~request_p & ~request_stage_1 & ~request_f);
     wire held_entry = ~(rst_f_gold & ~rst_f_mutant) | (reset_slow < 3'd3) | (~request_p & ~request_stage_1 & ~gold.armed & ~mutant.armed);
-    wire reset_seen = released ? (release_edges <= 7'd1) : (reset_fast != 2'd0);
+    wire reset_seen = released ? (release_edges <= 7'd2) : (reset_fast == 2'd3);
     wire held_reset = ~reset_seen | ((`HANDSHAKE_RESET(gold) == 7'd0) & (`HANDSHAKE_RESET(mutant) == 7'd0));
-    wire held_idle = (release_edges > 7'd2) | (~requested & ~gold.armed & (~mutant.armed | (release_edges == 7'd2)));
-    wire held_state = split | (`REGS_STATE(gold) == `REGS_STATE(mutant));
+
+    // The start holds rst_f low, so the ck_f edge that asserts it may still set armed
+    wire held_idle = (release_edges > 7'd3)
+                   | (~requested & ((~released & ~reset_seen & rst_f_gold & rst_f_mutant & (gold.armed == mutant.armed))
+                                    | (~gold.armed & (~mutant.armed | (release_edges == 7'd3)))));
+    wire held_state = `REGS_STATE(gold) == `REGS_STATE(mutant);
 
     // CHECKS
-    // rst_n is low from the start and rises once. The low time covers 2 ck_f edges and 3 pclk
+    // rst_n is low from the start and rises once. The low time covers 3 ck_f edges and 3 pclk
     // edges, as 32 ck_f cycles (30.1 ns) do with the 10 ns pclk. pclk edges are at least 4 ck_f
     // edges apart.
     always @(*) begin
@@ -463,10 +460,10 @@ module mutant_reset_sync_core_view (
     );
 
     // REGISTERS THAT RST_F CLEARS
-    // Left out: the latency buffer pointers, armed, the snapshot request and the two port edge
-    // flags, which may leave their reset values in this edge.
+    // Left out: the latency buffer pointers, armed and the two port edge flags, which may leave
+    // their reset values in this edge.
     wire regs_reset = ~|{u_dut.u_apb_regs.pending, u_dut.u_apb_regs.abandoned, u_dut.u_apb_regs.acknowledge_f,
-                              u_dut.u_apb_regs.response_count_f, u_dut.u_apb_regs.done_toggle,
+                              u_dut.u_apb_regs.response_count_f, u_dut.u_apb_regs.done_pending,
                               u_dut.u_cmd_port.hold_pending, u_dut.u_sideband.hold_pending,
                               u_dut.u_pattern_buffer.stream_read, u_dut.u_pattern_buffer.pat_response,
                               u_dut.u_pattern_buffer.pat_response_error, u_dut.u_pattern_buffer.read_response,
@@ -481,7 +478,7 @@ module mutant_reset_sync_core_view (
                                    u_dut.u_sweep_sequencer.command_done, u_dut.u_sweep_sequencer.cmd_response,
                                    u_dut.u_sweep_sequencer.cmd_response_error, u_dut.u_sweep_sequencer.lock_latency,
                                    u_dut.u_sweep_sequencer.status_sweep_completed, u_dut.u_sweep_sequencer.status_sweep_stopped,
-                                   u_dut.u_sweep_sequencer.start_waiting};
+                                   u_dut.u_sweep_sequencer.start_waiting, u_dut.u_sweep_sequencer.search_stopped};
 
     wire accumulator_reset = ~|{u_dut.u_error_accumulator.read_stage, u_dut.u_error_accumulator.modify_stage,
                                      u_dut.u_error_accumulator.write_stage, u_dut.u_error_accumulator.clear_active,
@@ -560,7 +557,7 @@ module mutant_reset_sync_core_view (
     always @(*) begin
         if (first_step) begin
             assume (idle);
-            assume (~u_dut.u_apb_regs.armed & ~u_dut.u_apb_regs.snapshot_request_f);
+            assume (~u_dut.u_apb_regs.armed);
             assume (u_dut.u_crc_delay.write_pointer == 6'd0);
             assume (u_dut.u_crc_delay.read_pointer == 6'd63);
             assume (~u_dut.u_cmd_port.h_edge_last & ~u_dut.u_sideband.q_edge_last);
