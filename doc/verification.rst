@@ -38,7 +38,7 @@ Runs
    * - ``test=stop_search``
      - a STOP 0 to 29 pclk edges after SEARCH, in the nominal load and its settle time of 200 cycles, and 40 searches at ``L`` = 5 whose STOP lands one ck_f cycle earlier each trial near the end; an accepted STOP must leave no lock, ``L`` 0 and ``LOCK_OFFSET`` 0, and a SWEEP after it must be refused, while a refused STOP keeps the search's own locks
    * - ``test=irq_access``
-     - 40 searches, 48 CLEAR_MAP commands and 48 sweeps with ``IRQ_ENABLE`` set; on the first pclk edge with ``irq`` high a pattern write or read, an eye-map write or a STATUS read, which must be served with the engine idle; prints how close to the fall of ``rst_n`` and of ``apb_presetn`` a command can end and leave ``IRQ_STATUS`` clear
+     - 40 searches, 48 CLEAR_MAP commands and 48 sweeps with ``IRQ_ENABLE`` set; on the first pclk edge with ``irq`` high a pattern write or read, an eye-map write or a STATUS read, which must be served with the engine idle; minimum-width ``rst_n`` pulses over one status round after one or two ends, which must set no interrupt; SEARCH and a LOAD_NOMINAL accepted on the edge the search ends, at pclk 10, 20 and 25 ns, which must set ``IRQ_STATUS``; every STATUS poll around those ends against ``irq``, since both load on the same pclk edge; prints how close to the fall of ``rst_n`` and of ``apb_presetn`` a command can end and leave ``IRQ_STATUS`` clear
 
 The bench's run list holds at most 12 runs, so ``status_resets`` and ``search`` chain older runs, and each of those still runs alone by its own name.
 The two runs with a faster pclk keep it asynchronous to ck_f, and every other run keeps pclk at 10 ns.
@@ -49,12 +49,14 @@ Each of the last three runs fails on the RTL of release 1.4:
 - ``test=stop_search``: ``STATUS 00095500 and LOCK_OFFSET 000dda2c after a search stopped 0 pclk edges after its start``, 64 failures. Nothing cleared the locks on an accepted STOP.
 - ``test=irq_access``: ``PAT_DATA write set up on the first pclk edge with irq high after SEARCH was refused``, 87 failures, with the access refused in 18 of 40 searches, 26 of 48 clears and 17 of 48 sweeps. ``IRQ_STATUS`` was set through its own synchronizer, before the status round that ends the refusal.
 
+The last three checks of ``test=irq_access`` fail on the RTL of commit 3e1fbec, which compared a done toggle between status rounds instead of carrying an end flag, with 80 failures: 8 of 24 and 11 of 24 resets set ``IRQ_STATUS`` at pclk 10 and 20 ns, 3 of 48 and 4 of 32 command pairs left it clear at 20 and 25 ns, and 54 of 451 STATUS polls disagreed with ``irq``.
+
 On the current RTL ``test=irq_access`` measures the interrupt near a reset (pclk cycles from the ``cmd_clk`` edge that takes the search's stop transfer; the engine is idle a few ck_f cycles later):
 
-- ``rst_n`` falling after the end: ``IRQ_STATUS`` clear up to 3.25 cycles, and set at 3.00 and from 3.50 on. The interface specification bounds this at 7 cycles, which includes synchronizers that resolve late.
-- ``apb_presetn`` falling after the end: ``irq`` still low at the fall up to 4.50 cycles, and high from 5.00. ``IRQ_STATUS`` is 0 after the release in every case.
-- a search ending while ``apb_presetn`` is low sets ``IRQ_STATUS`` in 0 of 10 trials.
-- a search ending after the release of ``apb_presetn``: clear up to 3.00 cycles after the release, set from 3.86.
+- ``rst_n`` falling after the end: ``IRQ_STATUS`` clear up to 2.25 cycles, and set from 0.50 on at other phases.
+- ``apb_presetn`` falling after the end: ``irq`` still low at the fall up to 3.50 cycles, and high from 4.00. ``IRQ_STATUS`` is 0 after the release in every case.
+- a search ending while ``apb_presetn`` is low sets ``IRQ_STATUS`` after the release in 7 of 8 trials.
+- a search ending after the release of ``apb_presetn`` sets it in every trial.
 
 The run prints these figures and fails on none of them.
 
@@ -114,10 +116,12 @@ Eye-map access checker
 Each channel pair's word register in the error accumulator holds both the write word and the read word, which is safe only while at most one eye-map access is outstanding.
 The APB side guarantees this by raising a core request only while none is pending.
 ``tb/wte_map_check.sv`` checks it on every ck_f edge: a map request must never arrive between an earlier request and the cycle of its ``map_response``.
-It counts every request and prints the count after ``BENCH PASS``, or ends the run with ``$error`` when it checked nothing.
+It counts every request and prints the count after ``BENCH PASS``.
+A run that makes no eye-map request prints that plainly and passes, and ``scripts/map_check.sh`` fails when no run at all checked a request, when the checker counted fewer checks than requests, or when it never saw ``rst_f``.
+A checker blind in one run would therefore pass that run, as long as another run checks a request.
 
 Because sign-off's bench must not look inside the design, the checker is not part of that bench.
-``tb/wte_map_tb.sv`` wraps the bench and binds the checker into ``wte_error_accumulator``, and ``scripts/map_check.sh`` runs the nine bench runs with it in CI.
+``tb/wte_map_tb.sv`` wraps the bench and binds the checker into ``wte_error_accumulator``, and ``scripts/map_check.sh`` runs the twelve bench runs with it in CI.
 It therefore runs on the RTL only.
 
 .. list-table::
@@ -132,11 +136,13 @@ It therefore runs on the RTL only.
      - 10,753 (8,705, 2,048)
    * - ``test=collisions``
      - 213 (196, 17)
-   * - the six other runs
-     - 40 to 497 each, with 0 to 4 writes
+   * - ``test=stop_search`` and ``test=status_resets``
+     - no eye-map request (``status_resets`` writes MAP_DATA, but ``apb_presetn`` resets ``MAP_INDEX`` before any slice-3 write)
+   * - the seven other runs
+     - 12 to 497 each, with 0 to 32 writes
 
 No run reaches the accumulator's own refusal (``map_refused``), because the APB side already refuses a map write while a sweep or clear shows in its status copy.
-``tests/cases/map_outstanding_fault.sh`` shows the checker failing twice: on a copy of ``wte_apb_regs`` that raises a map request again while one is pending, and on a copy of the checker that never counts, where the workload run ends with ``eye-map access rule never checked``.
+``tests/cases/map_outstanding_fault.sh`` shows the checker failing twice: on a copy of ``wte_apb_regs`` that raises a map request again while one is pending, and on a copy of the checker that never counts, which ends with ``eye-map access rule never checked``.
 
 Timing exceptions
 -----------------
@@ -187,7 +193,7 @@ Sign-off function checks
 Coverage passes in signoff3 and again in signoff4, with 99.0% of lines (806 of 814) and 97.8% of branches (403 of 412); the tool lists the points left uncovered. The earlier figures of 99.0% of lines and 97.75% of branches were measured on the RTL before dbb915e.
 The mutant draw is caught at 28 of 30 over all modules and 18 of 20 in control logic, in a run on the RTL with the scan enable gating of the SRAM wrappers.
 
-Four mutants survive in the draw of the current RTL (``--only mutants``: 2 of 2 items pass). Mutants 101 and 106 have proofs that no port shows them, mutant 23 a proof that its reset round is as stable as the original's, and mutant 9 proofs that its early release shows only in the timing of the status snapshot rounds.
+Four mutants survive in the draw of the current RTL (``--only mutants``: 2 of 2 items pass). Mutants 101 and 106 have proofs that no port shows them, mutant 23 a proof that its reset round is as stable as the original's, and mutant 9 proofs that no port shows its early release when the reset lasts the specified minimum.
 The draw moved when the SRAM wrappers took ``scan_en``, so the numbers below are those of the current draw, with the earlier number in parentheses.
 The register-file mutant (earlier 10, written on the falling edge) is no longer drawn. Its argument (address and data stable for the whole cycle, reads trailing the writes by ``L`` of at least 1) was not rechecked.
 For each survivor we looked for a difference that the interface specification defines and a port can show, and found none.
@@ -201,7 +207,7 @@ For each survivor we looked for a difference that the interface specification de
      - why no port shows it, and how that was checked
    * - 9 (9)
      - ck_f reset synchronizer released one cycle early
-     - ``stage_1`` stuck at 0 releases ``rst_f`` on the first ck_f edge after ``rst_n`` rises instead of the second. In that edge every ck_f unit keeps its reset state, apart from the latency-buffer pointers, ``armed``, the snapshot request and the edge flags of the two ports, and no core request acts, because ``armed`` was cleared by ``rst_f``. The mutant can then set ``armed`` one edge early. This is harmless only because a request raised in the reset has been withdrawn by then, which takes three pclk edges while ``rst_n`` is low. The 32 ck_f cycles of the specification give them with the 10 ns pclk (30.1 ns against 30 ns), and with two the mutant takes such a request. The pointers run one address ahead and keep their distance, and the marks and every word in use agree. The status snapshot rounds can run one pclk cycle apart, so a STATUS or LOCK_OFFSET read, or the end of a CMD write, can come from a round one pclk cycle apart. The interface specification leaves both free. Until the two status registers first differ, every core request and APB output is equal. Proven by ``scripts/mutant_reset_sync_equiv.sh`` (below).
+     - ``stage_1`` stuck at 0 releases ``rst_f`` after the second ck_f edge after ``rst_n`` rises instead of the third. In the edge between, every ck_f unit keeps its reset state, apart from the latency-buffer pointers, ``armed`` and the edge flags of the two ports, and no core request acts, because ``armed`` was cleared by ``rst_f``. The mutant can then set ``armed`` one edge early. This is harmless only because a request raised in the reset has been withdrawn by then, which takes three pclk edges while ``rst_n`` is low. The 32 ck_f cycles of the specification give them with the 10 ns pclk (30.1 ns against 30 ns). With one pclk edge in the reset the mutant takes such a request, and two edges were left undecided. The pointers run one address ahead and keep their distance, and the marks and every word in use agree. The snapshot request has no reset, so both designs run the same status rounds, and every core request and APB output is equal. Proven by ``scripts/mutant_reset_sync_equiv.sh`` (below).
    * - 23 (22)
      - reset value of the pclk snapshot acknowledge inverted
      - During ``apb_presetn`` the pclk side takes ``snapshot_f`` while the synchronized request is low instead of high, so the parity of the handshake moves for one round. STATUS reads after the reset can then come from rounds one pclk cycle apart, and each value is still a whole snapshot. The forced round is qualified as well as the original's. ``scripts/mutant_reset_snapshot.sh`` proves for both that pclk never takes a snapshot that changed in the ck_f period before its edge (below).
@@ -255,8 +261,8 @@ The assumptions are:
 The ``bank_on_write`` trace stops at an internal invariant, not at a port.
 The case in which the mutant really reads another bank (a read abandoned behind CLEAR_MAP) needs about 256 cycles, and no trace of it was made.
 
-``scripts/mutant_reset_snapshot.sh`` proves with ABC's ``pdr``, for the original and for mutant 23, that pclk never takes a STATUS snapshot that changed in the ck_f period before its edge, with ``apb_presetn`` free, ``rst_n`` held high and pclk edges at least 4 ck_f edges apart.
-``tests/cases/mutant_reset_fault.sh`` shows it failing when ck_f captures in every cycle and when the status register loads on every pclk edge.
+``scripts/mutant_reset_snapshot.sh`` proves with ABC's ``pdr``, for the original and for mutant 23, that pclk never takes a STATUS snapshot that changed in the ck_f period before its edge, with ``apb_presetn`` free, ``rst_n`` held high and then free, and pclk edges at least 4 ck_f edges apart.
+``tests/cases/mutant_reset_fault.sh`` shows it failing when ck_f captures in every cycle, when the status register loads on every pclk edge, and, with ``rst_n`` free, when the snapshot request is reset by ``rst_f`` and toggled on capture.
 
 .. code-block:: text
 
@@ -266,53 +272,52 @@ The case in which the mutant really reads another bank (a read abandoned behind 
    PASS bank_field: counterexample at step 15 (held bit 0 13)
    PASS bank_on_write: counterexample at step 15 (held bit 13)
    $ scripts/mutant_reset_snapshot.sh
-   PASS original snapshot stability: proven by pdr
-   PASS acknowledge_mutant snapshot stability: proven by pdr
+   PASS original snapshot stability, rst_n held: proven by pdr
+   PASS acknowledge_mutant snapshot stability, rst_n held: proven by pdr
+   PASS original snapshot stability, rst_n free: proven by pdr
+   PASS acknowledge_mutant snapshot stability, rst_n free: proven by pdr
    $ tests/cases/mutant_reset_fault.sh
-   PASS capture_always: counterexample at step 29
+   PASS capture_always: counterexample at step 19
    PASS take_always: counterexample at step 2
+   PASS old_request_reset_free: counterexample at step 19
 
 The 101 proof and its bad inputs take about 4 minutes each on one thread.
 
 ``scripts/mutant_reset_sync_equiv.sh`` proves the argument for mutant 9 in four checks.
 The checks model the mutant as a copy of ``wte_reset_sync`` in which ``stage_2`` takes 0, which gives the same ``reset`` output as ``stage_1`` stuck at 0, used by the ck_f instance in ``wte_clock_reset`` alone.
-A port equivalence cannot pass, because the status rounds of the two designs can part by a pclk cycle, so the checks prove what the argument rests on.
+The checks prove what the argument rests on, in four views, since the latency buffer's words and the early edge need views of their own.
 Both clocks are free after ``clk2fflogic`` wherever two clocks meet.
 
-- The register view (``tests/cases/mutant_reset_sync_view.sv``) runs both clock and reset units and both register files on shared inputs. Yosys ``sat -tempinduct`` proves 14 asserts together by induction of length 1. Every output of the clock unit but ``rst_f`` is equal, and ``rst_f`` differs only between the two releases. No core request is raised there, and every core request (kind, write, index and data) and every APB output is equal until the two ``status_p`` registers first differ. The other asserts are invariants on the refusal flag, the request crossing and ``armed``.
+- The register view (``tests/cases/mutant_reset_sync_view.sv``) runs both clock and reset units and both register files on shared inputs. Yosys ``sat -tempinduct`` proves 14 asserts together by induction of length 1. The clock unit is the real ``wte_clock_reset`` with the ``rst_f`` flop, and its mutant copy. Every output but ``rst_f`` is equal, and ``rst_f`` differs only between the two releases. No core request is raised there, every register of the register file but ``armed`` is equal at all times, and so is every core request (kind, write, index and data) and every APB output. The other asserts are invariants on the refusal flag, the request crossing and ``armed``.
 - The same view proves with ABC's ``pdr``, for the original and for the mutant, that pclk never takes a status snapshot that changed in the ck_f period before its edge, with ``rst_n`` rising once. Each STATUS value is therefore a whole snapshot in both.
 - The latency buffer view (``tests/cases/mutant_reset_sync_buffer_view.sv``) places ``wte_crc_delay`` behind each synchronizer, from one arbitrary control state. Each read of the register file model returns a free word, and the two copies get one word when both read a word written after both releases. Induction of length 1 proves 10 asserts. The mutant's pointers run one address ahead, its mark ring is the original's turned by one, the marks and every marked word agree, and every word agrees from the 66th free edge of the original on.
 - The early-edge check takes the whole RTL for two ck_f edges from any state in which every register that ``rst_f`` clears holds its reset value, with ``rst_f`` free in the second edge. ``sat`` proves that only the latency-buffer pointers, ``armed``, ``snapshot_request_f``, ``h_edge_last`` and ``q_edge_last`` can leave their reset values, and that no load enable of the other ck_f registers, no SRAM enable and no core, sideband or command request is high. The edge flags copy ``h_edge_next`` and ``q_edge_next`` again in the next edge.
 
 The assumptions are:
 
-- ``rst_n`` is low from the start for at least 2 ck_f edges and 3 pclk edges, and then rises once.
+- ``rst_n`` is low from the start for at least 3 ck_f edges and 3 pclk edges, and then rises once.
 - pclk rising edges come at least 4 ck_f rising edges apart (10 with the specified clocks).
 - The register view starts with every register at 0, and ``apb_presetn`` and the APB inputs are free throughout.
 - Core answers and status are 0 until the first core request, which the early-edge check backs.
-- The buffer inputs are shared, as they are until the status rounds part, and ``count_mark`` is low while the original is in ``rst_f``.
+- The buffer inputs are shared, both copies start with equal read words and read equal words before the release, and ``count_mark`` is low while the original is in ``rst_f``.
 - ``test_mode`` and ``scan_en`` are held at 0, as in func.
 
 The argument in the table held only in part when it rested on reading.
 No request acts in the early edge, but the mutant then sets ``armed`` one edge before the original.
 A request launched at the pclk edge that raises ``core_refuse_p`` is withdrawn at the next pclk edge.
 If ``rst_n`` rises before that edge, the request reaches ck_f just after the mutant has armed, and the mutant takes it while the original never does.
-With only 2 pclk edges in the reset, the register view gives that counterexample (``short_reset`` below).
+With only 1 pclk edge in the reset, the register view gives that counterexample (``short_reset`` below). With 2 edges the search ran out of time undecided.
 The specified minimum of 32 ck_f cycles is 30.1 ns and covers 3 edges of the 10 ns pclk with 0.11 ns to spare, so no port shows the mutant within the specification.
 With a pclk period above 10.04 ns, or a shorter reset, the mutant would break the rule that a request raised during the reset never takes effect.
 
-That the status rounds stay exactly one pclk cycle apart, when they part at all, rests on reading.
-A round takes three pclk edges whatever the phase, because its ck_f half (three ck_f edges) is shorter than a pclk period.
-The original shows the same one-cycle uncertainty when ``rst_n`` rises one ck_f period earlier or later.
-After the rounds part the register view compares nothing more, and the claim that the mutant then behaves as the original rests on the other three checks.
 A second ``rst_n``, the bench runs with a 2.3 ns and a 3.1 ns pclk, and the netlists are outside the proofs.
 That a search reads no latency-buffer word before the 66th free edge also rests on reading (every search begins with a nominal load of 16 sideband transfers).
 
 ``tests/cases/mutant_reset_sync_fault.sh`` runs the same checks on four bad inputs and passes only when every check it runs gives a counterexample:
 
-- ``request_unarmed`` drops ``armed`` from ``core_request``, so a request raised in the reset is taken in the mutant's first free edges, which a port shows. The register view breaks at its result asserts and the early-edge check at its load enables.
+- ``request_unarmed`` drops ``armed`` from ``core_request``, so a request raised in the reset is taken in the mutant's first free edges, which a port shows. With 2 pclk edges in the reset, the register view breaks at its result asserts, and the early-edge check breaks at its load enables.
 - ``capture_always`` makes ck_f capture a snapshot in every cycle, and the stability check fails in both copies.
-- ``short_reset`` is the unedited RTL with 2 pclk edges in the reset.
+- ``short_reset`` is the unedited RTL with 1 pclk edge in the reset.
 - ``ring_kept`` leaves the mark ring as it was through ``rst_f``, so marks of a sweep cut by ``rst_n`` outlive the reset. The latency check fails at its reset invariant, and no port shows this edit before a sweep.
 
 The checks take about a minute on one thread, and the bad inputs about 4 minutes on two.
@@ -325,10 +330,10 @@ The checks take about a minute on one thread, and the bad inputs about 4 minutes
    PASS latency buffer: 10 asserts proven by induction of length 1
    PASS early edge: ck_f units quiet, 2 asserts proven
    $ tests/cases/mutant_reset_sync_fault.sh
-   PASS request_unarmed: register view, counterexample at step 25 (held_quiet held_request); early edge, counterexample at step 2
-   PASS capture_always: snapshot stability, counterexample at step 73 (stable_gold stable_mutant)
+   PASS request_unarmed: register view, counterexample at step 23 (held_quiet held_request); early edge, counterexample at step 2
+   PASS capture_always: snapshot stability, counterexample at step 71 (stable_gold stable_mutant)
    PASS short_reset: register view, counterexample at step 19 (held_request)
-   PASS ring_kept: latency buffer, counterexample at step 2 (held_fresh held_read held_reset)
+   PASS ring_kept: latency buffer, counterexample at step 11 (held_fresh held_reset)
 
 The SRAM proof and its bad inputs gave:
 
@@ -480,6 +485,8 @@ It runs in CI on the placed database and in ``make signoff`` on the routed one.
 
 Not covered
 -----------
+
+- Three hand mutants of the interrupt and ``cmd_valid`` lines survive the bench, and no rule of the interface specification tells them apart: ``status_primed`` removed (an end still held in the snapshot across ``apb_presetn``), ``done_pending`` kept through ``rst_n`` (an end within a round before the fall), and ``cmd_valid`` without the ``rst_f`` mask (two reset synchronizers resolving a cycle apart, which a zero-delay simulation cannot produce). The first also passes the four-state reset run.
 
 - Test and scan mode in the testbench; the scan chains are checked by ``scripts/scan_shift_sim.sh`` on the netlist instead.
 - Which cycle a STATUS read first shows a change, beyond the rule that a completed CMD write is seen.
