@@ -119,7 +119,7 @@ module wte_reset_xcheck;
       @(negedge pclk);
       apb_penable = 1'b1;
       @(posedge pclk);
-      while (apb_pready !== 1'b1) begin
+      while (apb_pready !== 1'b1 && cycles < 1500) begin
         if (apb_pready === 1'bx) begin
           $display("XCHECK FAIL: apb_pready unknown during a read of %h", address);
           errors = errors + 1;
@@ -134,6 +134,31 @@ module wte_reset_xcheck;
       @(negedge pclk);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
+    end
+  endtask
+
+  task apb_write;
+    input [11:0] address;
+    input [31:0] data;
+    begin
+      @(negedge pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b1;
+      apb_paddr = address;
+      apb_pwdata = data;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      @(posedge pclk);
+      while (apb_pready !== 1'b1 && cycles < 1500) @(posedge pclk);
+      if (apb_pslverr !== 1'b0) begin
+        $display("XCHECK FAIL: write of %h refused", address);
+        errors = errors + 1;
+      end
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
     end
   endtask
 
@@ -168,7 +193,27 @@ module wte_reset_xcheck;
     apb_read(12'h000);
     apb_read(12'h008);
     apb_read(12'h044);
-    wait (cycles == 400);
+
+    // Interrupt after power-up, then after one command
+    apb_read(12'h034);
+    if (apb_prdata !== 32'h0) begin
+      $display("XCHECK FAIL: IRQ_STATUS %h after the resets", apb_prdata);
+      errors = errors + 1;
+    end
+    apb_write(12'h038, 32'h1);
+    if (irq !== 1'b0) begin
+      $display("XCHECK FAIL: irq %b with IRQ_ENABLE set and no command", irq);
+      errors = errors + 1;
+    end
+    apb_write(12'h01C, 32'h0);
+    apb_write(12'h004, 32'h1);
+    wait (irq === 1'b1 || cycles >= 1500);
+    apb_read(12'h034);
+    if (apb_prdata !== 32'h1) begin
+      $display("XCHECK FAIL: IRQ_STATUS %h after LOAD_NOMINAL", apb_prdata);
+      errors = errors + 1;
+    end
+    wait (cycles >= 1600);
     if (errors == 0)
       $display("XCHECK PASS");
     else
