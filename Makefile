@@ -244,8 +244,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # CUT SPACING
 # Nets with a V1 cut diagonally too close to a cell pin's own V1 (flow/eco_cut_spacing.tcl) are
 # routed again with every other wire held (flow/eco_held_route.tcl), against the database
-# before it as the load check's baseline. The last check must also stop on the database
-# from before the stage, which still has the close cuts (tests/cases/cut_spacing_fault.sh).
+# before it as the load check's baseline. A held net that stands in a violation the route
+# leaves, or that the load check finds too close, is released in the next round, at most five.
+# The last check must also stop on the database from before the stage, which still has the close
+# cuts (tests/cases/cut_spacing_fault.sh).
 CUT_HELD = $(RESULTS)/6_0_cut_held
 
 cut-spacing:
@@ -254,12 +256,20 @@ cut-spacing:
 	  WTE_CUT_MODE=find WTE_CUT_IN=$(RESULTS)/6_0_cut_before.odb WTE_ECO_HELD=$(CUT_HELD)
 	grep -q "FLW-1053" $(LOGS)/6_0_cut_find.log
 	if [ -s $(CUT_HELD).nets ]; then \
-	  $(HOLD) $(ROUTER) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=6_0_cut_route \
-	    WTE_ECO_HELD=$(CUT_HELD) && grep -q "FLW-1026" $(LOGS)/6_0_cut_route.log && \
-	  python3 flow/eco_splice.py $(CUT_HELD).def $(CUT_HELD).routed.def $(CUT_HELD).nets $(CUT_HELD).spliced.def && \
-	  $(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_load.tcl RUN_LOG_NAME_STEM=6_0_cut_load \
-	    WTE_ECO_HELD=$(CUT_HELD) WTE_ECO_OUT=$(RESULTS)/6_1_fill.odb WTE_ECO_FROZEN=$(RESULTS)/6_0_cut_before.odb && \
-	  grep -q "FLW-1032" $(LOGS)/6_0_cut_load.log && \
+	  rm -f $(CUT_HELD).release $(LOGS)/6_0_cut_route_*.log $(LOGS)/6_0_cut_load_*.log; \
+	  for round in 1 2 3 4 5; do \
+	    $(HOLD) $(ROUTER) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=6_0_cut_route_$$round \
+	      WTE_ECO_HELD=$(CUT_HELD); \
+	    if grep -q "FLW-1037" $(LOGS)/6_0_cut_route_$$round.log; then continue; fi; \
+	    grep -q "FLW-1026" $(LOGS)/6_0_cut_route_$$round.log || exit 1; \
+	    python3 flow/eco_splice.py $(CUT_HELD).def $(CUT_HELD).routed.def $(CUT_HELD).nets $(CUT_HELD).spliced.def || exit 1; \
+	    $(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_held_load.tcl RUN_LOG_NAME_STEM=6_0_cut_load_$$round \
+	      WTE_ECO_HELD=$(CUT_HELD) WTE_ECO_OUT=$(RESULTS)/6_1_fill.odb WTE_ECO_FROZEN=$(RESULTS)/6_0_cut_before.odb; \
+	    if grep -q "FLW-1032" $(LOGS)/6_0_cut_load_$$round.log; then break; fi; \
+	    grep -q "FLW-1034" $(LOGS)/6_0_cut_load_$$round.log || exit 1; \
+	    [ $$round -lt 5 ] || exit 1; \
+	  done; \
+	  grep -q "FLW-1032" $(LOGS)/6_0_cut_load_*.log || exit 1; \
 	  $(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_cut_spacing.tcl RUN_LOG_NAME_STEM=6_0_cut_clear \
 	    WTE_CUT_MODE=clear WTE_CUT_IN=$(RESULTS)/6_1_fill.odb WTE_ECO_HELD=$(CUT_HELD) && \
 	  grep -q "FLW-1055" $(LOGS)/6_0_cut_clear.log && \
