@@ -372,7 +372,7 @@ A ``STOP`` accepted during the nominal load takes effect when the load and its s
 ``LOAD_NOMINAL`` and ``CLEAR_MAP`` always run to their end.
 A sweep whose every point was measured reports ``STATUS`` bit 4, even when a ``STOP`` was accepted during its last point.
 ``CLEAR_MAP`` writes zero to every byte of the eye map and takes 256 cycles, with no stream.
-When a command ends, ``IRQ_STATUS`` bit 0 is set on the pclk edge after ``STATUS`` first shows the command ended, so a ``STATUS`` read in the interrupt handler shows it ended too, and ``PAT_DATA`` and ``MAP_DATA`` accesses are no longer refused for it.
+When a command ends, ``IRQ_STATUS`` bit 0 is set on the same pclk edge that loads the first ``STATUS`` value taken after the end, 3 to 6 pclk edges after it. A read of either register set up on the next edge or later shows the command ended (or a command accepted after it), and ``PAT_DATA`` and ``MAP_DATA`` accesses are no longer refused for it. Near the fall of ``rst_n`` the refusal window of that reset can still apply.
 Once a ``CMD`` write has completed, every later ``STATUS`` read shows that command as running or finished, never the state from before it.
 
 Pattern buffer access
@@ -443,17 +443,17 @@ Reset of ``rst_n`` alone
 - ``phy_edc`` is ignored. Both SRAM contents are kept. Locks are cleared.
 - ``STATUS`` and ``LOCK_OFFSET`` follow the reset. A read whose setup phase comes 9 or more pclk edges after the fall of ``rst_n`` returns 0 in both, and so does every read after the release until a command is accepted. An earlier read returns either the value from before the fall or 0, whole in every bit, and after a read of 0 the old value never returns.
 - The pclk side refuses every core register access (``apb_pslverr``, no effect) set up on the 3rd pclk edge after the fall of ``rst_n`` or later, or from the 4th edge when the fall comes within the setup time of the first, until 3 or 4 pclk edges after the release. It also completes an access that was waiting on the core in that window with ``apb_pslverr``. After the window, core accesses work from the first pclk cycle. A request raised before or during the reset never takes effect after it. An access whose request reached ck_f no later than the first ck_f edge after the fall of ``rst_n`` may have taken effect there, whole, and it still completes with ``apb_pslverr`` because its answer is lost in the reset.
-- A command that ``rst_n`` cuts sets no interrupt. A command that ends less than 7 pclk cycles before the fall of ``rst_n`` can also leave ``IRQ_STATUS`` clear, because the status round that shows its end can reach the pclk side after the refusal flag. That is up to 3 pclk edges to the next round, 3 edges for the round to arrive and one to set the bit, against the 2 edges of the refusal flag, and one edge for each of the two synchronizers that can resolve late. A command that ends earlier sets it.
+- A command that ``rst_n`` cuts sets no interrupt. With ``apb_presetn`` high, a command that ends 3 pclk cycles or more before the fall of ``rst_n`` sets ``IRQ_STATUS``, and one that ends later can leave it clear, because status snapshots are taken less than 3 pclk cycles and 2 ck_f cycles apart and ``rst_f`` clears an end not yet taken. The interrupt can then come inside the refusal window.
 - The pclk registers keep their values.
 
 Reset of ``apb_presetn`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The pclk registers return to their reset values, ``irq`` falls, and a waiting APB access is abandoned. Whether an abandoned ``CMD`` write takes effect is not defined, so software reads ``STATUS`` after such a reset. An abandoned ``PAT_DATA`` or ``MAP_DATA`` write writes its whole SRAM word or nothing.
+- The pclk registers return to their reset values, ``irq`` falls on the 2nd pclk edge after the fall (the 3rd if the synchronizer resolves late), and a waiting APB access is abandoned. A status round loaded on the 1st edge can still set ``IRQ_STATUS`` there, so ``irq`` can be high for that one cycle. Whether an abandoned ``CMD`` write takes effect is not defined, so software reads ``STATUS`` after such a reset. An abandoned ``PAT_DATA`` or ``MAP_DATA`` write writes its whole SRAM word or nothing.
 - A running command continues with the settings that it took at its start.
 - An access in the first cycle after release is served normally.
 - The status rounds stop until the release. A ``STATUS`` or ``LOCK_OFFSET`` read set up on one of the first 8 pclk edges after it can return the state from the fall of ``apb_presetn``, whole in every bit, and from the 9th edge on both show the current state.
-- ``IRQ_STATUS`` is cleared, whenever the last command ended. A command that ends while ``apb_presetn`` is low sets no interrupt, and one that ends before the 5th pclk edge after the release may set none, because the first two status rounds after the release are not compared. A command that ends later sets it.
+- ``IRQ_STATUS`` is cleared. A command that ends 5 pclk cycles or more before the fall sets ``IRQ_STATUS`` before the reset clears it, and nothing after the release. A command that ends from the 3rd pclk edge after the fall (the 4th if the synchronizer resolves late) until the release sets ``IRQ_STATUS`` on the 7th pclk edge after the release (the 8th if late), unless ``rst_n`` falls before the 4th edge after the release (the 5th if late). An end between those times can set it before the reset, after the release, or not at all. The first status round after the release only reloads the snapshot taken before the reset, so it sets no interrupt.
 
 Both resets
 ~~~~~~~~~~~
