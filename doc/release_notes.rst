@@ -2,11 +2,11 @@ Warmouth-WTE release notes
 ==========================
 
 Every release of ``wte`` is one flat level, rebuilt from the RTL to GDS by ``make signoff THREADS=8`` in a fresh clone with ``build/`` empty.
-That release run signs off the frozen design with ``signoff/wte.toml`` and our own checks, and from release 1.2 on it also builds and signs off the functional ECO with ``signoff/wte_eco.toml``.
+That release run signs off the design with ``signoff/wte.toml`` and our own checks. Releases 1.2 to 1.4 also built and signed off a functional ECO with ``signoff/wte_eco.toml``, whose change release 1.5 takes into the RTL.
 Each run below has a record in ``runs/`` under the title that we quote.
 
-Release 1.4 is the first signed-off release: release run rel14d ended ``SIGNOFF PASS`` at both levels with every own check passing, ``signoff run --release`` passed on both, and the tag is 1.4.
-Earlier releases were not signed off and have no tag.
+Release 1.4 is the only signed-off release: release run rel14d ended ``SIGNOFF PASS`` at both levels with every own check passing, ``signoff run --release`` passed on both, and the tag is 1.4.
+The other releases were not signed off and have no tag.
 
 .. list-table:: Release runs
    :header-rows: 1
@@ -41,6 +41,11 @@ Earlier releases were not signed off and have no tag.
      - bf91bfc
      - ``SIGNOFF PASS wte: 27 passed``, ``SIGNOFF PASS wte-eco: 28 passed``
      - signed off, ``--release`` passed on both levels
+   * - 1.5
+     - rel15
+     - b1bd707, 765c2d8
+     - ``SIGNOFF PASS wte: 27 passed``
+     - our clock report at SS, crossing pairs to and from ck_h (80 and 83 ps against 80)
 
 Release 1.0
 -----------
@@ -261,3 +266,39 @@ The record is "Release runs rel14 and rel14d (release 1.4), with trials trim1, e
 ``signoff run --release`` passed on both levels (``SIGNOFF PASS wte: 29 passed`` and ``SIGNOFF PASS wte-eco: 30 passed``).
 ``make views`` and ``make views-eco`` wrote the hand-off views of both databases, and each Liberty model passed 14 of 14 figures at SS, TT and FF.
 The crossing pairs still miss the 20 ps aim at SS (65, 56, 61 and 46 ps), and ck_f on the global route comes 9.1 ps later than the placement estimate on average.
+
+Release 1.5
+-----------
+
+Release 1.5 mends four port faults of release 1.4 in the RTL and lays the block out once, with no ECO.
+
+- A PAT_DATA read is served from the read buffer only when the buffer holds that SRAM word (``read_tag`` is loaded with reads only).
+- An accepted STOP of a search clears every lock, ``L`` and ``LOCK_OFFSET``, also in the nominal load, and a SWEEP after it is refused.
+- IRQ_STATUS is set on the pclk edge that loads the first STATUS value taken after the end, so PAT_DATA and MAP_DATA are no longer refused on the interrupt, and STATUS shows the command ended.
+- The ck_f and pclk reset synchronizers are each followed by a flop of their own clock, so every register, SRAM enable and clock-gate enable takes the reset assertion on its own edge. rst_f and rst_p assert and release one edge later, and the stale STATUS window after ``apb_presetn`` grows from 7 to 8 pclk edges.
+- The STATUS change of the functional ECO is now in the RTL.
+
+Run rel15 on b1bd707 ended ``SIGNOFF PASS wte: 27 passed``, and every own check passed but our clock report at SS, where the crossing pairs to and from ck_h reach 80 and 83 ps against 80 ps, so release 1.5 is not signed off.
+The record is "Release run rel15 (release 1.5), with trial r15a".
+
+.. list-table:: Release 1.4 against release 1.5
+   :header-rows: 1
+
+   * - figure
+     - rel14d
+     - rel15
+   * - func setup at SS, hold at FF
+     - +9.7 ps, +11.8 ps
+     - +7.1 ps, +7.3 ps
+   * - ck_f earliest, latest and skew, SS
+     - 263, 337, 74 ps
+     - 250, 328, 79 ps
+   * - crossings at SS (f to h, h to f, f to q, q to f)
+     - 65, 56, 61, 46 ps
+     - 80, 83, 49, 25 ps
+   * - func port window, SS
+     - 27.5 ps
+     - 21.5 ps
+   * - cells placed
+     - 62,096
+     - 62,044

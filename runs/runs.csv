@@ -77,3 +77,5 @@ e2,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),tr
 rel14,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),release run of 6a5e32e in a fresh clone: GDS; SIGNOFF FAIL wte (26 passed; drc: V1.S.2 at 2 ICGx8DC clone CLK pins; 18.4 nm against 23); own checks pass (ck_f latest 337 ps at SS); functional ECO built in one round; SIGNOFF FAIL wte-eco on the same 2 markers,+9.7 (signoff func SS),0.0,+24.8 func SS; +12.4 func FF; +14.2 shift FF (signoff),0,2 (signoff drc; 0 router),9034,54.9,255.96,release14.rst
 cut,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),trial: cut spacing stage on rel14's 6_1_fill.odb: 7 nets rerouted with every other wire held in 405 s (117 to 0 violations); the load check's single die-wide box took 33 GB and was killed for want of memory; led to one box a net (bf91bfc),not measured,not measured,not measured,0,0 (router),not measured,54.9,255.96,release14.rst
 rel14d,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),release run of bf91bfc in a fresh clone: GDS; SIGNOFF PASS wte (27 passed with --record) and SIGNOFF PASS wte-eco (28 passed; 0 cells added; 0 moved; 3 nets rerouted); every own check passes at both levels (ck_f 263 to 337 ps at SS; skew 74 ps),+9.7 (signoff func SS),0.0,+24.8 func SS; +11.8 func FF; +14.2 shift FF (signoff),0,0 (router and signoff drc),9034,54.9,255.96,release14.rst
+r15a,wte COMPARE_OFFSETS 24 (RTL of 3e1fbec: reset flops; read tag; stopped search; interrupt from a done toggle),trial: make finish of 8c11d2a in a fresh clone; stopped in the first detailed route pass when a review of the interrupt mend called for b1bd707,+21.0 (global route; 20 ps margin),0.0,+20.0 func FF (global route; 20 ps margin),0,not reached,not measured,not measured,255.96,release15.rst
+rel15,wte COMPARE_OFFSETS 24 (RTL of b1bd707: interrupt from an end flag; cmd_valid masked by rst_f),release run of b1bd707 in a fresh clone: GDS (cut spacing stopped on FLW-1037 in its one round; resumed by hand from the stage with 765c2d8); SIGNOFF PASS wte (27 passed with --record); own checks pass but the clock report at SS (crossings ck_f to ck_h 80 ps and ck_h to ck_f 83 ps against 80),+7.1 (signoff func SS),0.0,+20.7 func SS; +7.3 func FF; +7.3 shift FF (signoff),0,0 (router and signoff drc),9028,54.9,255.96,release15.rst

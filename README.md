@@ -7,77 +7,79 @@ A sweep sequencer then steps one DQ per channel through delay and Vref codes, an
 The block is one flat level, `wte`, in ASAP7 at 1.0625 GHz with ck_h and ck_q divided on the block, and it holds 13 SRAM macros on an L-shaped die around the command scheduler.
 Its ports and registers are specified in Warmouth-WTE interface, and its integration is described in Warmouth-WTE integration notes.
 
-![wte after routing, release run rel14d](doc/images/wte_routed.png)
+![wte after routing, release run rel15](doc/images/wte_routed.png)
 
-**Release 1.4 is signed off.** Release run rel14d ended SIGNOFF PASS at both levels, the frozen design and its functional ECO, with every own check passing, and `signoff run --release` passed on both. The tag is 1.4.
+**Release 1.5 is not signed off.** Release run rel15 ended `SIGNOFF PASS wte: 27 passed`, and every own check passed but our clock report at SS, where the crossing pairs to and from ck_h reach 80 and 83 ps against 80 ps.
+Release 1.4 (tag 1.4) is the last signed-off release.
 Each release is described in Warmouth-WTE release notes.
+
+Release 1.5 mends four port faults of 1.4 in the RTL (a PAT_DATA read served from another word, locks kept after a STOP, PAT_DATA and MAP_DATA refused on the command-done interrupt, and the interrupt's timing against STATUS) and puts a flop of its own clock after the ck_f and pclk reset synchronizers.
+It takes the STATUS change of the functional ECO of releases 1.2 to 1.4 into the RTL, so it has one level.
+The ECO's own files (`eco/status_snapshot_reset.patch`, `flow/eco_functional.tcl`, `flow/eco_registers.py`, `flow/eco_cones.py`, `flow/eco_trim.tcl`, `tests/cases/eco_trim_fault.*` and `signoff/wte_eco.toml`) stay in the tree outside the build and CI, and they run at commit 86301f1 (release 1.4).
 
 ## Targets and results
 
-Figures come from release run rel14d, `make signoff THREADS=8` in a fresh clone of commit bf91bfc with an empty `build/`, unless another run is named. Its record in `runs/` is "Release runs rel14 and rel14d (release 1.4), with trials trim1, e1 and cut".
+Figures come from release run rel15, `make finish THREADS=8` in a fresh clone of commit b1bd707 with an empty `build/`, and `make signoff THREADS=8` in the same clone at 765c2d8, unless another run is named. Its record in `runs/` is "Release run rel15 (release 1.5), with trial r15a".
 Figures that rest on the typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained write rate | 8 bursts per ck_f cycle | 8.000 over 5,079 sweep cycles | rel14d, `test=workload` |
+| sustained write rate | 8 bursts per ck_f cycle | 8.000 over 5,078 sweep cycles | rel15, `test=workload` |
 | size at first synthesis | about 50,000 instances | 50,027 (46,405 without buffers and ties) at `COMPARE_OFFSETS` 24 | synthesis count, ed2e613 |
-| frozen RTL at synthesis | | 51,346 cells | rel14d |
-| utilization over the L | 52% starting | 52.2% placed, 54.9% routed | place14 (recorded in 89cd4a5), rel14d |
-| die | L in a square of side S | S = 255.96 um, L of 49,137 um2, box 65,516 um2 (goal 64,650 to 65,910) | rel14d |
-| SLVT share | at most 35% of cells | 9.6% of 62,096 | rel14d |
-| setup, func, SS, TT, FF | slack at least 0 | +9.7 (estimate, SRAM pin), +228.0, +301.8 ps | rel14d |
-| hold, func, SS, TT, FF | slack at least 0 | +24.8, +21.7, +11.8 ps | rel14d |
-| setup, shift, SS, TT, FF | slack at least 0 | +1,163.2, +1,711.9, +2,015.2 ps | rel14d |
-| hold, shift, SS, TT, FF | slack at least 0 | +24.8, +21.7, +14.2 ps | rel14d |
-| ck_f insertion, SS | at most 350 ps | 263 to 337 ps, mean 298 ps (FF 182 to 258 ps) | rel14d |
-| ck_h and ck_q insertion, SS | at most 420 ps | 359 ps and 343 to 357 ps | rel14d |
-| skew within ck_f, SS and FF | at most 80 ps | 74 ps and 76 ps | rel14d |
-| skew within pclk, SS and FF | at most 80 ps | 50 ps and 37 ps | rel14d |
-| crossing pairs to ck_h and ck_q, SS | at most 80 ps, aim 20 ps | 65 ps and 61 ps (56 and 46 ps back), aim missed | rel14d |
-| clock pin slew, TT | at most 60 ps | 39.7 ps, 0 of 9,550 pins over | rel14d |
-| port registers around the mean arrival | within 47.05 ps (func), 250 ps (shift) | func 27.5, 20.9, 22.4 ps and shift 161.1, 127.8, 109.2 ps at SS, TT, FF | rel14d |
-| slew and capacitance | at most 320 ps and 23.04 fF | 289 ps at SS, 12.91 fF | rel14d |
-| static IR drop per rail | at most 3% | 2.66% on VDD, 2.25% on VSS at 77.6 mW (estimate) | rel14d |
-| overflow, DRC, LVS | none | 0 overflow, 0 router violations, DRC and LVS pass | rel14d |
-| functional ECO | 0 cells added, 0 moved, at most 10 nets rerouted | 0 cells added, 0 moved, 1 removed, 3 nets rerouted; held route 44 s in one round | rel14d |
+| RTL at synthesis | | 51,075 cells | rel15 |
+| utilization over the L | 52% starting | 54.9% routed | rel15 |
+| die | L in a square of side S | S = 255.96 um, L of 49,137 um2, box 65,516 um2 (goal 64,650 to 65,910) | rel15 |
+| SLVT share | at most 35% of cells | 8.5% of 62,044 | rel15 |
+| setup, func, SS, TT, FF | slack at least 0 | +7.1 (estimate, SRAM pin), +239.2, +301.3 ps | rel15 |
+| hold, func, SS, TT, FF | slack at least 0 | +20.7, +18.1, +7.3 ps | rel15 |
+| setup, shift, SS, TT, FF | slack at least 0 | +1,405.0, +1,832.3, +2,073.8 ps | rel15 |
+| hold, shift, SS, TT, FF | slack at least 0 | +29.7, +18.1, +7.3 ps | rel15 |
+| ck_f insertion, SS | at most 350 ps | 250 to 328 ps, mean 295 ps (FF 171 to 239 ps) | rel15 |
+| ck_h and ck_q insertion, SS | at most 420 ps | 358 ps and 329 to 333 ps | rel15 |
+| skew within ck_f, SS and FF | at most 80 ps | 79 ps and 68 ps | rel15 |
+| skew within pclk, SS and FF | at most 80 ps | 59 ps and 44 ps | rel15 |
+| crossing pairs to ck_h and ck_q, SS | at most 80 ps, aim 20 ps | ck_f to ck_h 80 ps and ck_h to ck_f 83 ps (**limit missed**), ck_f to ck_q 49 ps and back 25 ps; at FF all within 27 ps | rel15 |
+| clock pin slew, TT | at most 60 ps | 41.6 ps, 0 of 9,551 pins over | rel15 |
+| port registers around the mean arrival | within 47.05 ps (func), 250 ps (shift) | func 21.5, 18.4, 19.2 ps and shift 143.4, 111.7, 95.2 ps at SS, TT, FF | rel15 |
+| slew and capacitance | at most 320 ps and 23.04 fF | 300 ps at SS, 16.41 fF | rel15 |
+| static IR drop per rail | at most 3% | 2.67% on VDD, 2.25% on VSS at 77.1 mW (estimate) | rel15 |
+| overflow, DRC, LVS | none | 0 overflow, 0 router violations, DRC and LVS pass | rel15 |
 | EDC arrival to pass/fail | at most 6 ck_f cycles | at most 5 cycles (E0 to E4), by construction | Warmouth-WTE plan, section Pipeline (ed2e613) |
 
 ## Status
 
 Closed:
 
-- Both levels end SIGNOFF PASS in rel14d: the frozen design with `signoff/wte.toml` (27 passed) and the functional ECO with `signoff/wte_eco.toml` (28 passed), and every own check passes at both (chains, shift simulation, clock report at SS and FF, SLVT share, utilization, four-state reset run, SRAM enables in shift). `signoff run --release` then gave `SIGNOFF PASS wte: 29 passed` and `SIGNOFF PASS wte-eco: 30 passed` on rel14d's databases.
-- ck_f's latest register at SS is 337 ps against 350 ps (351 ps in release 1.3). The tree stage's tap trim feeds the south taps earlier, and the `g_channel[0]` write lane's clones see the clock at 291 to 298 ps (314 to 321 ps in release 1.3).
-- The functional ECO (STATUS reads 0 from the ninth pclk edge after `rst_n` falls) is built in one round: `net10271` keeps its wires less one via, `_11042_` is routed in 44 s with every other wire held, and sign-off counts 3 nets rerouted, 0 cells added and 0 moved.
-- The RTL is frozen at dbb915e. The self-checking testbench has nine runs, and each surviving mutant (9, 23, 101 and 106) has a formal check. The ECO's runs `test=reset_both_core_first` and `test=reset_both_apb_first` check both orders of reset release at gaps of 0 to 15 pclk edges.
-- `make views` on rel14d's frozen database wrote every view, and each Liberty model passed 14 of 14 figures at SS, TT and FF, while the bad model failed 6 of 14. `make views-eco` wrote the same set from the ECO's database into `build/views/eco`, with the same results.
-- `.ci/run` from a fresh clone of bf91bfc with an empty HOME ended "21 passed, 0 failed" in 701 s, beside the release run's first stages, and from a fresh clone of e73c2c3 in 748 s.
+- rel15 ends `SIGNOFF PASS wte: 27 passed` with `signoff/wte.toml` (and `SIGNOFF PASS wte: 28 passed` with `--release`), and these own checks pass: scan chains, shift simulation, clock report at FF, SLVT share, utilization, four-state reset run, SRAM enables in shift, and the reset retiming check (5 synchronizers, each retimed by one flop of its own clock) with its bad input.
+- The self-checking testbench has twelve runs. `test=pat_read_tag`, `test=stop_search` and `test=irq_access` fail on release 1.4's RTL (130, 64 and 87 failures) and pass now, and `scripts/reset_retime.py` fails on 1.4's netlist. The four surviving mutants of the draw (9, 23, 101 and 106) have formal checks, rerun on this RTL.
+- `.ci/run` from a fresh clone of 3e99446 with an empty HOME ended "22 passed, 0 failed" in 887 s with `CI_CORES=4`.
 
 Open:
 
 | item | figure and run |
 |---|---|
-| crossing pairs against the 20 ps aim | 65, 56, 61 and 46 ps at SS, and ck_q to ck_f at 20 ps (just over the aim) at FF (rel14d), all inside the 80 ps limit |
-| clock wire estimate against the global route | ck_f +9.1 ps mean and +26.5 ps worst at SS against aims of 5 and 15 ps (rel14d's global route, `scripts/rc_compare.tcl`) |
+| crossing pairs to and from ck_h at SS | 80 ps (ck_f to ck_h) and 83 ps (ck_h to ck_f) against the 80 ps limit in our clock report (rel15); the command port's ck_f registers sit on early leaves, and no repair was tried |
+| crossing pairs against the 20 ps aim | ck_f to ck_q 49 ps and back 25 ps at SS (rel15) |
+| hand-off views of release 1.5 | `make views` was not run on rel15 |
+| clock wire estimate against the global route | ck_f +9.1 ps mean and +26.5 ps worst at SS against aims of 5 and 15 ps (rel14d's global route, `scripts/rc_compare.tcl`), not remeasured |
 | equivalence of the netlist to the RTL | the prover left 7 of 32,384 compare points undecided in release1 (Warmouth-WTE verification, section Equivalence) |
-| cut spacing seen only by the deck | V1.S.2 between a router via and a cell pin's V1 is not checked by the router, so the cut spacing stage reroutes such nets after the threshold swaps (7 nets in rel14d) |
+| cut spacing seen only by the deck | V1.S.2 between a router via and a cell pin's V1 is not checked by the router, so the cut spacing stage reroutes such nets after the threshold swaps (4 nets in rel15, in two rounds) |
+| three hand mutants of the new interrupt and `cmd_valid` lines | no rule of the interface specification tells them apart (Warmouth-WTE verification, section Not covered) |
 
 ## Building and testing
 
 The CI command `.ci/run` installs what is missing, checks the machine's tools and runs `make ci`, which ends with a pass/fail count.
-`make ci` runs the model's tests, `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants` and the function checks of the ECO's copy, the flow through global placement, `signoff run --early` on it, the floorplan and scan check, and our proofs and checkers with their bad inputs.
+`make ci` runs the model's tests, `signoff run signoff/wte.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on it, the floorplan and scan check, the reset retiming check, and our proofs and checkers with their bad inputs.
 
-`make signoff` builds the level to GDS where needed (`THREADS`, default 8) and runs `signoff run signoff/wte.toml --record` and every own check.
-It then builds the functional ECO (`make functional-eco`) and repeats both for `signoff/wte_eco.toml`.
-It fails if any check fails or the ECO cannot be built. rel14d took 2 h 48 min from an empty `build/`.
+`make signoff` builds the level to GDS where needed (`THREADS`, default 8) and runs `signoff run signoff/wte.toml --record` and every own check, and fails if any check fails. rel14d took 2 h 48 min from an empty `build/`.
 
-`make views` writes GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF and both modes' SDC into `build/views`, and checks each Liberty model against the block's timing. `make views-eco` does the same for the functional ECO's database, into `build/views/eco`.
+`make views` writes GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF and both modes' SDC into `build/views`, and checks each Liberty model against the block's timing.
 
 The flow stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` and `eco`, and each reruns when the content of its inputs changes.
-Other targets are `make eco-source`, `eco-synth`, `check-floorplan`, `test-checks`, `report`, `picture-routed`, `picture-clock` and `count-cells OFFSETS=N`.
+Other targets are `make cut-spacing`, `check-floorplan`, `test-checks`, `report`, `picture-routed`, `picture-clock` and `count-cells OFFSETS=N`.
 
 Tools:
 
-- `signoff`, the machine's sign-off command, which is not part of this repository. Only a `make signoff` run that gives SIGNOFF PASS at every level, with every own check passing, signs the block off.
+- `signoff`, the machine's sign-off command, which is not part of this repository. Only a `make signoff` run that gives SIGNOFF PASS, with every own check passing, signs the block off.
 - OpenROAD flow scripts with the ASAP7 platform (`FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
 - Python 3, GNU make, git, patch and flock.
