@@ -189,7 +189,7 @@ Release check and CI
 --------------------
 
 ``signoff run signoff/wte.toml --release`` on rel15's build, from the clone at 765c2d8, ran from
-11:24 to 11:43 UTC and ended ``SIGNOFF PASS wte: 28 passed; not applicable: lock, frozen,
+11:29 to 11:43 UTC and ended ``SIGNOFF PASS wte: 28 passed; not applicable: lock, frozen,
 antenna, rebuilt, levels, faults``. It does not run our own checks, so the clock report's miss
 stands, and no tag was made. ``.ci/run`` from a fresh clone of 3e99446 with an empty HOME and ``CI_CORES=4`` ended
 ``22 passed, 0 failed in 887 s``, beside the cut spacing stage.
