@@ -192,14 +192,18 @@ route: $(STAMPS)/route.done
 # cells between their RVT, LVT and SLVT twins, which changes no wire (flow/eco_vt.tcl), one mode a
 # session, written mode:corners:repairs like the repair sessions: shift's slack first, so that
 # func's swaps keep shift's hold; the clock cells above late ck_f port registers at TT, which is
-# loaded alone, and then at SS and FF with the clock cells above the earliest ck_f registers
+# loaded alone; the divided clocks' own cells at SS alone, while a crossing pair lies further apart
+# than CROSSING_AIM, the plan's aim for the divided trees; then at SS and FF with the clock cells
+# above the earliest ck_f registers
 # (skew) and func's setup and hold; shift's hold with func's slack
 # as guard; and the figures of SS and FF together, of FF alone, where the divided clocks' hold is
 # timed, and of TT. The kit has no density fill, so 6_1_fill.odb is the routed database after the ECO, and
 # the final report and the GDS are made from it.
 FINAL_HOOK  = PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_prepare.tcl
 ECO_RUNS   ?=
-VT_RUNS    ?= shift:slow,fast:check func:typical:clocks func:slow,fast:clocks,skew,setup,hold shift:slow,fast:hold \
+CROSSING_AIM ?= 20
+VT_RUNS    ?= shift:slow,fast:check func:typical:clocks func:slow:crossing func:slow,fast:clocks,skew,setup,hold \
+              shift:slow,fast:hold \
               func:slow,fast:check func:fast:check func:typical:check
 ECO_INPUTS  = $(RESULTS)/5_route.odb flow/layout.mk flow/eco.tcl flow/eco_nets.tcl flow/eco_route.tcl \
               flow/eco_vt.tcl flow/eco_extract.tcl flow/repair_constraints.tcl flow/corners.tcl flow/rc.tcl constraints/wte_flow.sdc \
@@ -207,7 +211,7 @@ ECO_INPUTS  = $(RESULTS)/5_route.odb flow/layout.mk flow/eco.tcl flow/eco_nets.t
               flow/eco_splice.py flow/eco_held_load.tcl flow/eco_held_baseline.tcl tests/cases/cut_spacing_fault.sh
 
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,$(ECO_INPUTS),eco runs $(ECO_RUNS) vt runs $(VT_RUNS))
+	$(call hash_inputs,$(ECO_INPUTS),eco runs $(ECO_RUNS) vt runs $(VT_RUNS) crossing aim $(CROSSING_AIM))
 
 # flow/eco_vt.tcl once for each run of $(1) on $(2), with setup margin $(3) and hold margin $(4).
 # Each session must end on FLW-0993.
@@ -218,7 +222,8 @@ define vt_sessions
 	  $(HOLD) $(ORFS_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=$$log \
 	    WTE_ECO_MODE=$$mode WTE_ECO_CORNERS="$$(echo $$corners | tr , ' ')" \
 	    WTE_ECO_REPAIRS="$$(echo $$repairs | tr , ' ')" WTE_ECO_IN=$(2) WTE_ECO_OUT=$(2) \
-	    WTE_ECO_SETUP_MARGIN=$(3) WTE_ECO_HOLD_MARGIN=$(4) WTE_VT_SLACK_DIR=$(RESULTS); \
+	    WTE_ECO_SETUP_MARGIN=$(3) WTE_ECO_HOLD_MARGIN=$(4) WTE_VT_SLACK_DIR=$(RESULTS) \
+	    WTE_ECO_CROSSING_AIM=$(CROSSING_AIM); \
 	  grep -q "FLW-0993" $(LOGS)/$$log.log || exit 1; \
 	  step=$$((step + 1)); \
 	done

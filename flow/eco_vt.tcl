@@ -11,6 +11,7 @@
 #          twin, if every path through it keeps WTE_ECO_SETUP_MARGIN of setup at SS.
 #   clocks: the clock cells above a late port register move to a faster twin (below).
 #   skew:  the clock cells above the earliest ck_f registers move to a slower twin (below).
+#   crossing: the cells of a divided clock's own path move to a faster twin (below).
 #   check: no swap, only the figures.
 # Each swap is timed again at once and undone if the path did not gain or a guard broke.
 #
@@ -593,6 +594,174 @@ if {$mode eq "func" && "skew" in $repairs} {
     if {!$kept} break
   }
   utl::info FLW 949 "vt ck_f skew [join $corners +] after: $skew_swaps swaps, [spread_text $spread], [format %.1f $total] ps over the $::skew_window ps window"
+}
+
+# CROSSINGS WITH THE DIVIDED CLOCKS
+# The specification holds the ck_f and divided-clock registers of each crossing within 80 ps of
+# each other. The divided clocks reach their few registers through the divider register, its
+# output gate and the test-mode mux, and on rel15 ck_h's 6 registers came 358 ps after ck_f at SS,
+# later than every ck_f register, while the command port's ck_f partners were among the earliest:
+# 80 and 83 ps at SS in scripts/clock_report.tcl. Here the cells on a divided clock's own path,
+# from the divider's output gate down to its registers, move to a faster twin, one at a time from
+# the gate on, while that clock's worst crossing pair exceeds WTE_ECO_CROSSING_AIM. The
+# pairs are found as the clock report finds them: the ends of the timing paths between ck_f and
+# the divided clock, each with every register of the launching clock in its fan-in. A swap stays
+# if the worst pair falls, setup and hold keep their margins at each loaded corner (or get no
+# worse where they already miss), no ck_f arrival reaches a divided register (the mux must keep
+# its case analysis), and the divided registers keep the other mode's slack against the move.
+# With SS and FF loaded, the divided clocks' hold is not timed (above), so this runs with SS alone;
+# their hold at FF is read in the session of FF alone after it.
+proc crossing_pairs {divided} {
+  set pairs {}
+  foreach {launch capture} [list ck_f $divided $divided ck_f] {
+    foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+                        -group_path_count 1000000 -endpoint_path_count 1] {
+      set end_pin [$path_end pin]
+      set end_cell [get_cells -of_objects $end_pin]
+      if {![is_register $end_cell]} continue
+      foreach start_cell [get_fanin -to $end_pin -flat -startpoints_only -only_cells] {
+        if {![is_register $start_cell]} continue
+        set pair [expr {$launch eq "ck_f" ? [list $start_cell $end_cell] : [list $end_cell $start_cell]}]
+        dict set pairs "[get_full_name [lindex $pair 0]] [get_full_name [lindex $pair 1]]" \
+          [list [clock_pin_vertex [lindex $pair 0]] [clock_pin_vertex [lindex $pair 1]]]
+      }
+    }
+  }
+  return $pairs
+}
+
+# A register: a sequential cell of the kit other than a clock gate
+proc is_register {cell} {
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc clock_pin_vertex {cell} {
+  return [lindex [[get_pins -of_objects $cell -filter "is_register_clock == 1"] vertices] 0]
+}
+
+# {worst pair skew in ps, its pair, pairs whose divided register sees ck_f}: the largest distance
+# at any loaded corner between a pair's two registers, each at its own clock's active edge
+proc crossing_worst {divided pairs} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  set where ""
+  set stray 0
+  dict for {names vertices} $pairs {
+    lassign $vertices full_rate divided_rate
+    set full_times [::clock_arrival::at_vertex $full_rate [::clock_arrival::active_edge $full_rate]]
+    set divided_times [::clock_arrival::at_vertex $divided_rate [::clock_arrival::active_edge $divided_rate]]
+    if {[dict exists $divided_times ck_f]} {
+      incr stray
+    }
+    if {![dict exists $full_times ck_f] || ![dict exists $divided_times $divided]} continue
+    foreach corner $::corners {
+      if {![dict exists $full_times ck_f $corner] || ![dict exists $divided_times $divided $corner]} continue
+      set skew [expr {abs([dict get $divided_times $divided $corner] - [dict get $full_times ck_f $corner]) * 1e12}]
+      if {$skew > $worst} {
+        set worst $skew
+        set where "$names at $corner"
+      }
+    }
+  }
+  return [list $worst $where $stray]
+}
+
+# The cells of a divided clock's path, from the divider's output gate down to a register's clock
+# pin. OpenSTA starts a generated clock's path at its source pin, the gate, and in the trial on
+# rel15's routed database a faster divider register or inverter above it gained nothing here.
+proc divided_path_cells {vertex} {
+  set paths [$vertex path_iterator [::clock_arrival::active_edge $vertex] max]
+  set longest ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {$longest eq "" || [llength [$path pins]] > [llength [$longest pins]]} {
+      set longest $path
+    }
+  }
+  set pins [expr {$longest eq "" ? {} : [$longest pins]}]
+  $paths finish
+  set cells {}
+  foreach pin [lreverse $pins] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ni $cells} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+if {$mode eq "func" && "crossing" in $repairs} {
+  set aim $::env(WTE_ECO_CROSSING_AIM)
+  set guards [dict create]
+  foreach corner $corners {
+    foreach kind {max min} {
+      dict set guards $kind $corner [worst_value $kind $corner]
+    }
+  }
+  foreach divided {ck_h ck_q} {
+    set pairs [crossing_pairs $divided]
+    lassign [crossing_worst $divided $pairs] worst where stray
+    utl::info FLW 1060 "vt crossing ck_f and $divided [join $corners +] before: [dict size $pairs] pairs, worst [format %.1f $worst] ps ($where), aim $aim ps"
+    if {![dict size $pairs] || $worst <= $aim} continue
+    set first [lindex [dict values $pairs] 0 1]
+    set cells [divided_path_cells $first]
+    utl::info FLW 1062 "vt crossing $divided path: [join [lmap cell $cells {format "%s (%s)" [$cell getName] [[$cell getMaster] getName]}] {, }]"
+    # every register of the divided clock, since its own cells move them all
+    set registers {}
+    dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $divided] {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+    set crossing_swaps 0
+    set first_worst $worst
+    foreach cell $cells {
+      while {$worst > $aim} {
+        set old [[$cell getMaster] getName]
+        set new [twin $old 1]
+        if {$new eq ""} break
+        swap $cell $new
+        lassign [crossing_worst $divided $pairs] now where_now now_stray
+        set broken ""
+        if {$now_stray > $stray} {
+          set broken "ck_f reaches $now_stray divided registers"
+        } elseif {$now >= $worst - 0.2} {
+          set broken "worst pair [format %.1f $worst] -> [format %.1f $now]"
+        } else {
+          foreach corner $corners {
+            foreach kind {max min} margin [list $setup_margin $hold_margin] {
+              set slack [worst_value $kind $corner]
+              if {$slack < min($margin, [dict get $guards $kind $corner])} {
+                set broken "$kind $corner [format %.1f $slack]"
+              }
+            }
+          }
+          # the other mode's slack was taken before the first swap, so the whole move counts
+          set moved [expr {$first_worst - $now}]
+          foreach name $registers {
+            if {[dict exists $::other_slack $name]} {
+              lassign [dict get $::other_slack $name] min max
+              if {$min < $hold_margin + $moved + 2.0 || $max < $setup_margin + $moved + 2.0} {
+                set broken "$other at $name ($min, $max) against a clock move of [format %.1f $moved]"
+              }
+            }
+          }
+        }
+        if {$broken ne ""} {
+          swap $cell $old
+          incr undone
+          lappend ::log "[$cell getName] $old -> $new undone: $broken"
+          break
+        }
+        incr swapped
+        incr crossing_swaps
+        lappend ::log "[$cell getName] $old -> $new: ck_f and $divided worst pair [format %.1f $worst] -> [format %.1f $now] ps ($where_now)"
+        set worst $now
+        set where $where_now
+      }
+    }
+    utl::info FLW 1061 "vt crossing ck_f and $divided [join $corners +] after: $crossing_swaps swaps, worst [format %.1f $worst] ps ($where)"
+  }
 }
 
 # SETUP
