@@ -38,9 +38,10 @@ Runs
    * - ``test=stop_search``
      - a STOP 0 to 29 pclk edges after SEARCH, in the nominal load and its settle time of 200 cycles, and 40 searches at ``L`` = 5 whose STOP lands one ck_f cycle earlier each trial near the end; an accepted STOP must leave no lock, ``L`` 0 and ``LOCK_OFFSET`` 0, and a SWEEP after it must be refused, while a refused STOP keeps the search's own locks
    * - ``test=irq_access``
-     - 40 searches, 48 CLEAR_MAP commands and 48 sweeps with ``IRQ_ENABLE`` set; on the first pclk edge with ``irq`` high a pattern write or read, an eye-map write or a STATUS read, which must be served with the engine idle; minimum-width ``rst_n`` pulses over one status round after one or two ends, which must set no interrupt; SEARCH and a LOAD_NOMINAL accepted on the edge the search ends, at pclk 10, 20 and 25 ns, which must set ``IRQ_STATUS``; every STATUS poll around those ends against ``irq``, since both load on the same pclk edge; prints how close to the fall of ``rst_n`` and of ``apb_presetn`` a command can end and leave ``IRQ_STATUS`` clear
+     - 40 searches, 48 CLEAR_MAP commands and 48 sweeps with ``IRQ_ENABLE`` set; on the first pclk edge with ``irq`` high a pattern write or read, an eye-map write or a STATUS read, which must be served with the engine idle; minimum-width ``rst_n`` pulses over one status round after one or two ends, which must set no interrupt; SEARCH and a LOAD_NOMINAL accepted on the edge the search ends, at pclk 10, 20 and 25 ns, which must set ``IRQ_STATUS``; every STATUS poll around those ends against ``irq``, since both load on the same pclk edge; prints how close to the fall of ``rst_n`` and of ``apb_presetn`` a command can end and leave ``IRQ_STATUS`` clear; then ``irq_reload`` (section Interrupt and command port mutants)
 
 The bench's run list holds at most 12 runs, so ``status_resets`` and ``search`` chain older runs, and each of those still runs alone by its own name.
+``test=irq_access`` runs ``irq_reload`` after its own checks, and ``irq_reload`` also runs alone by its own name.
 The two runs with a faster pclk keep it asynchronous to ck_f, and every other run keeps pclk at 10 ns.
 
 Each of the last three runs fails on the RTL of release 1.4:
@@ -92,8 +93,8 @@ The bench cannot count them itself, because sign-off forbids a bench that reache
      - 117 (59 openings, 58 closings)
      - every ``rst_n`` of its three parts
    * - ``test=irq_access``
-     - 57 (29 openings, 28 closings)
-     - the resets of its interrupt measurement
+     - 203 (102 openings, 101 closings)
+     - the resets of its interrupt measurement, and the power-up of ``irq_reload``
    * - ``test=search``
      - 3 (2 openings, 1 closing)
      - the ``rst_n`` between its two parts
@@ -483,11 +484,90 @@ It runs in CI on the placed database and in ``make signoff`` on the routed one.
 - On the current RTL's synthesized and placed databases of rel15 it passes: 5 synchronizers from ``rst_n`` and ``apb_presetn``, each retimed by one flop of its own clock.
 - ``tests/cases/reset_retime_fault.sh`` bypasses the ``rst_f`` flop and then the ``rst_p`` flop in copies of the database, and the check fails on each.
 
+Interrupt and command port mutants
+----------------------------------
+
+Three hand mutants of ``wte_apb_regs`` and ``wte_cmd_port`` passed the bench and the four-state reset run before the checks below were added.
+Each breaks a rule of the interface specification under conditions that it allows, and each now has a check that fails on it and passes on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - mutant
+     - what the ports show
+     - check and its result on the mutant
+   * - ``status_primed`` removed (``command_ended = take_snapshot & snapshot_f[42]``)
+     - The first status round after ``apb_presetn`` reloads the snapshot taken before the reset. When that snapshot holds an end that pclk had not loaded before ``rst_p``, the mutant sets ``IRQ_STATUS`` on that round, and ``irq`` is high after the 4th pclk edge after the release. The interface specification (section Reset of ``apb_presetn`` alone) says that this round sets no interrupt, and that the next round reaches the registers on the 7th edge.
+     - ``test=irq_reload`` fails with ``irq high after pclk edge 4 after the release of apb_presetn, which fell 0.12 pclk cycles after the stop transfer at pclk 10 ns; the first status round after the release must set no interrupt`` when run alone, in 16 of 56 trials at pclk 10 ns and 15 of 56 at 25 ns. The power-up proof below fails as well.
+   * - ``done_pending`` not cleared by ``rst_f``
+     - A ``done_pending`` that powers up high outlives the power-up reset, and a later status round sets ``IRQ_STATUS`` although no command has run. ``IRQ_STATUS`` resets to 0, and only a command end sets it.
+     - ``scripts/irq_power_up_proof.sh`` fails (counterexample at step 85). The bench cannot show it, because Verilator starts every register at 0 and the bench must not reach into the design.
+   * - ``cmd_valid`` captured without the ``rst_f`` mask
+     - ``rst_n`` falls just before a ck_h edge, and the flops after the ck_f and ck_h reset synchronizers both resolve one edge late. The sequencer then raises a request in the next ck_f cycle, and the mutant sends it on the second ck_h edge after the fall, where the specification allows a transfer to start only on the first.
+     - ``scripts/cmd_valid_reset_proof.sh`` fails (counterexample at step 103). A zero-delay simulation cannot resolve a synchronizer late.
+
+``test=irq_reload`` lets ``apb_presetn`` fall at 56 steps of an eighth of a pclk period after the stop transfer of a search, at pclk 10 ns and again at 25 ns.
+The search length steps through four values, which moves its end against the status rounds, so that both phases of the handshake are met.
+``apb_presetn`` is held for 6 pclk edges, and ``IRQ_ENABLE`` is written in the first cycle after the release.
+``irq`` must then stay low up to the 7th pclk edge after the release.
+When the fall comes 5 pclk cycles and 8 ck_f cycles or more after the stop transfer, ``irq`` must have risen before the release, and ``IRQ_STATUS`` must read 0 after it.
+On the current RTL it passes, and in ``test=irq_access`` it prints:
+
+.. code-block:: text
+
+   pclk 10 ns, apb_presetn after the stop transfer: IRQ_STATUS set before the reset in 29, after the release in 3, never in 24 of 56; irq high before pclk edge 7 after the release in 0
+   pclk 25 ns, apb_presetn after the stop transfer: IRQ_STATUS set before the reset in 28, after the release in 0, never in 28 of 56; irq high before pclk edge 7 after the release in 0
+
+It lengthens ``test=irq_access`` from 319 us to 436 us of simulated time. Run alone, it takes 116 us.
+``tests/cases/irq_reload_fault.sh`` runs it on a copy of the RTL without ``status_primed`` and passes only when it fails.
+
+``scripts/irq_power_up_proof.sh`` proves with ABC's ``pdr`` that ``IRQ_STATUS`` stays 0 after power-up while no command ends.
+The view (``tests/cases/irq_power_up_view.sv``) joins the real ``wte_clock_reset`` and ``wte_apb_regs``, and every register without an initial value starts free, which stands for the power-up state.
+The assumptions are:
+
+- Both resets are low in the first step and rise once, in either order, ``rst_n`` after 3 pclk edges and ``apb_presetn`` after 4.
+- pclk edges come at least 4 ck_f edges apart.
+- ``command_done`` is free up to the second ck_f edge, where the sequencer takes ``rst_f``, and 0 after it.
+- The APB inputs and the other core inputs are free.
+
+The assert holds once a pclk edge has taken ``rst_p``.
+``tests/cases/irq_power_up_fault.sh`` runs the proof on the two interrupt mutants.
+In the trace of ``done_kept``, ``command_done`` is high before the first ck_f edge, while ``rst_f`` still holds its power-up value of 0, so ``done_pending`` is set and stays set through ``rst_n``. ``apb_presetn`` is released first, and the second round after its release sets ``IRQ_STATUS`` while ``rst_n`` is still low.
+
+``scripts/cmd_valid_reset_proof.sh`` checks the rule for ``cmd_valid`` after the fall of ``rst_n`` (interface specification, section Reset of ``rst_n`` alone).
+It makes a copy of ``wte_clock_reset`` in which the ck_f and ck_h reset synchronizers take ``rst_n`` from inputs of their own, and the view (``tests/cases/cmd_reset_view.sv``) lets each of them follow ``rst_n`` one step late.
+This stands for a flop after the synchronizer that resolves on the next edge of its own clock.
+The command port sits behind that copy, and ABC's ``pdr`` proves that ``cmd_valid`` is 0 from the second ck_h edge after the fall, counting an edge in the step of the fall as the first.
+The assumptions are:
+
+- Every register starts free. ``rst_n`` is low for 32 ck_f edges from the start, rises once and may fall once more.
+- ck_f is a free clock, and ck_h comes from the real divider.
+- A request comes only while ``cmd_ready`` is high, and never after a ck_f edge that took ``rst_f``.
+
+The port's own gate assertion is left out of this check.
+``tests/cases/cmd_valid_reset_fault.sh`` runs the check on the mutant and on a copy of the view that forbids a transfer on the first ck_h edge as well. Both give counterexamples, so the view does reach transfers at the fall.
+
+.. code-block:: text
+
+   $ scripts/irq_power_up_proof.sh
+   PASS original IRQ_STATUS after power-up: 0 until a command ends, proven by pdr
+   $ tests/cases/irq_power_up_fault.sh
+   PASS status_unprimed: counterexample at step 57
+   PASS done_kept: counterexample at step 85
+   $ scripts/cmd_valid_reset_proof.sh
+   PASS original cmd_valid after rst_n: no transfer after the first ck_h edge, proven by pdr
+   $ tests/cases/cmd_valid_reset_fault.sh
+   PASS capture_unmasked: counterexample at step 103
+   PASS first_edge: counterexample at step 103
+
+The power-up proof takes about 5 s and the ``cmd_valid`` check under 1 s on one thread, and their bad inputs about 7 s and 3 s.
+
 Not covered
 -----------
 
-- Three hand mutants of the interrupt and ``cmd_valid`` lines survive the bench, and no rule of the interface specification tells them apart: ``status_primed`` removed (an end still held in the snapshot across ``apb_presetn``), ``done_pending`` kept through ``rst_n`` (an end within a round before the fall), and ``cmd_valid`` without the ``rst_f`` mask (two reset synchronizers resolving a cycle apart, which a zero-delay simulation cannot produce). The first also passes the four-state reset run.
-
+- In mid-operation the ``done_pending`` mutant sets ``IRQ_STATUS`` for an end that came within a status round before the fall of ``rst_n``, or for an end that ``apb_presetn`` held until ``rst_n`` fell. The interface specification leaves the interrupt open in both cases, so only the power-up proof tells this mutant apart. This rests on reading and was not checked.
+- The power-up and ``cmd_valid`` proofs run on the RTL only, with pclk edges at least 4 ck_f edges apart in the first. The ``cmd_valid`` check covers one fall of ``rst_n`` after power-up and late resolution of the ck_f and ck_h synchronizers only, and it does not cover the sideband port.
 - Test and scan mode in the testbench; the scan chains are checked by ``scripts/scan_shift_sim.sh`` on the netlist instead.
 - Which cycle a STATUS read first shows a change, beyond the rule that a completed CMD write is seen.
 - The exact length of CLEAR_MAP.

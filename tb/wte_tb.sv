@@ -3568,6 +3568,107 @@ module wte_tb;
     end
   endtask
 
+  // IRQ AFTER APB_PRESETN
+  // apb_presetn falls at 56 steps of an eighth of a pclk period after the stop transfer of a search,
+  // at pclk 10 and 25 ns. Four search lengths move the end against the status rounds, so that both
+  // phases of the handshake are met. The first round after the release only reloads the snapshot
+  // taken before the reset, so irq must stay low up to the 7th pclk edge after the release. The
+  // search is idle a few ck_f cycles after its stop transfer, so an end 5 pclk cycles before the fall
+  // is taken as a fall 5 pclk and 8 ck_f cycles after the stop transfer.
+  task automatic test_irq_reload();
+    localparam int STEPS       = 56;
+    localparam int HOLD_EDGES  = 6;
+    localparam int FIRST_SET   = 7;               // edge after the release of the second round
+    int        offsets [4] = '{5, 6, 7, 8};
+    longint    period_ps;
+    longint    ck_ps;
+    longint    gap_ps;
+    longint    transfers;
+    longint    rises;
+    bit [31:0] data;
+    bit        was_set;
+    int        irq_edge;
+    int        sets_before;
+    int        sets_after;
+    int        sets_none;
+    int        early_irqs;
+
+    power_up();
+    set_return_latency(9, offsets);
+    ck_ps = ck_f_high_ps + ck_f_low_ps;
+
+    for (int speed = 0; speed < 2; speed++) begin
+      set_pclk(speed == 0 ? 10.0 : 25.0);
+      period_ps = pclk_high_ps + pclk_low_ps;
+      sets_before = 0;
+      sets_after = 0;
+      sets_none = 0;
+      early_irqs = 0;
+
+      for (int step = 0; step < STEPS; step++) begin
+        reg_write(ADDR_IRQ_ENABLE, 1);
+        reg_write(ADDR_LATENCY, 9);
+        reg_write(ADDR_SEARCH_CYCLES, 40 + 21 * (step % 4));
+        reg_write(ADDR_SEARCH_THRESHOLD, 40);
+        transfers = stop_transfers;
+        command(CMD_SEARCH);
+        rises = irq_rises;
+        wait (stop_transfers > transfers);
+        #((step * period_ps / 8) * 1ps);
+        apb_presetn = 1'b0;
+        gap_ps = now_ps() - stop_transfer_ps;
+        wait_pclk(HOLD_EDGES);
+        @(negedge pclk);
+        apb_presetn = 1'b1;
+        was_set = irq_rises > rises;
+        mirror_defaults();
+
+        // irq seen by each rising edge, that is after the edge before it
+        irq_edge = -1;
+        fork
+          reg_write(ADDR_IRQ_ENABLE, 1);
+          for (int edge_count = 1; edge_count <= FIRST_SET; edge_count++) begin
+            @(posedge pclk);
+            if (irq_at_fall && irq_edge < 0)
+              irq_edge = edge_count - 1;
+          end
+        join
+        if (irq_edge >= 0) begin
+          early_irqs++;
+          fail_later($sformatf("irq high after pclk edge %0d after the release of apb_presetn, which fell %0.2f pclk cycles after the stop transfer at pclk %0.0f ns; the first status round after the release must set no interrupt",
+                               irq_edge, real'(gap_ps) / real'(period_ps), pclk_ns));
+        end
+        note_check();
+
+        do
+          read_status(data);
+        while (data[0]);
+        wait_ck_f(16);
+        close_command();
+        wait_pclk(12);
+        reg_read(ADDR_IRQ_STATUS, data);
+        if (was_set)
+          sets_before++;
+        if (data[0])
+          sets_after++;
+        if (!was_set && !data[0])
+          sets_none++;
+        if (gap_ps >= 5 * period_ps + 8 * ck_ps) begin
+          if (!was_set)
+            fail_later($sformatf("IRQ_STATUS not set before the reset cleared it, apb_presetn fell %0.2f pclk cycles after the stop transfer at pclk %0.0f ns",
+                                 real'(gap_ps) / real'(period_ps), pclk_ns));
+          if (data[0])
+            fail_later($sformatf("IRQ_STATUS set after the release of apb_presetn, which fell %0.2f pclk cycles after the stop transfer at pclk %0.0f ns",
+                                 real'(gap_ps) / real'(period_ps), pclk_ns));
+          note_check();
+        end
+      end
+      $display("pclk %0.0f ns, apb_presetn after the stop transfer: IRQ_STATUS set before the reset in %0d, after the release in %0d, never in %0d of %0d; irq high before pclk edge %0d after the release in %0d",
+               pclk_ns, sets_before, sets_after, sets_none, STEPS, FIRST_SET, early_irqs);
+    end
+    set_pclk(10.0);
+  endtask
+
   // WATCHDOG
   initial begin
     int limit_us;
@@ -3581,7 +3682,8 @@ module wte_tb;
       "status_resets": limit_us = 200;
       "pat_read_tag":  limit_us = 60;
       "stop_search":   limit_us = 200;
-      "irq_access":    limit_us = 600;
+      "irq_access":    limit_us = 800;
+      "irq_reload":    limit_us = 300;
       default:         limit_us = 120;
     endcase
     #(limit_us * 1us);
@@ -3673,7 +3775,11 @@ module wte_tb;
       "misc":                  test_misc();
       "pat_read_tag":          test_pat_read_tag();
       "stop_search":           test_stop_search();
-      "irq_access":            test_irq_access();
+      "irq_access": begin
+        test_irq_access();
+        test_irq_reload();
+      end
+      "irq_reload":            test_irq_reload();
       default:                 fail($sformatf("unknown test %s", test_name));
     endcase
 
