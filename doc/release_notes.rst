@@ -5,7 +5,9 @@ Every release of ``wte`` is one flat level, rebuilt from the RTL to GDS by ``mak
 That release run signs off the design with ``signoff/wte.toml`` and our own checks. Releases 1.2 to 1.4 also built and signed off a functional ECO with ``signoff/wte_eco.toml``, whose change release 1.5 takes into the RTL.
 Each run below has a record in ``runs/`` under the title that we quote.
 
-Release 1.4 is the only signed-off release: release run rel14d ended ``SIGNOFF PASS`` at both levels with every own check passing, ``signoff run --release`` passed on both, and the tag is 1.4.
+Releases 1.4 and 1.5 are signed off.
+Release run rel14d ended ``SIGNOFF PASS`` at both levels of 1.4 with every own check passing, ``signoff run --release`` passed on both, and the tag is 1.4.
+Release run rel15c ended ``SIGNOFF PASS`` on 1.5 with every own check passing, and ``signoff run --release`` passed on it.
 The other releases were not signed off and have no tag.
 
 .. list-table:: Release runs
@@ -46,6 +48,11 @@ The other releases were not signed off and have no tag.
      - b1bd707, 765c2d8
      - ``SIGNOFF PASS wte: 27 passed``
      - our clock report at SS, crossing pairs to and from ck_h (80 and 83 ps against 80)
+   * - 1.5
+     - rel15c
+     - 40abcf5
+     - ``SIGNOFF PASS wte: 27 passed``
+     - signed off, ``--release`` passed
 
 Release 1.0
 -----------
@@ -278,24 +285,32 @@ Release 1.5 mends four port faults of release 1.4 in the RTL and lays the block 
 - The ck_f and pclk reset synchronizers are each followed by a flop of their own clock, so every register, SRAM enable and clock-gate enable takes the reset assertion on its own edge. rst_f and rst_p assert and release one edge later, and the stale STATUS window after ``apb_presetn`` grows from 7 to 8 pclk edges.
 - The STATUS change of the functional ECO is now in the RTL.
 
-Run rel15 on b1bd707 ended ``SIGNOFF PASS wte: 27 passed``, and every own check passed but our clock report at SS, where the crossing pairs to and from ck_h reach 80 and 83 ps against 80 ps, so release 1.5 is not signed off.
-The record is "Release run rel15 (release 1.5), with trial r15a".
+Run rel15 on b1bd707 ended ``SIGNOFF PASS wte: 27 passed``, and every own check passed but our clock report at SS, where the crossing pairs to and from ck_h reached 80 and 83 ps against 80 ps.
+ck_h reached its registers through an RVT test-mode mux, 30 ps after the latest ck_f register.
+Commit 40abcf5 lets the threshold swaps of the eco stage move the cells of a divided clock's own path to faster twins while a crossing pair is further apart than 20 ps, which made the mux SLVT and brought the pairs to 59 and 62 ps.
+Release run rel15c, ``make signoff THREADS=8`` in a fresh clone of 40abcf5, signed off release 1.5 in 2 h 48 min with every own check passing.
+``signoff run --release`` passed on it (``SIGNOFF PASS wte: 28 passed``), ``make views`` wrote its hand-off views, and each Liberty model passed 14 of 14 figures at SS, TT and FF.
+The crossing pairs still miss the 20 ps aim at SS (59, 62, 49 and 25 ps), and ck_f on the global route comes 12.6 ps later than the placement estimate on average.
+The record is "Release 1.5: runs rel15 and rel15c, with trial r15a and rerun rel15b".
 
 .. list-table:: Release 1.4 against release 1.5
    :header-rows: 1
 
    * - figure
      - rel14d
-     - rel15
-   * - func setup at SS, hold at FF
-     - +9.7 ps, +11.8 ps
-     - +7.1 ps, +7.3 ps
+     - rel15c
+   * - func setup at SS, hold at SS and FF
+     - +9.7 ps, +24.8 ps, +11.8 ps
+     - +7.1 ps, +29.7 ps, +7.3 ps
    * - ck_f earliest, latest and skew, SS
      - 263, 337, 74 ps
      - 250, 328, 79 ps
+   * - ck_h insertion, SS
+     - 359 ps
+     - 336 ps
    * - crossings at SS (f to h, h to f, f to q, q to f)
      - 65, 56, 61, 46 ps
-     - 80, 83, 49, 25 ps
+     - 59, 62, 49, 25 ps
    * - func port window, SS
      - 27.5 ps
      - 21.5 ps

@@ -79,3 +79,5 @@ cut,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),t
 rel14d,wte COMPARE_OFFSETS 24 (pair word registers; chains start and end on ck_f),release run of bf91bfc in a fresh clone: GDS; SIGNOFF PASS wte (27 passed with --record) and SIGNOFF PASS wte-eco (28 passed; 0 cells added; 0 moved; 3 nets rerouted); every own check passes at both levels (ck_f 263 to 337 ps at SS; skew 74 ps),+9.7 (signoff func SS),0.0,+24.8 func SS; +11.8 func FF; +14.2 shift FF (signoff),0,0 (router and signoff drc),9034,54.9,255.96,release14.rst
 r15a,wte COMPARE_OFFSETS 24 (RTL of 3e1fbec: reset flops; read tag; stopped search; interrupt from a done toggle),trial: make finish of 8c11d2a in a fresh clone; stopped in the first detailed route pass when a review of the interrupt mend called for b1bd707,+21.0 (global route; 20 ps margin),0.0,+20.0 func FF (global route; 20 ps margin),0,not reached,not measured,not measured,255.96,release15.rst
 rel15,wte COMPARE_OFFSETS 24 (RTL of b1bd707: interrupt from an end flag; cmd_valid masked by rst_f),release run of b1bd707 in a fresh clone: GDS (cut spacing stopped on FLW-1037 in its one round; resumed by hand from the stage with 765c2d8); SIGNOFF PASS wte (27 passed with --record); own checks pass but the clock report at SS (crossings ck_f to ck_h 80 ps and ck_h to ck_f 83 ps against 80),+7.1 (signoff func SS),0.0,+20.7 func SS; +7.3 func FF; +7.3 shift FF (signoff),0,0 (router and signoff drc),9028,54.9,255.96,release15.rst
+rel15b,wte COMPARE_OFFSETS 24 (RTL of b1bd707),rerun of the eco stage in rel15's clone and build after a checkout of 40abcf5 (threshold swaps with the crossing session): GDS; SIGNOFF PASS wte (27 passed with --record); every own check passes (crossings at SS 59/62/49/25 ps),+7.1 (signoff func SS),0.0,+29.7 func SS; +7.3 func FF; +7.3 shift FF (signoff),0,0 (router and signoff drc),9028,54.9,255.96,release15.rst
+rel15c,wte COMPARE_OFFSETS 24 (RTL of b1bd707),release run of 40abcf5 in a fresh clone (make signoff THREADS=8; 2 h 48 min): GDS; SIGNOFF PASS wte (27 passed with --record); every own check passes (crossings at SS 59/62/49/25 ps; ck_h 336 ps),+7.1 (signoff func SS),0.0,+29.7 func SS; +7.3 func FF; +7.3 shift FF (signoff),0,0 (router and signoff drc),9028,54.9,255.96,release15.rst

@@ -9,7 +9,7 @@ wte,exceptions,15
 wte,hold_slack_ns,0.007306
 wte,max_delays_ns,0.941
 wte,period_ns,0.941
-wte,power_mw,77.1462
+wte,power_mw,77.1457
 wte,setup_slack_ns,0.007074
 wte,synth_cells,51075
 wte,timed_endpoints,42023
