@@ -465,7 +465,7 @@ The order of release is free, and no order avoids stale reads.
 After both resets, in either order and at power-up, the ports show the following, with pclk edges counted from the release of ``apb_presetn``:
 
 - A ``STATUS`` or ``LOCK_OFFSET`` read whose setup phase comes on one of the first 8 edges can return the state from before the reset (at power-up, any value), also when it comes after the release of ``rst_n``. Each read returns either that state or the current one, whole in every bit, and after a read of the current state the old one never returns.
-- A ``PAT_DATA`` access or a ``MAP_DATA`` write set up on those edges can be refused, as if the command from before the reset were still running. A refused access has no effect. The refusal window of ``rst_n`` alone also applies, up to 4 pclk edges after the release of ``rst_n``.
+- A ``PAT_DATA`` access or a ``MAP_DATA`` write set up on those edges can be refused, as if the command from before the reset were still running. A refused access has no effect. The refusal window of ``rst_n`` alone also applies, up to 4 pclk edges after the release of ``rst_n``. An access set up on one of the first 3 edges after the release of ``apb_presetn`` waits until the 4th (the 5th if the synchronizer resolves late) and is refused or served as the refusal window of ``rst_n`` stands on that edge.
 - From the 9th edge on, both registers show the current state, which is 0 until a command is accepted, and core accesses outside the refusal window of ``rst_n`` are served normally.
 
 Software that needs the state after the reset reads ``STATUS`` from the 9th pclk edge after the release of ``apb_presetn`` on.
