@@ -188,7 +188,7 @@ route: $(STAMPS)/route.done
 # ECO, FINAL REPORT AND GDS
 # ECO_RUNS repair the routed database on extracted wires in the same sessions, and
 # flow/eco_route.tcl then reroutes the nets that changed. It is off by default: on route2 its
-# detailed route found over 870,000 violations in its first pass (runs/eco.rst). VT_RUNS then swap
+# detailed route found over 870,000 violations in its first pass (the record "ECO on the routed database: run eco2"). VT_RUNS then swap
 # cells between their RVT, LVT and SLVT twins, which changes no wire (flow/eco_vt.tcl), one mode a
 # session, written mode:corners:repairs like the repair sessions: shift's slack first, so that
 # func's swaps keep shift's hold; the clock cells above late ck_f port registers at TT, which is

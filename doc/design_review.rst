@@ -186,7 +186,7 @@ The reviewer found no blocker. A directed simulation of the accumulator, old aga
 Review of the clock gate clones
 -------------------------------
 
-Before any layout with it, the tree stage's clock gate clones, the branch moves that follow them and the shorter front end of the divided trees were reviewed by a reviewer who had only the requirements, the plan and the change, after trial t14 (``runs/cts_clones.rst``).
+Before any layout with it, the tree stage's clock gate clones, the branch moves that follow them and the shorter front end of the divided trees were reviewed by a reviewer who had only the requirements, the plan and the change, after trial t14 (the record "Clock gate clones and the divided front end: tree trials t1 to t31").
 Nothing was run for the review.
 It found two blockers, C1 and C2, which are fixed.
 
@@ -257,7 +257,7 @@ It found two blockers, C1 and C2, which are fixed.
    * - C12
      - The plan, the comments and the run records lagged the code.
      - note
-     - The plan's clock tree section, the stage's comments and ``runs/cts_clones.rst`` describe the stage as it stands.
+     - The plan's clock tree section, the stage's comments and the record "Clock gate clones and the divided front end: tree trials t1 to t31" describe the stage as it stands.
      - none
    * - C13
      - A register name that the measuring session spells differently would drop out of a branch's mean without notice.

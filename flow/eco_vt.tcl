@@ -1,7 +1,7 @@
 # THRESHOLD SWAP ON THE ROUTED DATABASE
 # The kit's RVT, LVT and SLVT twins of a cell differ only in their threshold implant layers: size,
 # pins and obstructions on the routing layers are the same. A swap between them changes no wire,
-# so this ECO needs no reroute, where one that adds or resizes cells does (runs/eco.rst: the
+# so this ECO needs no reroute, where one that adds or resizes cells does (the record "ECO on the routed database: run eco2": the
 # detailed router did not stay incremental after 1,114 new cells).
 #
 # One mode a session, with the corners of WTE_ECO_CORNERS loaded and the routed wires extracted.
@@ -412,7 +412,7 @@ if {$mode eq "func"} {
 # The specification holds ck_f's register clock pins within 80 ps of each other at every corner.
 # The tree is aimed at the global route, and routing then moves some branches: on r13b the
 # settings gate's clones and the middle band of the die came about 20 ps earlier than the global
-# route had shown, and ck_f's skew went from 77 to 86 ps at SS (runs/tree13.rst). Every clock
+# route had shown, and ck_f's skew went from 77 to 86 ps at SS (the record "The ck_f trunk judged on the global route: trials tA and tB, run r13b"). Every clock
 # buffer and clock gate of the tree is SLVT, so a swap here can only delay: a clock cell above the
 # earliest registers moves to its LVT, then its RVT twin, which changes no wire. The cells are
 # tried from the register up, for the earliest registers in turn, leaving out the cells that

@@ -2,7 +2,7 @@ Clock gate clones and the divided front end: tree trials t1 to t31
 ===================================================================
 
 Release1 misses four items of our clock report at SS (ck_f insertion and skew, pclk skew, the
-crossing pairs) and sign-off's clock pin slew. Its record (``runs/clock_classes.rst``) traces
+crossing pairs) and sign-off's clock pin slew. Its record ("Clock arrival by sink class: route2") traces
 most of it to the clock gates: the builder hangs each gate on a tree of its own and builds a
 subtree of up to four levels below it, so a gated register waits for the gate (61 ps for an
 ICGx1) and its subtree, and the settings gate's single leaf of 80 by 60 um is the slew miss. The
@@ -319,7 +319,7 @@ What is left
 - ck_f's ungated registers alone span 277 to 355 ps. The ends of the south arm arrive about 40
   ps after its middle (tile means 336 and 341 ps against 283 to 301 ps), and the late arms add
   buffers only in their first pass (three arms, FLW-0961). This is the trunk along the L of
-  ``runs/clock_classes.rst``, which is not built yet.
+  the record "Clock arrival by sink class: route2", which is not built yet.
 - Some ck_f branches stay 30 to 45 ps off after three passes (the window compares of channels 1
   and 3 late at 344 ps, the snapshot gate early at 271 ps), since no trunk within 80 um has the
   arrival they need.

@@ -4,7 +4,7 @@ Clock tree trials on place12: ctsx, ctsy, ctsz
 The tree stage was rerun three times on place12's repaired placement (the RTL of 7667d15), with the
 tree stage's own scripts copied apart from the checkout, and judged with ``scripts/clock_report.tcl``
 at SS on placement estimates (clock wires as M5). The record of route2's tree by sink class is in
-``runs/clock_classes.rst``.
+the record "Clock arrival by sink class: route2".
 
 Causes
 ------
@@ -14,7 +14,7 @@ Causes
   ``h_state`` and ``q_state`` are ordinary ck_f registers, but the tree stage moved them with ``h``
   and ``q`` and they arrived at 72 to 120 ps, which set ck_f's earliest arrival.
 - The registers below the clock gates came 50 to 70 ps after the ungated ones, and the ends of the
-  south arm 40 to 50 ps after its middle (``runs/clock_classes.rst``).
+  south arm 40 to 50 ps after its middle (the record "Clock arrival by sink class: route2").
 - The LVT buffers put ck_f's mean at 350 to 375 ps.
 
 Changes
@@ -24,7 +24,7 @@ Changes
   the ck_f tree. The buffer is placed first and ``flow/divider_arrival.tcl`` aims its input.
 - ctsy: as ctsx, with SLVT buffers for the tree (``CTS_BUF_LIST``), the root buffer, the late arms,
   the SRAM clock buffers and the divider buffers. The port delay buffers stay LVT.
-- ctsz: as ctsy, after the fresh review's findings F1 to F3 (``doc/design_review.rst``).
+- ctsz: as ctsy, after the fresh review's findings F1 to F3 (Warmouth-WTE design review).
 - The clock report no longer counts ``h`` and ``q`` as ck_f sinks, because they generate ck_h and
   ck_q and are balanced against those trees. Their data paths are still timed by sign-off.
 

@@ -1,7 +1,7 @@
 A ck_f trunk along the L: tree trials t32 to t43
 ================================================
 
-The gate-clone tree (trial t26, ``runs/cts_clones.rst``) leaves ck_f's skew at 99 ps at SS on
+The gate-clone tree (trial t26, the record "Clock gate clones and the divided front end: tree trials t1 to t31") leaves ck_f's skew at 99 ps at SS on
 placement estimates. Its ungated registers alone span about 78 ps: 2,735 of the 4,100 ungated
 ck_f sinks lie in the 32 um strip along the south edge, the builder centres one tree on all
 sinks at about (123, 98) um, and the strip's two ends hang on its longest branches, about
@@ -15,7 +15,7 @@ Every trial reran the tree stage alone (``do-cts``) on the repaired placement
 on placement estimates (clock wires as M5), like trials t1 to t31. Trials t32 to t38 ran on
 release1's placement (commit 7100e72) at 4 threads, each on a working copy of the stage's
 scripts that differed from the committed one as listed. Trials t40 and t41 ran on the
-placement of the release run of 1.1 (``runs/release11.rst``, commit ec91d84), whose placement
+placement of the release run of 1.1 (the record "Release run: rel11 (candidate for 1.1)", commit ec91d84), whose placement
 inputs equal release1's, with the committed scripts.
 
 Structure

@@ -108,4 +108,4 @@ Verdicts
   one does (above).
 
 Neither level is signed off, so no ``--release`` run was made. The release run of 1.2 is rel12
-(``runs/release12.rst``).
+(the record "Release run: rel12 (candidate for 1.2)").

@@ -1,11 +1,11 @@
 Functional ECO: held route (runs drtprobe2, eco2a and eco2b)
 ============================================================
 
-Run eco1 (``runs/eco1.rst``) applied release 1.2's functional ECO to the frozen routed database,
+Run eco1 (the record "Functional ECO: eco1 (STATUS at an rst_n assertion)") applied release 1.2's functional ECO to the frozen routed database,
 but its detailed router rerouted 129 nets where the edit rewired 2. These runs find why a new
 router session disturbs the frozen route, and route the ECO's nets with every other wire held.
 They ran in a copy of the rebuilt rel11 build, at 4 threads, under the router lock. The
-run name eco2 already belongs to the timing ECO of ``runs/eco.rst``, so the ECO's runs here are
+run name eco2 already belongs to the timing ECO of the record "ECO on the routed database: run eco2", so the ECO's runs here are
 eco2a and eco2b.
 
 What a new router session sees

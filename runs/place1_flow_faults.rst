@@ -62,4 +62,4 @@ Read with a tolerant parser, the same line would have made every path to ``cmd_v
      - STA-0562, empty ``-from``
    * - place4
      - placement and setup repair
-     - completed, see ``place4.rst``
+     - completed, see the record "Placement 4: first complete placement of wte"

@@ -38,7 +38,7 @@ every own check. This is the run that the README's table and ``runs/signoff.csv`
      - see below
 
 Every figure up to the detailed route equals route5's, so the flow repeats exactly at 8 threads
-from a clean checkout on a new machine. The ECO made the swaps of trial vt6 (``runs/eco.rst``)::
+from a clean checkout on a new machine. The ECO made the swaps of trial vt6 (the record "ECO on the routed database: run eco2")::
 
     u_sweep_sequencer.u_clock_gate_settings.u_cell ICGx1_ASAP7_75t_R -> ICGx1_ASAP7_75t_L: port window 57.7 ... -> 49.3 ...
     u_sweep_sequencer.u_clock_gate_settings.u_cell ICGx1_ASAP7_75t_L -> ICGx1_ASAP7_75t_SL: port window 49.3 ... -> 45.0 ...
@@ -168,5 +168,5 @@ Not run
 -------
 
 The leaf trial of the spread repair (trial leaf1) could not be routed beside this run, since no
-second detailed route fits in memory with it. It was routed afterwards (``runs/eco.rst``).
+second detailed route fits in memory with it. It was routed afterwards (the record "ECO on the routed database: run eco2").
 ``signoff run signoff/wte.toml --release`` was not run, since the block is not signed off.

@@ -3,7 +3,7 @@ Release run: rel11 (candidate for 1.1)
 
 Run rel11 is ``make signoff THREADS=8`` in a fresh clone of commit ec91d84, with ``build/``
 empty, from 07:28:57 to 09:55:09 UTC on 2026-12-22 (2 h 26 min). It rebuilt the level from the
-RTL to GDS with the gate-clone tree stage (``runs/cts_clones.rst``), ran the threshold-swap ECO,
+RTL to GDS with the gate-clone tree stage (the record "Clock gate clones and the divided front end: tree trials t1 to t31"), ran the threshold-swap ECO,
 ``signoff run signoff/wte.toml --record`` and every own check. ``runs/signoff.csv`` holds the
 figures that this run recorded.
 
@@ -151,7 +151,7 @@ Own checks
 Against release1 the gate clones fixed the clock pin slew, brought the crossing pairs inside
 80 ps and the func port window from 46.4 to 38.5 ps at SS, and took pclk's skew from 110 to
 84 ps. ck_f's skew rose from 104 to 116 ps at SS: on placement estimates the same tree has
-99 ps (trial t41, ``runs/cts_trunk.rst``), and routing puts the long leaves later.
+99 ps (trial t41, the record "A ck_f trunk along the L: tree trials t32 to t43"), and routing puts the long leaves later.
 
 Estimate against the global route
 ---------------------------------

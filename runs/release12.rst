@@ -27,7 +27,7 @@ which has no locked limits beside it; in the checkout it passes for both configu
        shift pass for both. The clock report fails for both: ``sign-off failed: clock-report-ss
        clock-report-ff eco:clock-report-ss eco:clock-report-ff``
 
-Every sign-off figure of both levels equals run eco1's (``runs/eco1.rst``) and
+Every sign-off figure of both levels equals run eco1's (the record "Functional ECO: eco1 (STATUS at an rst_n assertion)") and
 ``runs/signoff.csv``: func setup +5.3 and +4.7 ps at SS, hold +10.8 ps at FF in both, 63,633 and
 63,632 cells, 608,062 and 608,069 um of wire, clock pin slew 54.15 and 55.12 ps. The clock
 report gives ck_f 254 to 370 ps with 116 ps of skew for the frozen design and 254 to 371 ps with

@@ -3,7 +3,7 @@ Release runs rel13 and rel13b (candidates for 1.3), with trials t1 and p2
 
 Run rel13 is ``make signoff THREADS=8`` in a fresh clone of commit 183ccb0, with ``build/``
 empty, started at 06:16:44 UTC on 2026-12-23. It rebuilt the level from the RTL to GDS with the
-ck_f trunk of ``runs/tree13.rst`` and the global route's slew repairs of trial t1 (below), and
+ck_f trunk of the record "The ck_f trunk judged on the global route: trials tA and tB, run r13b" and the global route's slew repairs of trial t1 (below), and
 stopped in the functional ECO at 08:10, before any sign-off (``make`` exit 2). The frozen
 design's sign-off and own checks were then run in the same clone on the same database, target
 by target as the Makefile's ``signoff`` recipe runs them (``make signoff-run``, then each own
@@ -309,7 +309,7 @@ violations between nets that the router could move.
 Trial t1: slew repairs on the global route
 ------------------------------------------
 
-Run r13b missed two bars of the sign-off that rel11 met (``runs/tree13.rst``). Reading its
+Run r13b missed two bars of the sign-off that rel11 met (the record "The ck_f trunk judged on the global route: trials tA and tB, run r13b"). Reading its
 global route and its routed database gave one cause for each.
 
 - Clock pin slew, 73.8 ps at TT on 29 pins. The builder left the BUFx16f of

@@ -19,7 +19,7 @@ Clock tree
 ----------
 
 cts14 is the tree stage with b589b69 on place14. Its sessions read the same figures as cts13 and it
-ended with 68,158 instances (see ``runs/route4.rst``).
+ended with 68,158 instances (see the record "Fourth layout: place14, cts13, grt4, route4").
 
 Global route and its repair
 ---------------------------
@@ -116,7 +116,7 @@ Result
 Sign-off of route5 with the fixed ECO (run signoff5) ended ``SIGNOFF OPEN wte (not signed off): 27
 passed; open: clocks``. Setup and hold pass in both modes at every corner for the first time. Clocks
 stays open on the port window at ``set_source[25]`` and on clock pin slew at ``set_source[6]``,
-both on the branch below ``u_sweep_sequencer.u_clock_gate_settings`` (``runs/signoff5.rst``).
+both on the branch below ``u_sweep_sequencer.u_clock_gate_settings`` (the record "Whole sign-off of route5: run signoff5").
 
 .. list-table:: route4 against route5
    :header-rows: 1

@@ -3,7 +3,7 @@ Whole sign-off of route2: run signoff2
 
 ``signoff run signoff/wte.toml --record`` on route2 as routed (commit 4fe8f74 for the flow,
 RTL frozen at 7667d15), every check in both modes at SS, TT and FF. The ECO did not run on this
-database (``runs/route2.rst``).
+database (the record "Route and ECO: run route2").
 
 The tool's verdict::
 

@@ -105,4 +105,4 @@ Own checks
      - pass
 
 The clock report counts the divider's ``h`` and ``q`` as generators, not as ck_f sinks, since
-route3 (``doc/plan.rst``, clock tree). On route2 it counted them, at 72 ps, in ck_f's 344 ps.
+route3 (Warmouth-WTE plan, section Clock tree). On route2 it counted them, at 72 ps, in ck_f's 344 ps.

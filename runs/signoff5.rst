@@ -70,7 +70,7 @@ The first whole run on route5 (signoff5a, flow of e36cb2e for the ECO) ended::
     SIGNOFF FAIL wte (not signed off): 23 passed; failed: routing, drc, lvs, slack; open: clocks
 
 Its ECO had extracted the wires in the session that wrote the database, which drops the detailed
-router's patches (``runs/route5.rst``). Slack failed there only because the two pending rows for
+router's patches (the record "Fifth layout: place14, cts14, grt5, route5"). Slack failed there only because the two pending rows for
 func setup and shift hold no longer had anything under them; every timing figure equalled the one
 above. 08cd59d fixed the ECO and removed the two rows, and the ECO stage and this run were repeated.
 
