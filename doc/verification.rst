@@ -24,7 +24,7 @@ Runs
    * - ``test=reset_apb``
      - ``apb_presetn`` alone in mid-sweep with writes in flight; defaults restored, the sweep finished on its own settings, the pattern read buffer emptied
    * - ``test=status_resets``
-     - ``reset_status``, ``reset_both_apb_first`` and ``reset_both_core_first`` in turn (section Reset runs)
+     - ``reset_status``, ``reset_both_apb_first``, ``reset_both_core_first`` and ``reset_both_early_access`` in turn (section Reset runs)
    * - ``test=search``
      - ``search_latency``: locks at ``L`` = 1 and 63 against ``D = 16 (L + 3) + o``, SWEEP refused after ``LATENCY`` changed; then ``search_faults``: repeating pattern (ambiguous), lossy channel, silent channel, SWEEP refused without locks
    * - ``test=collisions +pclk_ns=3.1``
@@ -42,7 +42,7 @@ Runs
 
 The bench's run list holds at most 12 runs, so ``status_resets`` and ``search`` chain older runs, and each of those still runs alone by its own name.
 ``test=irq_access`` runs ``irq_reload`` after its own checks, and ``irq_reload`` also runs alone by its own name.
-The two runs with a faster pclk keep it asynchronous to ck_f, and every other run keeps pclk at 10 ns.
+The two runs with a faster pclk keep it asynchronous to ck_f. Every other run starts at pclk 10 ns, and ``test=irq_access`` and ``test=status_resets`` move it to 20 or 25 ns for part of their checks.
 
 Each of the last three runs fails on the RTL of release 1.4:
 
@@ -90,8 +90,8 @@ The bench cannot count them itself, because sign-off forbids a bench that reache
      - 87 (44 openings, 43 closings)
      - every ``rst_n`` of the run, in mid-sweep and around transfers
    * - ``test=status_resets``
-     - 117 (59 openings, 58 closings)
-     - every ``rst_n`` of its three parts
+     - 463 (232 openings, 231 closings)
+     - every ``rst_n`` of its four parts
    * - ``test=irq_access``
      - 203 (102 openings, 101 closings)
      - the resets of its interrupt measurement, and the power-up of ``irq_reload``
@@ -137,10 +137,10 @@ It therefore runs on the RTL only.
      - 10,753 (8,705, 2,048)
    * - ``test=collisions``
      - 213 (196, 17)
-   * - ``test=stop_search`` and ``test=status_resets``
-     - no eye-map request (``status_resets`` writes MAP_DATA, but ``apb_presetn`` resets ``MAP_INDEX`` before any slice-3 write)
-   * - the seven other runs
-     - 12 to 497 each, with 0 to 32 writes
+   * - ``test=stop_search``
+     - no eye-map request
+   * - the eight other runs
+     - 12 to 497 each, with 0 to 74 writes
 
 No run reaches the accumulator's own refusal (``map_refused``), because the APB side already refuses a map write while a sweep or clear shows in its status copy.
 ``tests/cases/map_outstanding_fault.sh`` shows the checker failing twice: on a copy of ``wte_apb_regs`` that raises a map request again while one is pending, and on a copy of the checker that never counts, which ends with ``eye-map access rule never checked``.
@@ -447,6 +447,40 @@ Both runs check that a read is whole and that the old value never follows a read
 Stale reads and refused core accesses were seen up to the 7th pclk edge after the release of ``apb_presetn``, against 8.
 The 8 edges are one more than the window of release 1.4, for the flop that now follows the ``apb_presetn`` synchronizer.
 
+``test=reset_both_early_access`` checks the rule for an access set up on one of the first 3 pclk edges after the release of ``apb_presetn`` (interface specification, section Both resets).
+It runs last in ``test=status_resets`` and alone by its own name.
+The engine is idle throughout, with no command after the ``CLEAR_MAP`` of the power-up, so the stale window gives no reason to refuse.
+Before a PAT_DATA or MAP_DATA read the bench writes new words at index 0, where ``apb_presetn`` leaves ``PAT_INDEX`` and ``MAP_INDEX``.
+Both resets then fall together and stay low for 4 pclk edges.
+``rst_n`` is released 6 to 8, 2 or 1 pclk edges before ``apb_presetn``, in the same cycle before or after it, or 1 to 3 edges after it.
+A PAT_DATA read, a MAP_DATA read, a MAP_DATA write or a STATUS read is set up on the 1st, 2nd or 3rd edge after the release of ``apb_presetn``, and ``apb_pready`` is watched on every edge.
+The run checks that:
+
+- no access completes before the 5th edge, and an access answered without the core (a STATUS read, a MAP_DATA write to slice 0 and every refused access) completes on the edge after its decode on the 4th or 5th edge,
+- a core access is refused when it is decoded 3 or fewer edges after the release of ``rst_n`` and served when it is decoded 5 or more edges after it. A served core read shows no decode edge at the ports, so it is judged on the 5th,
+- a served read returns the stored word, STATUS reads 0, ``PAT_INDEX`` or ``MAP_INDEX`` steps for a served access only, and a served MAP_DATA write is read back once slices 1 to 3 complete its word.
+
+At pclk 10 ns every kind of access meets every setup edge in each arrangement, in 48 trials at four release phases with ``rst_n`` 6 to 8 edges ahead and 12 in each other arrangement.
+At pclk 25 ns the first arrangement has 12 trials and each other 4.
+The run takes 73 us of simulated time alone, and it lengthens ``test=status_resets`` from 82 us to 155 us.
+At pclk 10 ns it printed:
+
+.. code-block:: text
+
+   pclk 10 ns, rst_n released 6 to 8 edges before apb_presetn: 0 of 48 accesses refused, decode seen on edge 4, served core reads complete on edge 10
+   pclk 10 ns, rst_n released 2 edges before apb_presetn: 0 of 12 accesses refused, decode seen on edge 4, served core reads complete on edge 10
+   pclk 10 ns, rst_n released 1 edge before apb_presetn: 0 of 12 accesses refused, decode seen on edge 4, served core reads complete on edge 10
+   pclk 10 ns, rst_n released in the same cycle, before apb_presetn: 0 of 12 accesses refused, decode seen on edge 4, served core reads complete on edge 10
+   pclk 10 ns, rst_n released in the same cycle, after apb_presetn: 0 of 12 accesses refused, decode seen on edge 4, served core reads complete on edge 10
+   pclk 10 ns, rst_n released 1 edge after apb_presetn: 9 of 12 accesses refused, decode seen on edge 4, no core read served
+   pclk 10 ns, rst_n released 2 edges after apb_presetn: 9 of 12 accesses refused, decode seen on edge 4, no core read served
+   pclk 10 ns, rst_n released 3 edges after apb_presetn: 9 of 12 accesses refused, decode seen on edge 4, no core read served
+
+The lines at pclk 25 ns give the same outcome in each arrangement, and the run ends with ``172 accesses set up on pclk edges 1 to 3 after the release of apb_presetn, 36 refused, decode seen on edge 4 after it, limit 4 or 5``.
+Every access answered without the core was decoded on the 4th edge, and every served core read completed on the 10th.
+With ``rst_n`` released in the same cycle or earlier every access was served, and with ``rst_n`` released later every core access was refused, which agrees with the specification.
+The 5th edge, for a synchronizer that resolves late, cannot show in a zero-delay simulation.
+
 Each run fails on a bad input, a copy of the RTL with one fault, which CI runs:
 
 .. list-table::
@@ -461,13 +495,25 @@ Each run fails on a bad input, a copy of the RTL with one fault, which CI runs:
      - ``test=reset_both_apb_first`` fails: ``STATUS read set up 9 pclk edges after the release of apb_presetn, 6 after the release of rst_n returned the old value 00025507, expected 0``.
    * - two more pclk flops on the STATUS request (``tests/cases/status_sync_fault.sh``)
      - ``test=reset_both_core_first`` fails: ``STATUS read set up 9 pclk edges after the release of apb_presetn, 10 after the release of rst_n returned the old value 00035507, expected 0``.
+   * - the setup decode limited to the setup phase (``tests/cases/reset_both_early_fault.sh``, ``setup_phase_only``)
+     - ``test=reset_both_early_access`` fails: ``PAT_DATA read not complete 40 pclk edges after the release of apb_presetn, set up on edge 1 at pclk 10 ns``.
+   * - ``core_refuse_p`` left out of the setup decode (``refusal_not_decoded``)
+     - ``MAP_DATA write served with the refusal window of rst_n standing, decoded 3 pclk edges after its release``, with ``rst_n`` released 1 edge after ``apb_presetn``.
+   * - two more pclk flops on the refusal flag (``refusal_held``)
+     - ``PAT_DATA read refused outside the refusal window of rst_n, decoded 5 pclk edges after its release``, with ``rst_n`` released 1 edge before ``apb_presetn``.
+   * - ``rst_p`` taken from the ``apb_presetn`` synchronizer without its flop (``reset_unretimed``)
+     - ``MAP_DATA write completed on pclk edge 4 after the release of apb_presetn, expected after a decode on edge 4 or 5``.
+   * - two more pclk flops after the ``apb_presetn`` synchronizer (``reset_late``)
+     - ``MAP_DATA write answered on pclk edge 7 after the release of apb_presetn, so decoded on edge 6, expected 4 or 5``.
 
 The snapshot stability proof fails on the old snapshot request with ``rst_n`` free (``tests/cases/mutant_reset_fault.sh``, counterexample at step 19).
 
 Not covered by the reset runs:
 
-- Power-up with both resets low, in either order (design review E1). The runs above start from mid-sweep.
-- ``test=reset_status`` and the two runs above run at pclk 10 ns only, and the ck_f phase at the resets is not controlled.
+- Power-up with both resets low, in either order (design review E1). The runs above start from mid-sweep or from an idle engine after power-up.
+- ``test=reset_status``, ``test=reset_both_apb_first`` and ``test=reset_both_core_first`` run at pclk 10 ns only. In these and in ``test=reset_both_early_access`` the ck_f phase at the resets is not controlled.
+- A served PAT_DATA or MAP_DATA read in ``test=reset_both_early_access`` is judged on the latest decode edge allowed. With ``rst_n`` released 1 edge after ``apb_presetn``, a read served wrongly on the 4th edge would pass, and only the MAP_DATA write of the same arrangement shows that fault (``refusal_not_decoded`` above).
+- ``test=reset_both_early_access`` makes no PAT_DATA write, LOCK_OFFSET read or CMD write on the first 3 edges, and no early MAP_DATA write reaches the core, because ``MAP_INDEX`` is at slice 0 after ``apb_presetn``.
 - The stale window after ``apb_presetn`` alone (interface specification, section Reset of ``apb_presetn`` alone) is read only by ``test=irq_access``, which saw STATUS busy up to the 6th pclk edge after the release for a search that ended before it (limit 8).
 - A CMD write that completes in the stale window after both resets, whose answer could meet a stale answer count. The runs above make no CMD write.
 - The ck_f and pclk reset assertion against a clock edge cannot show in a zero-delay simulation. The reset retiming check below covers the structure.

@@ -2201,6 +2201,288 @@ module wte_tb;
              latest_stale, latest_refused, STALE_EDGES);
   endtask
 
+  // EARLY ACCESS AFTER BOTH RESETS
+  localparam int EARLY_KINDS  = 4;               // PAT_DATA read, MAP_DATA read and write, STATUS read
+  localparam int EARLY_HOLD   = 4;               // pclk edges with both resets low before the releases
+  localparam int EARLY_DECODE = 4;               // decode edge after the release of apb_presetn, 5 if late
+  localparam int EARLY_LIMIT  = 40;
+
+  int          early_refused;
+  int          early_served;
+  int          early_decode_first;               // accesses answered on the edge after their decode
+  int          early_decode_last;
+  int          early_complete_first;             // served core reads
+  int          early_complete_last;
+
+  function automatic string edge_text(input int first, input int last);
+    return first == last ? $sformatf("edge %0d", first) : $sformatf("edges %0d to %0d", first, last);
+  endfunction
+
+  // Both resets fall with the bus idle. After the hold, rst_n rises core_edges and apb_presetn apb_edges
+  // pclk edges on, each at its own phase after a rising edge, and the access is set up on edge setup
+  // after the release of apb_presetn.
+  task automatic early_trial(input int kind, input int setup, input int core_edges, input int apb_edges,
+                             input longint core_phase_ps, input longint apb_phase_ps);
+    bit [11:0] address;
+    bit [31:0] written;
+    bit [31:0] expected;
+    bit [31:0] data;
+    bit        write;
+    bit        error;
+    bit        abandoned;
+    bit        answered;
+    longint    core_edge;
+    longint    apb_edge;
+    int        setup_seen;
+    int        complete;
+    int        decode;
+    int        offset;
+    string     name;
+    string     order;
+    string     when;
+
+    case (kind)
+      0:       begin address = ADDR_PAT_DATA; name = "PAT_DATA read"; end
+      1:       begin address = ADDR_MAP_DATA; name = "MAP_DATA read"; end
+      2:       begin address = ADDR_MAP_DATA; name = "MAP_DATA write"; end
+      default: begin address = ADDR_STATUS; name = "STATUS read"; end
+    endcase
+    write = kind == 2;
+    written = bench_random();
+
+    // New words at index 0, where apb_presetn leaves PAT_INDEX and MAP_INDEX
+    if (kind == 0) begin
+      reg_write(ADDR_PAT_INDEX, 0);
+      for (int slice = 0; slice < 8; slice++)
+        reg_write(ADDR_PAT_DATA, bench_random());
+    end else if (kind == 1) begin
+      reg_write(ADDR_MAP_INDEX, 0);
+      for (int slice = 0; slice < 4; slice++)
+        reg_write(ADDR_MAP_DATA, bench_random());
+    end
+
+    @(negedge pclk);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    mirror_defaults();
+    wait_pclk(EARLY_HOLD);
+    @(negedge pclk);
+
+    // Releases, and the access with a watch on every edge after the release of apb_presetn
+    core_edge = 0;
+    apb_edge = 0;
+    setup_seen = 0;
+    complete = 0;
+    fork
+      begin
+        wait_pclk(core_edges);
+        #(core_phase_ps * 1ps);
+        rst_n = 1'b1;
+        core_edge = pclk_edges;
+      end
+      begin
+        wait_pclk(apb_edges);
+        #(apb_phase_ps * 1ps);
+        apb_presetn = 1'b1;
+        apb_edge = pclk_edges;
+        fork
+          begin
+            wait (pclk_edges >= apb_edge + setup - 1);
+            apb_access(write, address, written, data, error, abandoned);
+          end
+          for (int count = 1; complete == 0; count++) begin
+            @(posedge pclk);
+            if (apb_psel && !apb_penable)
+              setup_seen = count;
+            if (apb_psel && apb_penable && apb_pready)
+              complete = count;
+            else if (count >= EARLY_LIMIT)
+              fail($sformatf("%s not complete %0d pclk edges after the release of apb_presetn, set up on edge %0d at pclk %0.0f ns",
+                             name, EARLY_LIMIT, setup, pclk_ns));
+          end
+        join
+      end
+    join
+
+    offset = int'(apb_edge - core_edge);
+    if (offset == 0)
+      order = "in the same cycle";
+    else if (offset * offset == 1)
+      order = offset > 0 ? "1 edge before" : "1 edge after";
+    else
+      order = $sformatf("%0d edges %s", offset > 0 ? offset : -offset, offset > 0 ? "before" : "after");
+    when = $sformatf("set up on pclk edge %0d after the release of apb_presetn, rst_n released %s, pclk %0.0f ns", setup,
+                     order, pclk_ns);
+    if (setup_seen != setup)
+      fail($sformatf("bench: %s meant for pclk edge %0d after the release of apb_presetn was set up on edge %0d", name,
+                     setup, setup_seen));
+    if (abandoned)
+      fail($sformatf("%s abandoned, %s", name, when));
+    note_check();
+
+    // Decode edge, seen at the ports when the access is answered without the core
+    answered = error || kind >= 2;
+    decode = answered ? complete - 1 : 0;
+    if (complete <= EARLY_DECODE)
+      fail_later($sformatf("%s completed on pclk edge %0d after the release of apb_presetn, expected after a decode on edge %0d or %0d, %s",
+                           name, complete, EARLY_DECODE, EARLY_DECODE + 1, when));
+    else if (answered && decode > EARLY_DECODE + 1)
+      fail_later($sformatf("%s answered on pclk edge %0d after the release of apb_presetn, so decoded on edge %0d, expected %0d or %0d, %s",
+                           name, complete, decode, EARLY_DECODE, EARLY_DECODE + 1, when));
+    if (answered) begin
+      if (early_decode_first == 0 || decode < early_decode_first)
+        early_decode_first = decode;
+      if (decode > early_decode_last)
+        early_decode_last = decode;
+    end
+
+    // Refusal window of rst_n on the decode edge, up to 3 edges after its release or 4 if late. A served
+    // core read shows no decode edge, so it is judged on the latest one allowed.
+    if (error) begin
+      early_refused++;
+      if (kind == 3)
+        fail_later($sformatf("%s completed with PSLVERR, %s", name, when));
+      else if (decode + offset > REFUSAL_EDGES)
+        fail_later($sformatf("%s refused outside the refusal window of rst_n, decoded %0d pclk edges after its release, %s",
+                             name, decode + offset, when));
+      if (data != 0)
+        fail_later($sformatf("refused %s returned %h, %s", name, data, when));
+    end else begin
+      early_served++;
+      if (kind != 3 && (answered ? decode : EARLY_DECODE + 1) + offset < REFUSAL_EDGES)
+        fail_later($sformatf("%s served with the refusal window of rst_n standing, decoded %0d pclk edges after its release, %s",
+                             name, (answered ? decode : EARLY_DECODE + 1) + offset, when));
+    end
+
+    // Outcome
+    if (!error)
+      case (kind)
+        0: begin
+          expected = pattern_word[0][0];
+          if (data != expected)
+            fail_later($sformatf("%s returned %h, expected %h, %s", name, data, expected, when));
+          reg_pat_index = 1;
+        end
+        1: begin
+          for (int b = 0; b < 4; b++)
+            expected[8*b +: 8] = 8'(map_value[map_position(0, 0, b)]);
+          if (data != expected)
+            fail_later($sformatf("%s returned %h, expected %h, %s", name, data, expected, when));
+          reg_map_index = 1;
+        end
+        2:       mirror_write(ADDR_MAP_DATA, written);
+        default: if (data != 0)
+                   fail_later($sformatf("%s returned %h, expected 0 with no command before or after the resets, %s", name,
+                                        data, when));
+      endcase
+    if (!error && kind < 2) begin
+      if (early_complete_first == 0 || complete < early_complete_first)
+        early_complete_first = complete;
+      if (complete > early_complete_last)
+        early_complete_last = complete;
+    end
+
+    // Index stepped once or not at all, and a served write kept in the word that it starts
+    while (pclk_edges < core_edge + REFUSAL_EDGES + 1)
+      @(posedge pclk);
+    if (kind == 0)
+      reg_expect(ADDR_PAT_INDEX, reg_pat_index, {"PAT_INDEX after a PAT_DATA read ", when});
+    else if (kind < 3)
+      reg_expect(ADDR_MAP_INDEX, reg_map_index, {"MAP_INDEX after a ", name, " ", when});
+    if (kind == 2 && !error) begin
+      for (int slice = 1; slice < 4; slice++)
+        reg_write(ADDR_MAP_DATA, bench_random());
+      reg_write(ADDR_MAP_INDEX, 0);
+      reg_read(ADDR_MAP_DATA, data);
+      if (data != written)
+        fail_later($sformatf("eye-map slice 0 reads %h after a %s of %h, %s", data, name, written, when));
+    end
+  endtask
+
+  // rst_n is released 6 to 8 pclk edges before apb_presetn, 2 or 1 edges before it, in the same cycle in
+  // either order, or 1 to 3 edges after it. At pclk 10 ns every kind of access meets every setup edge in
+  // each arrangement, and the far one at four phases. At 25 ns each kind meets one setup edge in each.
+  task automatic test_reset_both_early_access();
+    localparam int ARRANGEMENTS = 8;
+    int        leads [ARRANGEMENTS] = '{6, 2, 1, 0, 0, -1, -2, -3};   // pclk edges rst_n leads apb_presetn
+    string     orders [ARRANGEMENTS] = '{"6 to 8 edges before", "2 edges before", "1 edge before",
+                                         "in the same cycle, before", "in the same cycle, after", "1 edge after",
+                                         "2 edges after", "3 edges after"};
+    bit [31:0] status;
+    longint    period_ps;
+    int        accesses;
+    int        refused;
+    int        decode_first;
+    int        decode_last;
+
+    common_setup(16, 8);
+    read_status(status);
+    if (status != 0)
+      fail($sformatf("bench: STATUS %h before the early accesses, expected the engine idle and 0", status));
+    accesses = 0;
+    refused = 0;
+    decode_first = 0;
+    decode_last = 0;
+
+    for (int speed = 0; speed < 2; speed++) begin
+      set_pclk(speed == 0 ? 10.0 : 25.0);
+      wait_pclk(2);
+      period_ps = pclk_high_ps + pclk_low_ps;
+
+      for (int group = 0; group < ARRANGEMENTS; group++) begin
+        int    trials;
+        string served_reads;
+
+        if (speed == 0)
+          trials = group == 0 ? 4 * 3 * EARLY_KINDS : 3 * EARLY_KINDS;
+        else
+          trials = group == 0 ? 3 * EARLY_KINDS : EARLY_KINDS;
+        early_refused = 0;
+        early_served = 0;
+        early_decode_first = 0;
+        early_decode_last = 0;
+        early_complete_first = 0;
+        early_complete_last = 0;
+        for (int trial = 0; trial < trials; trial++) begin
+          int     kind;
+          int     setup;
+          int     phase;
+          int     lead;
+          longint core_phase_ps;
+          longint apb_phase_ps;
+
+          kind = trial % EARLY_KINDS;
+          setup = 1 + (trials > EARLY_KINDS ? trial / EARLY_KINDS : trial + group) % 3;
+          phase = (trial / 12 + kind + setup + group) % 4;
+          lead = group == 0 ? leads[0] + trial % 3 : leads[group];
+          apb_phase_ps = (2*phase + 1) * period_ps / 8;
+          core_phase_ps = (2*((phase + 2) % 4) + 1) * period_ps / 8;
+          if (group == 3)
+            core_phase_ps = apb_phase_ps - period_ps / 16;
+          else if (group == 4)
+            core_phase_ps = apb_phase_ps + period_ps / 16;
+          early_trial(kind, setup, 1 + (lead < 0 ? -lead : 0), 1 + (lead > 0 ? lead : 0), core_phase_ps,
+                      apb_phase_ps);
+        end
+
+        served_reads = early_complete_first == 0 ? "no core read served"
+                       : {"served core reads complete on ", edge_text(early_complete_first, early_complete_last)};
+        $display("pclk %0.0f ns, rst_n released %s apb_presetn: %0d of %0d accesses refused, decode seen on %s, %s",
+                 pclk_ns, orders[group], early_refused, early_refused + early_served,
+                 edge_text(early_decode_first, early_decode_last), served_reads);
+        accesses += early_refused + early_served;
+        refused += early_refused;
+        if (decode_first == 0 || early_decode_first < decode_first)
+          decode_first = early_decode_first;
+        if (early_decode_last > decode_last)
+          decode_last = early_decode_last;
+      end
+    end
+    set_pclk(10.0);
+    $display("%0d accesses set up on pclk edges 1 to 3 after the release of apb_presetn, %0d refused, decode seen on %s after it, limit %0d or %0d",
+             accesses, refused, edge_text(decode_first, decode_last), EARLY_DECODE, EARLY_DECODE + 1);
+  endtask
+
   task automatic test_reset_apb();
     int        offsets [4] = '{5, 14, 20, 31};
     int        locked [4] = '{1, 1, 1, 1};
@@ -3679,7 +3961,8 @@ module wte_tb;
       "restore":      limit_us = 200;
       "reset_core":   limit_us = 200;
       "reset_status":  limit_us = 60;
-      "status_resets": limit_us = 200;
+      "reset_both_early_access": limit_us = 150;
+      "status_resets": limit_us = 300;
       "pat_read_tag":  limit_us = 60;
       "stop_search":   limit_us = 200;
       "irq_access":    limit_us = 800;
@@ -3758,10 +4041,12 @@ module wte_tb;
       "reset_status":          test_reset_status();
       "reset_both_apb_first":  test_reset_both(1'b0);
       "reset_both_core_first": test_reset_both(1'b1);
+      "reset_both_early_access": test_reset_both_early_access();
       "status_resets": begin
         test_reset_status();
         test_reset_both(1'b0);
         test_reset_both(1'b1);
+        test_reset_both_early_access();
       end
       "reset_apb":             test_reset_apb();
       "search_latency":        test_search_latency();
