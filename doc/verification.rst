@@ -24,7 +24,7 @@ Runs
    * - ``test=reset_apb``
      - ``apb_presetn`` alone in mid-sweep with writes in flight; defaults restored, the sweep finished on its own settings, the pattern read buffer emptied
    * - ``test=status_resets``
-     - ``reset_status``, ``reset_both_apb_first``, ``reset_both_core_first`` and ``reset_both_early_access`` in turn (section Reset runs)
+     - ``reset_status``, ``reset_both_apb_first``, ``reset_both_core_first``, ``reset_both_early_access`` and ``reset_both_cmd_write`` in turn (section Reset runs)
    * - ``test=search``
      - ``search_latency``: locks at ``L`` = 1 and 63 against ``D = 16 (L + 3) + o``, SWEEP refused after ``LATENCY`` changed; then ``search_faults``: repeating pattern (ambiguous), lossy channel, silent channel, SWEEP refused without locks
    * - ``test=collisions +pclk_ns=3.1``
@@ -90,8 +90,8 @@ The bench cannot count them itself, because sign-off forbids a bench that reache
      - 87 (44 openings, 43 closings)
      - every ``rst_n`` of the run, in mid-sweep and around transfers
    * - ``test=status_resets``
-     - 463 (232 openings, 231 closings)
-     - every ``rst_n`` of its four parts
+     - 585 (293 openings, 292 closings)
+     - every ``rst_n`` of its five parts
    * - ``test=irq_access``
      - 203 (102 openings, 101 closings)
      - the resets of its interrupt measurement, and the power-up of ``irq_reload``
@@ -448,7 +448,7 @@ Stale reads and refused core accesses were seen up to the 7th pclk edge after th
 The 8 edges are one more than the window of release 1.4, for the flop that now follows the ``apb_presetn`` synchronizer.
 
 ``test=reset_both_early_access`` checks the rule for an access set up on one of the first 3 pclk edges after the release of ``apb_presetn`` (interface specification, section Both resets).
-It runs last in ``test=status_resets`` and alone by its own name.
+It runs in ``test=status_resets`` and alone by its own name.
 The engine is idle throughout, with no command after the ``CLEAR_MAP`` of the power-up, so the stale window gives no reason to refuse.
 Before a PAT_DATA or MAP_DATA read the bench writes new words at index 0, where ``apb_presetn`` leaves ``PAT_INDEX`` and ``MAP_INDEX``.
 Both resets then fall together and stay low for 4 pclk edges.
@@ -481,6 +481,49 @@ Every access answered without the core was decoded on the 4th edge, and every se
 With ``rst_n`` released in the same cycle or earlier every access was served, and with ``rst_n`` released later every core access was refused, which agrees with the specification.
 The 5th edge, for a synchronizer that resolves late, cannot show in a zero-delay simulation.
 
+``test=reset_both_cmd_write`` checks the rule that once a CMD write has completed, every later STATUS read shows that command (interface specification, section Commands), for a write made just after both resets.
+It runs last in ``test=status_resets`` and alone by its own name.
+A CMD write completes when a status round carries the count of its answer.
+That count is kept modulo 4 and cleared by ``rst_n``, while the round held through both resets carries the count from before them.
+If the held count were 1, which is the count of the first answer after the resets, the write could complete on the held round, and a read after it could show the state from before the resets.
+
+Each trial therefore leaves 0 to 3 answered core accesses modulo 4 before the resets (eye-map reads, pattern reads that miss the read buffer, refused STOPs and the commands of the start state).
+The start state is one that a stale read would show: a search ended at ``L`` 2 to 4 with every channel locked, a sweep running, or CLEAR_MAP running.
+Both resets then fall with the bus idle, ``apb_presetn`` up to 2 pclk edges before ``rst_n`` or 1 edge after it, and stay low for 8 edges.
+With a count of 1, ``rst_n`` never falls first, because the held round would then carry the count that ``rst_n`` has cleared.
+``rst_n`` is released 2 edges before ``apb_presetn``, in the same cycle before or after it, or 2 edges after it, and a SEARCH write is set up on edge 1 to 10 after the release of ``apb_presetn``.
+The run checks that:
+
+- after a write that completes without ``apb_pslverr``, every STATUS read shows the search running (busy with command 2, and each lock state and ``L`` either 0 or final) or ended, with ``L`` 1 and the lock states that the device latency gives,
+- LOCK_OFFSET holds the predicted offset of every locked channel once STATUS shows the search ended,
+- a refused write was decoded in the refusal window of ``rst_n``, and STATUS and LOCK_OFFSET then read 0 from the 9th edge.
+
+STATUS and LOCK_OFFSET are read back to back from the edge after the completion until the search has ended, and once more.
+At pclk 10 ns every count meets every setup edge (40 trials), and at 25 ns every setup edge meets a count of 1 and one other count (20 trials).
+The run takes 108 us of simulated time alone, and it lengthens ``test=status_resets`` from 155 us to 263 us.
+In ``test=status_resets`` it printed:
+
+.. code-block:: text
+
+   pclk 10 ns, rst_n released 2 edges before apb_presetn: 10 trials, 0 SEARCH writes refused, served writes complete on edges 12 to 18, 0 rule violations
+   pclk 10 ns, rst_n released in the same cycle, before apb_presetn: 10 trials, 0 SEARCH writes refused, served writes complete on edges 12 to 18, 0 rule violations
+   pclk 10 ns, rst_n released in the same cycle, after apb_presetn: 10 trials, 0 SEARCH writes refused, served writes complete on edges 12 to 18, 0 rule violations
+   pclk 10 ns, rst_n released 2 edges after apb_presetn: 10 trials, 5 SEARCH writes refused, served writes complete on edges 15 to 18, 0 rule violations
+   pclk 25 ns, rst_n released 2 edges before apb_presetn: 6 trials, 0 SEARCH writes refused, served writes complete on edges 12 to 18, 0 rule violations
+   pclk 25 ns, rst_n released in the same cycle, before apb_presetn: 5 trials, 0 SEARCH writes refused, served writes complete on edges 12 to 18, 0 rule violations
+   pclk 25 ns, rst_n released in the same cycle, after apb_presetn: 4 trials, 0 SEARCH writes refused, served writes complete on edges 12 to 15, 0 rule violations
+   pclk 25 ns, rst_n released 2 edges after apb_presetn: 5 trials, 3 SEARCH writes refused, served writes complete on edges 15 to 18, 0 rule violations
+   60 SEARCH writes set up on pclk edges 1 to 10 after the release of apb_presetn, 8 refused, served ones complete on edges 12 to 18, 1398 STATUS and LOCK_OFFSET reads after them (15 STATUS reads with the search busy and part of its result), 0 rule violations
+   answered core accesses before the resets 0, 1, 2 and 3 modulo 4 in 12, 22, 13 and 13 trials
+
+No read broke the rule.
+Served writes completed on the 12th, 15th or 18th edge, one status round of three edges apart. Every write set up on edges 1 to 5 completed on the 12th, whatever the count before the resets.
+The 8 refused writes were all decoded 2 or 3 edges after the release of ``rst_n``, which was released 2 edges after ``apb_presetn``.
+The first STATUS read after a served write is set up 13 or more edges after the release of ``apb_presetn``, so it never falls in the stale window of 8 edges, and the two rules of the interface specification do not meet in this run.
+By reading the RTL, the first status round after the release reaches STATUS on the 7th edge, while a write decoded on the 4th edge takes its answer on the 8th and compares counts from the 9th, so the held count is never compared.
+Near the end of a search, 15 reads showed it busy with part or all of its result, for example ``00004105`` (lock states before ``L``) and ``00010005``. The specification does not order these fields while the search runs, and the run accepts them.
+A copy of the RTL in which ``rst_n`` does not clear the answer count also passes the run, because the count of the first answer then differs from the held one.
+
 Each run fails on a bad input, a copy of the RTL with one fault, which CI runs:
 
 .. list-table::
@@ -505,6 +548,10 @@ Each run fails on a bad input, a copy of the RTL with one fault, which CI runs:
      - ``MAP_DATA write completed on pclk edge 4 after the release of apb_presetn, expected after a decode on edge 4 or 5``.
    * - two more pclk flops after the ``apb_presetn`` synchronizer (``reset_late``)
      - ``MAP_DATA write answered on pclk edge 7 after the release of apb_presetn, so decoded on edge 6, expected 4 or 5``.
+   * - ``fresh`` without the count compare, so a CMD write completes on the first snapshot after its answer (``tests/cases/reset_both_cmd_fault.sh``, ``fresh_without_count``)
+     - ``test=reset_both_cmd_write`` fails with 12 violations, the first ``STATUS read set up on edge 1 after the completion returned 00000000, the value after the resets with no command (0001000b before the resets)``, for a write set up on edge 6 that completed on edge 12.
+   * - two more pclk flops on the STATUS request, as in ``status_sync_fault.sh`` (``status_request_late``)
+     - ``test=reset_both_cmd_write`` fails with 2 violations, the first ``STATUS read set up on edge 1 after the completion returned 00000000``, for a write set up on edge 2 that completed on edge 10 with 1 answered core access before the resets and ``apb_presetn`` falling 2 edges before ``rst_n``. With the two flops the first fresh round reaches STATUS two edges later. The 2 writes that completed on the 10th edge both had a count of 1 and completed on the held round, and every other served write completed on the 16th edge or later.
 
 The snapshot stability proof fails on the old snapshot request with ``rst_n`` free (``tests/cases/mutant_reset_fault.sh``, counterexample at step 19).
 
@@ -513,9 +560,10 @@ Not covered by the reset runs:
 - Power-up with both resets low, in either order (design review E1). The runs above start from mid-sweep or from an idle engine after power-up.
 - ``test=reset_status``, ``test=reset_both_apb_first`` and ``test=reset_both_core_first`` run at pclk 10 ns only. In these and in ``test=reset_both_early_access`` the ck_f phase at the resets is not controlled.
 - A served PAT_DATA or MAP_DATA read in ``test=reset_both_early_access`` is judged on the latest decode edge allowed. With ``rst_n`` released 1 edge after ``apb_presetn``, a read served wrongly on the 4th edge would pass, and only the MAP_DATA write of the same arrangement shows that fault (``refusal_not_decoded`` above).
-- ``test=reset_both_early_access`` makes no PAT_DATA write, LOCK_OFFSET read or CMD write on the first 3 edges, and no early MAP_DATA write reaches the core, because ``MAP_INDEX`` is at slice 0 after ``apb_presetn``.
+- ``test=reset_both_early_access`` makes no PAT_DATA write or LOCK_OFFSET read on the first 3 edges, and no early MAP_DATA write reaches the core, because ``MAP_INDEX`` is at slice 0 after ``apb_presetn``. Early CMD writes are made by ``test=reset_both_cmd_write``.
 - The stale window after ``apb_presetn`` alone (interface specification, section Reset of ``apb_presetn`` alone) is read only by ``test=irq_access``, which saw STATUS busy up to the 6th pclk edge after the release for a search that ended before it (limit 8).
-- A CMD write that completes in the stale window after both resets, whose answer could meet a stale answer count. The runs above make no CMD write.
+- ``test=reset_both_cmd_write`` writes only SEARCH after the resets, because an ended LOAD_NOMINAL or CLEAR_MAP reads 0, like the state after the resets. It makes no access across the falls, so no write abandoned by ``apb_presetn`` adds to the answer count.
+- The held answer count does not show at the ports. Only the ``status_request_late`` bad input shows that the run reaches a held count of 1, and a status round that comes one edge late, for a synchronizer that resolves late, cannot show in a zero-delay simulation.
 - The ck_f and pclk reset assertion against a clock edge cannot show in a zero-delay simulation. The reset retiming check below covers the structure.
 
 Reset retiming check

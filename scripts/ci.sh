@@ -75,6 +75,7 @@ step "mutant 9 early release" reset_sync_equiv scripts/mutant_reset_sync_equiv.s
 step "mutant 9 early release, bad inputs" reset_sync_fault tests/cases/mutant_reset_sync_fault.sh
 step "interrupt run after apb_presetn, bad input" irq_reload_fault tests/cases/irq_reload_fault.sh
 step "early access after both resets, bad inputs" reset_both_early_fault tests/cases/reset_both_early_fault.sh
+step "CMD write after both resets, bad inputs" reset_both_cmd_fault tests/cases/reset_both_cmd_fault.sh
 step "IRQ_STATUS after power-up" irq_power_up scripts/irq_power_up_proof.sh
 step "IRQ_STATUS after power-up, bad inputs" irq_power_up_fault tests/cases/irq_power_up_fault.sh
 step "cmd_valid after rst_n, late synchronizers" cmd_valid_reset scripts/cmd_valid_reset_proof.sh
@@ -84,9 +85,9 @@ step "cmd_valid after rst_n, bad inputs" cmd_valid_reset_fault tests/cases/cmd_v
 # The flow lane runs the steps that read or write build/flow, one after the other. The
 # pool starts the longest steps first, and its steps write folders of their own.
 flow_lane=(flow early floorplan reset_retime reset_retime_fault)
-pool_lane=(function reset_both_early_fault irq_reload_fault reset_sync_fault prdata_fault bank_equiv
-           bank_fault status_sync_fault status_hold_fault status_reset_fault map_fault map_check reset_sync_equiv
-           prdata_equiv snapshot sram_shift_fault snapshot_fault sram_shift irq_power_up_fault
+pool_lane=(function reset_both_early_fault reset_both_cmd_fault irq_reload_fault reset_sync_fault prdata_fault
+           bank_equiv bank_fault status_sync_fault status_hold_fault status_reset_fault map_fault map_check
+           reset_sync_equiv prdata_equiv snapshot sram_shift_fault snapshot_fault sram_shift irq_power_up_fault
            irq_power_up cmd_valid_reset_fault cmd_valid_reset model)
 
 steps=build/ci/steps

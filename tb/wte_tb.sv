@@ -2483,6 +2483,432 @@ module wte_tb;
              accesses, refused, edge_text(decode_first, decode_last), EARLY_DECODE, EARLY_DECODE + 1);
   endtask
 
+  // CMD WRITE AFTER BOTH RESETS
+  localparam int CMD_HOLD   = 8;                 // pclk edges with both resets low
+  localparam int CMD_SETUPS = 10;                // setup edges 1 to 10 after the release of apb_presetn
+  localparam int CMD_END_US = 3;                 // a search at the reset settings takes about 0.6 us
+
+  // A CMD write completes when a status round carries the count of its answer. That count is kept modulo 4
+  // and cleared by rst_n, so the answers before the resets are stepped through 0 to 3, and the round held
+  // through the resets can carry the count that the first answer after them gives.
+  int          cmd_answers;                      // answered core accesses since the fall of rst_n
+  int          cmd_fillers;
+  int          cmd_violations;
+  int          cmd_reads;
+  int          cmd_partial;                      // reads of the search busy with part of its result
+  bit [31:0]   cmd_last_status;                  // last STATUS and LOCK_OFFSET of the trial before
+  bit [31:0]   cmd_last_offset;
+
+  function automatic void cmd_violation(input string message);
+    if (cmd_violations < 5)
+      $display("BENCH FAIL %s: %s", test_name, message);
+    cmd_violations++;
+    late_failures++;
+  endfunction
+
+  // One answered core access with the engine idle: an eye-map read, a pattern read of an SRAM word that
+  // the read buffer does not hold, or a STOP, which the engine refuses
+  task automatic cmd_filler();
+    bit [31:0] data;
+    bit        error;
+    bit        abandoned;
+
+    case (cmd_fillers % 3)
+      0: begin
+        apb_access(1'b0, ADDR_MAP_DATA, 32'h0, data, error, abandoned);
+        if (error || abandoned)
+          fail("MAP_DATA read with the engine idle was refused");
+        reg_map_index = (reg_map_index + 1) & 32'h1FFF;
+      end
+      1: begin
+        reg_write(ADDR_PAT_INDEX, (cmd_fillers % 256) << 3);
+        apb_access(1'b0, ADDR_PAT_DATA, 32'h0, data, error, abandoned);
+        if (error || abandoned)
+          fail("PAT_DATA read with the engine idle was refused");
+        reg_pat_index = (reg_pat_index + 1) & 32'h7FF;
+      end
+      default: command_refused(CMD_STOP, "STOP with the engine idle");
+    endcase
+    cmd_fillers++;
+    cmd_answers++;
+  endtask
+
+  // The engine is left in the start state with the answered core accesses since rst_n at target modulo 4.
+  // Both resets fall, and a SEARCH write is set up on edge setup after the release of apb_presetn. Once it
+  // has completed, STATUS must show the search running or ended, never the state from before it.
+  task automatic cmd_trial(input int trial, input int setup, input int target, input int start,
+                           input int arrangement, output int complete, output bit refused);
+    int        offsets [4];
+    int        locked [4] = '{1, 1, 1, 1};
+    int        latency;
+    int        answers;
+    int        lead;
+    int        phase;
+    int        core_wait;
+    int        apb_wait;
+    int        offset;
+    int        decode;
+    int        ended;
+    int        read_edge;
+    int        first_read;
+    int        delay;
+    bit [31:0] old_status;
+    bit [31:0] old_offset;
+    bit [31:0] expected;
+    bit [31:0] final_status;
+    bit [31:0] final_offset;
+    bit [31:0] final_mask;
+    bit [31:0] status;
+    bit [31:0] lock_offset;
+    bit [31:0] data;
+    bit        error;
+    bit        abandoned;
+    bit        running;
+    longint    period_ps;
+    longint    fall_ps;
+    longint    apb_phase_ps;
+    longint    core_phase_ps;
+    longint    apb_edge;
+    longint    core_edge;
+    longint    complete_edge;
+    longint    limit_ps;
+    string     start_name;
+    string     fall_order;
+    string     order;
+    string     when;
+    string     seen;
+
+    period_ps = pclk_high_ps + pclk_low_ps;
+    latency = 2 + (trial / 3) % 3;
+    for (int channel = 0; channel < 4; channel++)
+      offsets[channel] = 1 + (5 + 9*channel + 7*trial) % 31;
+
+    // Settings, cleared by every apb_presetn
+    reg_write(ADDR_SEARCH_CYCLES, 32);
+    reg_write(ADDR_SEARCH_THRESHOLD, 32);
+
+    // Start state, with the answer count brought to target on the way
+    case (start)
+      0: begin
+        start_name = "a search ended";
+        search(latency, offsets, locked);
+        cmd_answers++;
+        repeat (((target - cmd_answers) % 4 + 4) % 4)
+          cmd_filler();
+      end
+      1: begin
+        start_name = "a sweep running";
+        search(latency, offsets, locked);
+        cmd_answers++;
+        repeat (((target - cmd_answers - 1) % 4 + 4) % 4)
+          cmd_filler();
+        reg_write(ADDR_SWEEP_RANGE, pack_range(0, 3, 0, 1, 8, 23, 4, 11));
+        reg_write(ADDR_SETTLE, 4);
+        reg_write(ADDR_DWELL, 16);
+        command(CMD_SWEEP);
+        cmd_answers++;
+        wait (points_seen[0] >= 2);
+      end
+      default: begin
+        start_name = "CLEAR_MAP running";
+        repeat (((target - cmd_answers - 1) % 4 + 4) % 4)
+          cmd_filler();
+      end
+    endcase
+    if (start < 2) begin
+      expected = {10'd0, 6'(latency), 8'h55, 4'd0, start == 1 ? 4'h7 : 4'h0};
+      reg_read(ADDR_STATUS, old_status);
+      reg_read(ADDR_LOCK_OFFSET, old_offset);
+      if (old_status != expected)
+        fail($sformatf("STATUS %h with %s before both resets, expected %h", old_status, start_name, expected));
+    end else begin
+      old_status = {cmd_last_status[31:8], 8'h0B};
+      old_offset = cmd_last_offset;
+      arm_command(CMD_CLEAR_MAP);
+      reg_write(ADDR_CMD, CMD_CLEAR_MAP);
+      cmd_answers++;
+    end
+    answers = cmd_answers;
+    if (answers % 4 != target)
+      fail($sformatf("bench: %0d answered core accesses before the resets, meant %0d modulo 4", answers, target));
+
+    // Falls with the bus idle, apb_presetn lead pclk edges before rst_n, or rst_n first when negative.
+    // CLEAR_MAP runs for 256 ck_f cycles, so it is still running at the falls. A count of 1 is the one
+    // that the first answer after rst_n gives, and only with apb_presetn falling first or together does
+    // the snapshot held through the resets keep it, so those trials never let rst_n fall first.
+    lead = target == 1 ? (trial / 2) % 3 : (trial / 2) % 4 - 1;
+    fall_ps = (2*(trial % 8) + 1) * period_ps / 16;
+    case (lead)
+      -1:      fall_order = "rst_n fell 1 edge before apb_presetn";
+      0:       fall_order = "both resets fell together";
+      1:       fall_order = "apb_presetn fell 1 edge before rst_n";
+      default: fall_order = "apb_presetn fell 2 edges before rst_n";
+    endcase
+    @(posedge pclk);
+    #(fall_ps * 1ps);
+    if (lead >= 0)
+      apb_presetn = 1'b0;
+    else
+      rst_n = 1'b0;
+    if (lead != 0) begin
+      wait_pclk(lead < 0 ? -lead : lead);
+      #(fall_ps * 1ps);
+    end
+    apb_presetn = 1'b0;
+    rst_n = 1'b0;
+    cmd_answers = 0;
+    wait_pclk(CMD_HOLD);
+    @(negedge pclk);
+
+    // Releases, rst_n 2 edges before apb_presetn, in the same cycle before or after it, or 2 edges after it
+    phase = (trial / 4 + setup) % 4;
+    apb_phase_ps = (2*phase + 1) * period_ps / 8;
+    core_phase_ps = (2*((phase + 2) % 4) + 1) * period_ps / 8;
+    core_wait = 1;
+    apb_wait = 1;
+    case (arrangement)
+      0: begin
+        apb_wait = 3;
+        order = "rst_n released 2 edges before apb_presetn";
+      end
+      1: begin
+        core_phase_ps = apb_phase_ps - period_ps / 16;
+        order = "rst_n released in the same cycle, before apb_presetn";
+      end
+      2: begin
+        core_phase_ps = apb_phase_ps + period_ps / 16;
+        order = "rst_n released in the same cycle, after apb_presetn";
+      end
+      default: begin
+        core_wait = 3;
+        order = "rst_n released 2 edges after apb_presetn";
+      end
+    endcase
+    core_edge = 0;
+    apb_edge = 0;
+    fork
+      begin
+        wait_pclk(core_wait);
+        #(core_phase_ps * 1ps);
+        rst_n = 1'b1;
+        core_edge = pclk_edges;
+      end
+      begin
+        wait_pclk(apb_wait);
+        #(apb_phase_ps * 1ps);
+        apb_presetn = 1'b1;
+        apb_edge = pclk_edges;
+        wait (pclk_edges >= apb_edge + setup - 1);
+        arm_command(CMD_SEARCH);
+        apb_access(1'b1, ADDR_CMD, CMD_SEARCH, data, error, abandoned);
+
+        // The master can see apb_pready before pclk_edges steps on that edge, so the completion edge is
+        // counted here, on the falling edge after it
+        complete_edge = pclk_edges;
+      end
+    join
+    complete = int'(complete_edge - apb_edge);
+    offset = int'(apb_edge - core_edge);
+    when = $sformatf("SEARCH write set up on pclk edge %0d and completed on edge %0d after the release of apb_presetn, %s, %s and %0d answered core accesses (%0d modulo 4) at the falls, %s, pclk %0.0f ns",
+                     setup, complete, order, start_name, answers, target, fall_order, pclk_ns);
+    if (int'(setup_edge - apb_edge) != setup)
+      fail($sformatf("bench: SEARCH write meant for pclk edge %0d after the release of apb_presetn was set up on edge %0d",
+                     setup, setup_edge - apb_edge));
+    if (abandoned)
+      fail($sformatf("SEARCH write abandoned, %s", when));
+    note_check();
+
+    // Refused, which only the refusal window of rst_n allows. The refusal is answered on the edge after
+    // the decode. STATUS then reads 0 from the 9th edge after the release of apb_presetn.
+    refused = error;
+    if (error) begin
+      decode = complete - 1;
+      if (decode + offset > REFUSAL_EDGES)
+        cmd_violation($sformatf("SEARCH write refused outside the refusal window of rst_n, decoded %0d pclk edges after its release, %s",
+                                decode + offset, when));
+      command_code = 0;
+      data_check_on = 0;
+      while (pclk_edges < apb_edge + STALE_EDGES)
+        @(posedge pclk);
+      reg_read(ADDR_STATUS, cmd_last_status);
+      reg_read(ADDR_LOCK_OFFSET, cmd_last_offset);
+      if (trace)
+        $display("%s: refused", when);
+      if (cmd_last_status != 0 || cmd_last_offset != 0)
+        cmd_violation($sformatf("STATUS %h and LOCK_OFFSET %h after a refused SEARCH write, expected 0 with no command accepted, %s",
+                                cmd_last_status, cmd_last_offset, when));
+      return;
+    end
+    if ((setup > 5 ? setup : 5) + offset < REFUSAL_EDGES)
+      cmd_violation($sformatf("SEARCH write served with the refusal window of rst_n standing, %s", when));
+    cmd_answers = 1;
+
+    // The search ends at L 1, and a channel locks where the device latency lies within its 32 offsets
+    final_status = {10'd0, 6'd1, 16'd0};
+    final_offset = 0;
+    final_mask = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      delay = u_device.return_latency[channel] - 16*4;
+      if (delay >= 0 && delay < 32) begin
+        final_status[8 + 2*channel +: 2] = 2'(LOCK_LOCKED);
+        final_offset[5*channel +: 5] = 5'(delay);
+        final_mask[5*channel +: 5] = 5'h1F;
+      end
+    end
+
+    // STATUS and LOCK_OFFSET from the first cycle after the completion until the search has ended, and once more
+    limit_ps = now_ps() + longint'(CMD_END_US) * 1000000;
+    ended = 0;
+    first_read = 0;
+    while (ended < 2) begin
+      apb_access(1'b0, ADDR_STATUS, 32'h0, status, error, abandoned);
+      read_edge = int'(setup_edge - complete_edge);
+      if (first_read == 0)
+        first_read = read_edge;
+      if (error || abandoned)
+        cmd_violation($sformatf("STATUS read set up on edge %0d after the completion failed, %s", read_edge, when));
+      apb_access(1'b0, ADDR_LOCK_OFFSET, 32'h0, lock_offset, error, abandoned);
+      if (error || abandoned)
+        cmd_violation($sformatf("LOCK_OFFSET read set up on edge %0d after the completion failed, %s", read_edge + 2, when));
+      cmd_reads += 2;
+
+      // While it runs, a lock state or L can show before the others
+      running = status[31:22] == 0 && status[7:0] == 8'h05
+                && (status[21:16] == 0 || status[21:16] == final_status[21:16]);
+      for (int channel = 0; channel < 4; channel++)
+        if (status[8 + 2*channel +: 2] != 0 && status[8 + 2*channel +: 2] != final_status[8 + 2*channel +: 2])
+          running = 0;
+      if (running && status != 32'h5)
+        cmd_partial++;
+      if (status == final_status) begin
+        ended++;
+        if ((lock_offset & final_mask) != final_offset)
+          cmd_violation($sformatf("LOCK_OFFSET read set up on edge %0d after the completion returned %h with STATUS %h, expected offsets %h under mask %h (%h before the resets), %s",
+                                  read_edge + 2, lock_offset, status, final_offset, final_mask, old_offset, when));
+      end else if (!running) begin
+        if (status == old_status)
+          seen = "the state from before the resets";
+        else if (status == 0)
+          seen = "the value after the resets with no command";
+        else
+          seen = "neither the search nor the state before it";
+        cmd_violation($sformatf("STATUS read set up on edge %0d after the completion returned %h, %s (%h before the resets); expected the search running (00000005) or ended (%h), LOCK_OFFSET %h, %s",
+                                read_edge, status, seen, old_status, final_status, lock_offset, when));
+      end
+      if (now_ps() > limit_ps) begin
+        cmd_violation($sformatf("search not ended %0d us after the completion, STATUS %h, %s", CMD_END_US, status, when));
+        break;
+      end
+    end
+    if (trace)
+      $display("%s: first read %0d edges after, STATUS %h at the end", when, first_read, status);
+    wait_ck_f(16);
+    close_command();
+    reg_irq_status = 1;
+    cmd_last_status = status;
+    cmd_last_offset = lock_offset;
+  endtask
+
+  // The engine starts from a search ended, a sweep running or CLEAR_MAP running, with 0 to 3 answered
+  // core accesses modulo 4. At pclk 10 ns every count meets every setup edge, and at 25 ns every setup
+  // edge meets a count of 1 and one other.
+  task automatic test_reset_both_cmd_write();
+    localparam int ARRANGEMENTS = 4;
+    string     orders [ARRANGEMENTS] = '{"2 edges before", "in the same cycle, before", "in the same cycle, after",
+                                         "2 edges after"};
+    int        trials [ARRANGEMENTS];
+    int        refused [ARRANGEMENTS];
+    int        first [ARRANGEMENTS];
+    int        last [ARRANGEMENTS];
+    int        violations [ARRANGEMENTS];
+    int        by_count [4];
+    int        total;
+    int        total_refused;
+    int        total_first;
+    int        total_last;
+    int        complete;
+    bit        was_refused;
+
+    common_setup(16, 8);
+
+    // PHY nominal codes at the reset value of NOMINAL, so that a search after apb_presetn loads them
+    for (int dq = 0; dq < 32; dq++) begin
+      u_device.delay_nominal[dq] = 5'd16;
+      u_device.vref_nominal[dq][0] = 4'd8;
+      u_device.vref_nominal[dq][1] = 4'd8;
+    end
+    write_nominal_registers();
+    reg_read(ADDR_STATUS, cmd_last_status);
+    reg_read(ADDR_LOCK_OFFSET, cmd_last_offset);
+    cmd_answers = 1;                             // the CLEAR_MAP of the set-up
+    cmd_fillers = 0;
+    cmd_violations = 0;
+    cmd_reads = 0;
+    cmd_partial = 0;
+    total = 0;
+    total_refused = 0;
+    total_first = 0;
+    total_last = 0;
+    by_count = '{0, 0, 0, 0};
+
+    for (int speed = 0; speed < 2; speed++) begin
+      set_pclk(speed == 0 ? 10.0 : 25.0);
+      wait_pclk(2);
+      for (int group = 0; group < ARRANGEMENTS; group++) begin
+        trials[group] = 0;
+        refused[group] = 0;
+        first[group] = 0;
+        last[group] = 0;
+        violations[group] = 0;
+      end
+
+      for (int trial = 0; trial < (speed == 0 ? 4 : 2) * CMD_SETUPS; trial++) begin
+        int setup;
+        int target;
+        int arrangement;
+        int previous;
+
+        setup = 1 + trial % CMD_SETUPS;
+        if (speed == 0)
+          target = trial / CMD_SETUPS;
+        else
+          target = trial < CMD_SETUPS ? 1 : trial % 4;
+        arrangement = (trial + trial / CMD_SETUPS) % ARRANGEMENTS;
+        previous = cmd_violations;
+        cmd_trial(trial, setup, target, trial % 3, arrangement, complete, was_refused);
+        trials[arrangement]++;
+        by_count[target]++;
+        violations[arrangement] += cmd_violations - previous;
+        if (was_refused) begin
+          refused[arrangement]++;
+        end else begin
+          if (first[arrangement] == 0 || complete < first[arrangement])
+            first[arrangement] = complete;
+          if (complete > last[arrangement])
+            last[arrangement] = complete;
+        end
+      end
+
+      for (int group = 0; group < ARRANGEMENTS; group++) begin
+        $display("pclk %0.0f ns, rst_n released %s apb_presetn: %0d trials, %0d SEARCH writes refused, %s, %0d rule violations",
+                 pclk_ns, orders[group], trials[group], refused[group],
+                 first[group] == 0 ? "none served"
+                 : {"served writes complete on ", edge_text(first[group], last[group])}, violations[group]);
+        total += trials[group];
+        total_refused += refused[group];
+        if (first[group] != 0 && (total_first == 0 || first[group] < total_first))
+          total_first = first[group];
+        if (last[group] > total_last)
+          total_last = last[group];
+      end
+    end
+    set_pclk(10.0);
+    $display("%0d SEARCH writes set up on pclk edges 1 to %0d after the release of apb_presetn, %0d refused, served ones complete on %s, %0d STATUS and LOCK_OFFSET reads after them (%0d STATUS reads with the search busy and part of its result), %0d rule violations",
+             total, CMD_SETUPS, total_refused, edge_text(total_first, total_last), cmd_reads, cmd_partial, cmd_violations);
+    $display("answered core accesses before the resets 0, 1, 2 and 3 modulo 4 in %0d, %0d, %0d and %0d trials", by_count[0],
+             by_count[1], by_count[2], by_count[3]);
+  endtask
+
   task automatic test_reset_apb();
     int        offsets [4] = '{5, 14, 20, 31};
     int        locked [4] = '{1, 1, 1, 1};
@@ -3962,7 +4388,8 @@ module wte_tb;
       "reset_core":   limit_us = 200;
       "reset_status":  limit_us = 60;
       "reset_both_early_access": limit_us = 150;
-      "status_resets": limit_us = 300;
+      "reset_both_cmd_write": limit_us = 250;
+      "status_resets": limit_us = 500;
       "pat_read_tag":  limit_us = 60;
       "stop_search":   limit_us = 200;
       "irq_access":    limit_us = 800;
@@ -4042,11 +4469,13 @@ module wte_tb;
       "reset_both_apb_first":  test_reset_both(1'b0);
       "reset_both_core_first": test_reset_both(1'b1);
       "reset_both_early_access": test_reset_both_early_access();
+      "reset_both_cmd_write":  test_reset_both_cmd_write();
       "status_resets": begin
         test_reset_status();
         test_reset_both(1'b0);
         test_reset_both(1'b1);
         test_reset_both_early_access();
+        test_reset_both_cmd_write();
       end
       "reset_apb":             test_reset_apb();
       "search_latency":        test_search_latency();

@@ -5,9 +5,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 work=${WORK:-build/reset-both-early-fault}
-
-rm -rf "${work:?}"
-mkdir -p "$work"
+run=reset_both_early_access
+source tests/cases/bench_faults.sh
 
 # BAD INPUTS
 # name, file, and the part of the failure text that names the check
@@ -88,60 +87,4 @@ open(path, "w").write(text.replace(old, new))
 PYTHON
 }
 
-judge() {
-    python3 - "$@" <<'PYTHON'
-import json
-import sys
-
-name, report, expected = sys.argv[1:4]
-try:
-    items = json.load(open(report))["checks"]["bench"]["items"]
-except (OSError, KeyError, ValueError) as error:
-    sys.exit(f"FAIL {name}: no bench items in {report} ({error})")
-runs = {item["name"]: item for item in items if item["name"].startswith("run/")}
-run = "run/test=reset_both_early_access"
-if run not in runs:
-    sys.exit(f"FAIL {name}: no reset_both_early_access run")
-text = runs[run]["text"]
-if runs[run]["status"] == "pass":
-    sys.exit(f"FAIL {name}: reset_both_early_access passed")
-if "unknown test" in text:
-    sys.exit(f"FAIL {name}: the bench has no test reset_both_early_access")
-if expected not in text:
-    sys.exit(f"FAIL {name}: reset_both_early_access failed elsewhere: {text}")
-print(f"PASS {name}: {text.split(', set up on pclk edge')[0].split('; see ')[0]}")
-PYTHON
-}
-
-# RUNS
-failed=0
-for fault in "${faults[@]}"; do
-    read -r name file expected <<< "$fault"
-    copy=$work/$name/source
-    mkdir -p "$copy"
-    if ! cp -r rtl tb design.json "$copy"; then
-        echo "FAIL $name: the sources could not be copied"
-        failed=1
-        continue
-    fi
-    sed -i "s,\"\(rtl\|tb\)/,\"$copy/\1/," "$copy/design.json"
-
-    # The main bench runs reset_both_early_access inside status_resets. Here it has a run of its own.
-    python3 - "$copy/design.json" <<'PYTHON'
-import json
-import sys
-
-path = sys.argv[1]
-design = json.load(open(path))
-design["bench"]["plusargs"] = ["+test=reset_both_early_access"]
-json.dump(design, open(path, "w"), indent=2)
-PYTHON
-    if [ $? -ne 0 ] || ! edit "$name" "$copy/rtl/$file"; then
-        failed=1
-        continue
-    fi
-
-    signoff run signoff/wte.toml -D source="$copy" --only bench --out "$work/$name/bench" > "$work/$name/bench.log" 2>&1
-    judge "$name" "$work/$name/bench/report.json" "$expected" || failed=1
-done
-exit $failed
+run_faults

@@ -53,7 +53,7 @@ Closed:
 - The threshold swaps of the eco stage move the divided clocks' own cells to faster twins while a crossing pair is further apart than 20 ps. In rel15c this made ck_h's test-mode mux SLVT, and the pairs to and from ck_h went from 80 and 83 ps (rel15) to 59 and 62 ps.
 - The self-checking testbench has twelve runs. `test=pat_read_tag`, `test=stop_search` and `test=irq_access` fail on release 1.4's RTL (130, 64 and 87 failures) and pass now, and `scripts/reset_retime.py` fails on 1.4's netlist. The four surviving mutants of the draw (9, 23, 101 and 106) have formal checks, rerun on this RTL.
 - Three hand mutants of the interrupt and `cmd_valid` lines are caught: one by `test=irq_reload`, the others by `scripts/irq_power_up_proof.sh` and `scripts/cmd_valid_reset_proof.sh` (Warmouth-WTE verification, section Interrupt and command port mutants).
-- `test=reset_both_early_access`, run within `test=status_resets`, checks that an access set up on one of the first 3 pclk edges after both resets waits for the 4th edge and is refused or served as the refusal window of `rst_n` stands there. It passes on the current RTL and fails on five bad copies (Warmouth-WTE verification, section Reset runs).
+- Two runs within `test=status_resets` cover accesses just after both resets. `test=reset_both_early_access` checks that an access set up on one of the first 3 pclk edges after both resets waits for the 4th edge and is refused or served as the refusal window of `rst_n` stands there. `test=reset_both_cmd_write` checks that after a CMD write made just after both resets no STATUS read shows the state from before them. Both pass on the current RTL, and each fails on its bad copies of the RTL (Warmouth-WTE verification, section Reset runs).
 - `make views` on rel15c's database wrote the hand-off views, and each Liberty model passed 14 of 14 figures at SS, TT and FF.
 - `.ci/run` from a fresh clone of e3ab99b with an empty HOME ended "27 passed, 0 failed" in 1,026 s with `CI_CORES=4`.
 
