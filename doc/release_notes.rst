@@ -317,3 +317,11 @@ The record is "Release 1.5: runs rel15 and rel15c, with trial r15a and rerun rel
    * - cells placed
      - 62,096
      - 62,044
+
+After release 1.5
+-----------------
+
+The RTL and constraints are those of release 1.5, and the layout scripts differ from it only in comments, so its sign-off and figures stand.
+The interface specification (section Both resets) now says that an access set up on one of the first 3 pclk edges after the release of ``apb_presetn`` waits until the 4th edge (the 5th if the synchronizer resolves late) and is refused or served as the refusal window of ``rst_n`` stands on that edge.
+The behaviour is unchanged, and the earlier text read as if such an access were refused.
+Two testbench runs inside ``test=status_resets`` cover accesses just after both resets, ``test=reset_both_early_access`` and ``test=reset_both_cmd_write`` (Warmouth-WTE verification, section Reset runs). Both pass, and each fails on its bad copies of the RTL.
